@@ -1,0 +1,26 @@
+# Bank partition, tested where it stands by the slice testbench
+include = "signoff/l2s_bank.limits.toml"
+design = "designs/l2s_bank.json"
+
+[files]
+synth = "build/l2s_bank/1_synth.v"
+odb = "build/l2s_bank/6_final.odb"
+gds = "build/l2s_bank/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2s_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2s_bank.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are stitched into chains after placement, and the RTL ties scan_out low"
