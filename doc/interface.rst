@@ -142,7 +142,9 @@ write   Writes the bytes under ``be``. If the sector is dirty under another tag,
         writeback of the old tag, and the sector keeps only the new bytes
         (mask = ``be``) under the write's tag. Otherwise the mask becomes the
         old mask OR ``be`` and the tag becomes the write's. A write with ``be``
-        zero to a clean sector changes nothing.
+        zero to a clean sector changes nothing. One to a sector dirty under
+        another tag still splits it, and leaves the sector dirty with an
+        empty mask under the write's tag.
 fill    Writes each byte under ``be`` that the sector does not hold dirty.
         It changes no flag, mask or tag.
 evict   If the sector is dirty, its bytes and mask leave as a writeback of its
@@ -232,8 +234,8 @@ Responses on a port therefore return in request order.
 
 A request waits before issue, while the ingress buffer holds it, when:
 
-* the other port issues an older request (or one of the same edge from port
-  0) to the same bank in the same cycle,
+* the other port holds an older request to the same bank, issued in this
+  cycle or still waiting (of two accepted at one edge, port 0's is older),
 * the bank holds all access for a cycle so that its drain walker gets the SRAM
   read port, or
 * it is a write or evict, and the bank's snapshot queue could not take a
@@ -282,10 +284,12 @@ Registers
 
 The registers sit on the AHB-Lite port at the addresses below. Every access
 to a core register crosses into the core clock domain and back, so it has
-wait states (``ahb_hreadyout`` low) for about three fabric and five core
-cycles. ``ID`` lives in the fabric domain and answers with no wait state.
-Reads of unmapped addresses return zero and writes to them are ignored, both
-with an OKAY response. Writes to read-only registers are ignored.
+four or five wait states (``ahb_hreadyout`` low), and up to seven when it
+closely follows another core-register access. ``ID`` lives in the fabric
+domain and answers with no wait state, and so do unmapped addresses, whose
+reads return zero and whose writes are ignored, both with an OKAY response.
+Writes to read-only registers are ignored, and only ``hwdata[7:0]`` reaches
+``CONTROL``. Event counters count one cycle after the event.
 
 ======= ============= ====== ==============================================================
 Offset  Name          Access Fields
@@ -327,14 +331,18 @@ reset, ``req{p}_ready``, ``rel_ready``, ``wb_valid``, ``rsp{p}_valid`` and
 ``rel_done_valid`` are low, and every dirty flag, tag, counter, queue and
 epoch is cleared. Writebacks not yet sent are lost, and memory must drop the
 acknowledges still owed for writebacks sent before the reset. The fabric side
-keeps running and answers a core-register access with ERROR.
+keeps running and answers a core-register access with ERROR. Because the
+fabric side sees the core reset through a synchronizer, one access that starts
+just after the core reset ends can still end with ERROR.
 
 ``req{p}_ready`` and ``rel_ready`` are high again at most eight edges after
 ``rst_core_n`` rises. A request in the first cycle of ``req{p}_ready`` is taken
 and served normally.
 
 ``rst_fabric_n`` clears the AHB-Lite side alone, and the core registers keep
-their values. A core-register access cut by a fabric reset takes effect once
+their values. The fabric logic leaves reset four edges of ``clk_fabric``
+after ``rst_fabric_n`` rises (five when the synchronizer resolves late), and
+an address phase before then is ignored with ``ahb_hreadyout`` high. A core-register access cut by a fabric reset takes effect once
 or not at all. After a fabric reset the first core-register access waits,
 with ``ahb_hreadyout`` low, until any handshake that the reset cut has ended
 on the core side, and is then served normally.
@@ -343,8 +351,11 @@ Bank partition boundary
 -----------------------
 
 The hardened partition ``l2s_bank`` is placed eight times. Its ports are
-registered inside it, and the top registers its side of each signal beside
-the partition.
+registered inside it. The top drives ``acc_*`` from its issue register beside
+the partition and captures ``rd_*`` beside it. The narrow control signals
+(``hold``, ``wr_hold``, ``wbq_count``, ``epoch_idle`` and the events) and the
+writeback entry cross the spine to their registers at the spine centre in one
+cycle.
 
 ======================== ===== ============================================================
 Port                     Dir   Meaning

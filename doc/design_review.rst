@@ -1,0 +1,140 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work against the
+requirements alone. Concrete cases were worked through it cycle by cycle, its
+area, track, timing and power budgets were recomputed, and only faults that
+could be shown with a failing case were kept. Rows 1 to 10 are those
+findings, and rows a to f are later findings against the plan and its first
+fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 35 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Back-to-back writes to one bank that never split, queue empty. The
+       write hold reserved an entry for every write in flight, so writes
+       issued on half the cycles (34 to 39 GB/s), and at depth 2 none issued.
+     - serious
+     - Entries are reserved only for likely splits, read from the tag flops
+       one stage early, plus one for the write the bank cannot see.
+     - ``+test=workload``, ``+test=splits``
+   * - 2
+     - A write stamped with a just-closed epoch hits a sector dirty under that
+       epoch and does not split. The walker reads the sector a cycle before
+       the write lands and cleans it, so the write's bytes never reach memory.
+     - serious
+     - The walker never claims the sector of an access in the input or lookup
+       register, rechecks the live flag and tag when it claims, and gets the
+       one-ahead merge.
+     - Murphi pipeline model, ``+test=walker``
+   * - 3
+     - A write and a release are accepted at one edge, and the write goes to a
+       clean sector of an outer bank. The write counted as done after lookup,
+       so for two cycles the sequencer saw every bank idle.
+     - serious
+     - A write stays pending until its update can have reached the sampled
+       idle report (Specification, Release sequencer).
+     - Murphi message model, ``+test=release``
+   * - 4
+     - A valid and ready pair with a register at each end of the spine. The
+       arbiter takes one head twice and pops the next entry unsent.
+     - serious
+     - Pull link. The bank reports its count, the arbiter grants one entry
+       at a time with a buffer slot reserved, and the bank sends on the grant.
+     - ``+test=writeback``
+   * - 5
+     - A split cleans new bytes of a sector allocated without a fetch, then a
+       full fill writes older bytes from memory over them.
+     - serious
+     - A fill's ``be`` must cover only bytes the tag pipeline holds invalid.
+       The bank's dirty check stays as a guard.
+     - ``+test=same_sector``, Interface, Operations
+   * - 6
+     - A core reset with writebacks outstanding. The port registers still take
+       or send one transfer, the counts step below zero and the arbiter's
+       total wraps.
+     - serious
+     - The synchronized reset gates the handshake outputs directly, an
+       acknowledge with nothing outstanding is ignored and flagged, and memory
+       drops acknowledges owed from before the reset.
+     - ``+test=core_reset``
+   * - 7
+     - A fabric reset during a core register write clears the held address
+       and data, and the core writes zero to address zero. A short reset can
+       also take an old acknowledge as a new answer.
+     - serious
+     - The held registers have no reset, the acknowledge synchronizer is
+       outside the fabric reset, and the first access after it waits for the
+       acknowledge to stay low.
+     - ``+test=fabric_reset``
+   * - 8
+     - The walker is disabled. A dirty sector of a closed epoch that no write
+       touches keeps every later release waiting.
+     - moderate
+     - The walker cannot be disabled. ``CONTROL`` holds only the starvation
+       limit.
+     - ``+test=registers``
+   * - 9
+     - The spine's busiest cut carried about 2,250 nets against 1,160 tracks
+       on M4 and M6 in a 45 um spine.
+     - serious
+     - Ingress and egress data bits placed under their own pins (about 1,580
+       nets) and a 70 um spine (about 2,470 usable tracks).
+     - top global route, ``runs/``
+   * - 10
+     - The IR-drop shares gave the top 2.0%, while the top alone can drop 1.3
+       to 2.7% at about 1.6 W/mm2, depending on how the bumps are modelled.
+     - moderate
+     - 0.5% for the bank and 2.5% for the top, with each bump modelled as
+       source points over its pad.
+     - sign-off ``ir`` at both levels
+   * - a
+     - The plan's latency table takes 10 cycles port to port in the usual
+       sense (request sampled at edge 0, response sampled at edge 10).
+     - serious
+     - The ingress register at the spine centre is merged into the ingress
+       skid buffer, so a read accepted at edge t is sampled at t + 9.
+     - ``+test=latency``
+   * - b
+     - Steady reads of one dirty sector of a closed epoch. The one idle slot
+       made by ``hold`` arrives while the next read of that sector sits in the
+       input register, so the walker is blocked for good.
+     - serious
+     - ``hold`` stays asserted, with a snapshot entry reserved, until the
+       walker's claim succeeds.
+     - ``+test=walker``
+   * - c
+     - Two writebacks of one sector are outstanding, and nothing orders them
+       in memory.
+     - serious
+     - Memory applies writebacks of one bank and sector in port order, and
+       the slice sends them in creation order.
+     - ``+test=writeback``, ``+test=same_sector``
+   * - d
+     - The tag pipeline has no way to replace a dirty sector, so a legal fill
+       mixes two addresses.
+     - serious
+     - Op 3 is an evict. It writes back the dirty bytes, cleans the sector and
+       returns a response, after which the sector may be reassigned.
+     - ``+test=same_sector``, ``+test=random``
+   * - e
+     - The asynchronous assertion of ``rst_core_n`` reached the handshake
+       gates and the synchronous resets untimed, so a port could take half a
+       transfer.
+     - serious
+     - Two plain flops follow each reset synchronizer, and the last one drives
+       the port gates and every synchronous reset.
+     - ``+test=core_reset``, ``+test=fabric_reset``
+   * - f
+     - The plan's register list has a walker enable in ``CONTROL``, against
+       the rule that the walker cannot be disabled.
+     - minor
+     - Already fixed by row 8. The register map has no such bit.
+     - ``+test=registers``

@@ -1,0 +1,582 @@
+Specification
+=============
+
+Tonguefish-L2S is the data side of one GPU L2 cache slice. It holds 64 KB as
+eight banks of 256 sectors of 32 bytes, keeps a dirty byte mask and a release
+epoch for every sector, and writes dirty data back to memory so that a release
+completes only when everything written before it in its scope has reached
+memory. Tag lookup, misses and fills stay in the neighboring tag pipeline,
+which sends requests already resolved to bank and sector.
+
+The top level ``l2s_slice`` is a horizontal spine between two rows of four
+banks. The bank is a hardened partition ``l2s_bank``, built once and placed
+eight times, and each copy contains nine 128x64 1R1W register-file macros
+(``fakeregfile_128x64`` of the ASAP7 platform). The spine carries the two
+request ports to the banks, the responses back, the writebacks out to memory,
+and the release sequencer. Everything runs on ``clk_core`` (1.06 GHz, 943.4 ps)
+except the AHB-Lite register port, which runs on ``clk_fabric`` (400 MHz,
+asynchronous). The ports, the outcome of every operation and the register map
+are given in Interface, and this document does not repeat them.
+
+Sizes below are derived from the estimates of the requirements (22,000 cells
+for a bank and 18,000 for the top) and will be replaced by synthesis figures.
+The kit's SRAM model has one typical corner only (0.7 V, 25 C, a flat 218 ps
+read and 50 ps setup and hold), so every figure that rests on SRAM timing is
+an estimate.
+
+Bank partition
+--------------
+
+Storage
+~~~~~~~
+
+Sectors 2r and 2r+1 share row r of every macro, so all nine macros take the
+same row address. Data macros 0 to 3 hold the even sectors (64 bits each) and
+macros 4 to 7 the odd ones. Macro 8 holds the dirty byte masks of both sectors
+of a row, 32 bits each with the even sector in the low half, and is written
+under its bit mask. Flops hold, for
+every sector, a dirty flag and the 4-bit tag (scope and 3-bit epoch). The mask
+word is valid only while the dirty flag is set, so the SRAMs need no
+initialization after reset.
+
+Pipeline
+~~~~~~~~
+
+One access enters per cycle and never stalls once the top has issued it.
+Edges are counted from the edge t at which the request was accepted, as in
+Interface, Read latency and throughput.
+
+======== ====================== ==========================================================
+Edge     Register loaded        Work in the cycle before the edge
+======== ====================== ==========================================================
+t + 1    issue register (top)   crossbar decision, drives ``acc_*``
+t + 2    input                  likely-split mark from the tag flops for the access on
+                                the pins
+t + 3    lookup                 flag and tag read for the access in the input register
+t + 4    data stage, SRAM       split decision, flag and tag written back, counters
+         read, counters         updated, snapshot entry claimed, SRAM read enables
+t + 5    out (``rd_*``), idle   one-ahead merge, fill mask, SRAM write of data and mask,
+         register               snapshot queue write
+======== ====================== ==========================================================
+
+Every SRAM write happens at the edge that loads the out register, and every
+SRAM read one edge earlier. The SRAM read data, the merge and the fill mask
+form the bank's critical path, about 400 ps of the 943 ps period (an estimate,
+since 218 ps of it is the SRAM model).
+
+Writes and splits
+~~~~~~~~~~~~~~~~~
+
+A write splits when its sector is dirty under a tag other than the write's
+stamped scope and epoch. The old bytes and old mask then go to the snapshot
+queue as a writeback of the old tag, and the sector keeps only the new bytes
+(mask = ``be``) under the new tag. A split reads the row at t + 4 and writes it
+at t + 5, so the queue gets the old bytes. A write that is not marked as a
+likely split needs no read. To a sector that is already dirty under its own tag
+it sets the mask bits under ``be`` (ones written under the bit mask ``be``,
+which ORs them in). To a clean sector it writes the whole mask half as ``be``.
+
+The flags and tags are read in the input stage and written back from the
+lookup stage a cycle later. When the access one ahead names the same sector,
+the lookup takes that access's new flag and tag instead of the value it read,
+so back-to-back writes to one sector see each other's tag without waiting.
+
+Fills and evicts
+~~~~~~~~~~~~~~~~
+
+A fill reads the mask at t + 4 and writes only the bytes under ``be`` that the
+merged old mask shows clean (all of ``be`` if the sector is clean). It changes
+no flag, mask or tag. The dirty check is a guard only. The tag pipeline must
+send fills whose ``be`` covers bytes it holds invalid, because after a split,
+evict or walker writeback the newest bytes are clean and a fill from memory
+may be older.
+
+An evict of a dirty sector reads it like a split, queues its bytes and mask as
+a writeback of its tag, clears the dirty flag and returns the bytes on
+``rd_*`` at t + 5, together with the queue write. An evict of a clean sector
+returns the bytes only. The tag pipeline must evict a dirty sector, and wait
+for the response, before it fills the sector with another address.
+
+One-ahead merge
+~~~~~~~~~~~~~~~
+
+The SRAM model returns the old word when a read and a write of one row share
+an edge. The access one ahead writes at the same edge at which the current
+access reads, so the out stage merges that access's written bytes and mask
+bits into the read data when both touch the same sector. The compare is made
+in the lookup stage and registered, to keep it off the critical path. Writes
+two or more ahead have already landed. Walker reads get the same merge.
+
+Snapshot queue
+~~~~~~~~~~~~~~
+
+The queue holds ``DEPTH`` entries (a parameter of ``l2s_bank``, 2 to 6,
+default 4) of 300 bits each (data 256, mask 32, sector 8, scope 1, epoch 3),
+clock-gated per entry. Entries leave in creation order through the writeback
+link described below.
+
+Since the bank never stalls after issue, entries are reserved before a write
+or evict issues. While an access is on the input pins, the bank reads its tag
+flops for it and marks it as a likely split when the sector is dirty under
+another tag (for an evict, dirty at all) or when an access ahead of it in the
+bank names the same sector. The mark travels with the access, and an access
+with the mark reads the SRAM whether or not it splits.
+
+``wr_hold`` is a bank register that the top reads in the cycle after it
+changes. When ``hold`` and ``wr_hold`` are both low, the top may load a write
+at the same edge at which the bank loads ``wr_hold`` high, and the bank cannot
+yet see it. At each edge the bank loads ``wr_hold`` high when
+
+    F − L − U − W < 1
+
+where F is ``DEPTH`` less the entries in the queue and the claim in the data
+stage, L (0 to 3) is the number of likely splits in the lookup register, the
+input register and on the input pins (a walker claim in the lookup cycle counts
+in place of the lookup's), U is 1 while ``hold`` and ``wr_hold`` are both low
+(the unseen write), and W is 1 while the walker holds a reservation. The 1 on
+the right keeps an entry for the write that the top may load after seeing
+``wr_hold`` low. In all the rule counts up to six entries ahead (three likely
+splits, the unseen write, the next write and the walker). A stream of writes
+that do not split therefore never waits while two or more entries are free, at
+any depth, and a split waits only when the queue is full in this sense. The
+testbench measures both (Design review, row 1).
+
+Drain walker
+~~~~~~~~~~~~
+
+The walker picks the lowest dirty sector whose tag is a closed epoch (a bit
+of ``closed[15:0]``) by a registered find-first over the flags and tags, and
+holds it as its candidate. It reads the candidate's flag and tag in the cycle
+before the claim. It claims in a lookup cycle in which the access there does
+not read the SRAM (no access, or a write without the likely mark), only when
+an entry is left after every reservation above, and only when no access on
+the pins or in the input or lookup register names its sector. A claim clears
+the dirty flag, reads the row at the next edge with the one-ahead merge, and
+writes the queue entry at the edge after that.
+
+The walker cannot be disabled. When its candidate has waited
+``starve_limit`` cycles (``CONTROL``, reset 32), the walker reserves a
+snapshot entry (W above), and the bank asserts ``hold`` as soon as an entry is
+free for it and keeps it asserted until the claim is done. ``hold`` stops
+every new access, so the accesses in flight leave the lookup stage within
+three cycles and the slot is the walker's. This bounds release completion
+under any traffic, including a steady stream of reads of the walker's own
+sector (Design review, row b).
+
+Counters and idle report
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of the 16 scope and epoch pairs the bank keeps a dirty-sector count
+(at most 256) and an unacknowledged-writeback count. The second can exceed 256
+by the entries still in the queue, so both counts are 9 bits wide. A write with
+a nonzero ``be`` to a clean sector adds one to the dirty count of its tag. A
+split moves one sector of the old tag from its dirty count to its writeback
+count and adds one to the dirty count of the new tag. An evict of a dirty
+sector and a walker claim move one sector from the dirty count to the writeback
+count. An acknowledge decrements the writeback count, and one that finds it at
+zero changes nothing and pulses ``err_ack``. Bit 8s + e of ``epoch_idle`` is
+set when both counts of (s, e) are zero, and is a register.
+
+Bank ports and budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's ports are listed in Interface, Bank partition boundary. The bank
+registers every port at its pin. On the top side the access, the response and
+``rst_n`` are registered beside the bank (the issue register, the response
+capture and the bank's reset flop), so those paths cross only the short wire
+between two registers. We give them 150 ps of the period outside the bank. For
+an input this covers the clock-to-output of the top's scan flop (about 100 ps
+for SDFHx1 at the slow corner in the kit's Liberty), some 20 um of wire and a
+buffer, and an allowance for skew between the top's clock branch and the
+bank's own tree. For an output the same 150 ps covers the wire, the setup of
+the top's flop (about 40 ps) and the skew, with margin.
+
+The writeback entry and the narrow control signals instead cross the spine
+in one cycle between a bank register and logic or a register at the spine
+centre, over up to 260 um of wire (about 200 ps). The bank must drive those
+outputs straight from a register at the pin, within 150 ps of its clock. Those
+inputs arrive from a register in the spine, which takes about 400 ps with the
+wire, and the bank captures them within the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 12 12
+
+   * - Ports
+     - Constraint
+     - Outside
+     - Inside
+   * - ``acc_*``, ``rst_n``
+     - input delay
+     - 150 ps
+     - 765 ps
+   * - ``rd_*``
+     - output delay
+     - 150 ps
+     - 765 ps
+   * - ``hold``, ``wr_hold``, ``wbq_count``, ``wbq_valid`` and the entry,
+       ``epoch_idle``, ``ev_split``, ``ev_walk``, ``err_ack``
+     - output delay
+     - 765 ps
+     - 150 ps
+   * - ``wbq_grant``, ``ack_*``, ``closed``, ``starve_limit``
+     - input delay
+     - 400 ps
+     - 515 ps
+
+Inside means the period less the outside part and the 28 ps setup
+uncertainty. In ``shift`` mode every port has the 10 ns period.
+
+Top level
+---------
+
+Ingress
+~~~~~~~
+
+Each request port has a two-entry skid buffer, so ``req{p}_ready`` is a
+register. The buffer's data bits are placed in the spine under their own
+north pins and its control at the spine centre. An accepted write is stamped
+with the open epoch of its scope. Each entry counts the other port's entries
+that were taken before it, for the ordering rule below.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+A 2:1 select in front of each bank's issue register chooses between the two
+ports' head requests. Requests to one bank issue in order of acceptance, and
+of two accepted at one edge port 0 goes first. A port's head waits while its
+bank shows ``hold``, or ``wr_hold`` for a write or evict, and a waiting head
+holds back the requests behind it on that port. The choice of port for each
+bank depends only on the ingress registers, so ``hold`` and ``wr_hold``, which
+come straight from the bank's registers, reach only the valid bit of the issue
+register and the ingress pops. All waiting happens before issue, so each port
+gets at most one response a cycle and responses never collide.
+
+Response path
+~~~~~~~~~~~~~
+
+The bank's ``rd_*`` is captured beside the bank and gated by ``rd_port`` into
+one of two AND-OR trees along the spine, one per port. Each tree ends in a
+merge register at the spine centre, and the merged response is registered
+again in the egress register under the north pins. The trees need no
+arbitration because at most one bank returns a response to a port in any
+cycle.
+
+Writeback link
+~~~~~~~~~~~~~~
+
+A plain valid and ready pair cannot span the spine with a register at each end
+(Design review, row 4), so the banks are drained by a pull link. The arbiter
+at the spine centre takes each bank's ``wbq_count`` straight from the bank's
+register, less a grant that it issued at the last edge and that the bank has
+not counted yet. It grants one entry a cycle, round robin, to a bank with
+entries not yet granted, and reserves a slot in its output buffer for each
+grant. The bank samples the grant at the next edge and loads the entry into
+its ``wbq_*`` registers at that edge, and the entry reaches the buffer through
+an AND-OR tree along the spine one edge later.
+
+Two grants are thus in flight (the grant register and the bank's ``wbq_*``
+registers) and one entry sits at the port. The grant does not count a pop of
+the same cycle, to keep ``wb_ready`` out of the grant loop, so the buffer has
+four entries and one bank alone drains at one entry a cycle. The arbiter
+sends nothing while 256 writebacks are unacknowledged. Entries of one bank
+leave in creation order, so two writebacks of one sector reach memory in the
+order in which they were made, and memory must apply them in port order
+(Design review, row c).
+
+Release sequencer
+~~~~~~~~~~~~~~~~~
+
+The release port registers sit at the west end of the spine. Per scope the
+sequencer keeps the open epoch and up to seven closed ones, which are all the
+live values of the 3-bit epoch. Accepted releases enter one in-order queue of
+up to 14 entries across both scopes, and ``closed[15:0]`` goes to every bank.
+``rel_ready`` is low while either scope has seven closed epochs, and during a
+core reset.
+
+A release accepted at edge r updates the scope's open epoch register at edge
+r + 1, and that register feeds the ingress stamps over the spine. Writes
+accepted at r and r + 1 are therefore stamped with the released epoch, and
+writes from r + 2 on with the new one. This is the one-cycle stamp lag of
+Interface, Release and completion.
+
+A bank's idle report lags the write that it must include. We define this lag
+once, here.
+
+    IDLE_LAG, 5 edges in the current RTL: bank input, lookup, counter update,
+    the bank's idle register, and the sequencer's idle register.
+
+The edges are counted from the edge i that loads the write into the issue
+register. The sequencer ANDs the eight banks' reports into its own idle
+register, which first includes the write at edge i + IDLE_LAG. It counts a
+write stamped (s, e) as pending from its acceptance until that edge, whether
+the write waits in the ingress buffer or not. A write counted only until its
+lookup would be missed for two cycles (Design review, row 3).
+
+A release joins the in-order queue one edge after it is accepted, when every
+write that it must wait for is already counted. The head release (s, e)
+completes when no write of (s, e) is pending and the sequencer's idle
+register shows bit 8s + e. The epoch then leaves ``closed``, and
+``rel_done_*`` pulses for one cycle from a register at the west end.
+
+Registers and clock crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``clk_fabric`` at the west end. ``ID`` lives in the
+fabric domain. Every access to a core register crosses by a four-phase
+request and acknowledge handshake with two-flop synchronizers on both sides.
+The address and data are held stable in fabric registers for the whole
+handshake and are sampled by the core only after its request synchronizer,
+so they are qualified crossings. The core's reset state is synchronized into
+the fabric domain, and a core-register access during a core reset ends with an
+ERROR response. The register map and wait states are in Interface, Registers.
+
+A fabric reset alone clears the AHB side. The held address and data have no
+reset, and the acknowledge synchronizer is outside ``rst_fabric_n``, so a
+handshake cut by the reset cannot show the core a cleared address. After a
+fabric reset the first core-register access waits, with ``ahb_hreadyout`` low,
+until the synchronized acknowledge has been low long enough to cover the core
+side's longest access and both synchronizers.
+
+Resets
+~~~~~~
+
+Each reset passes through a two-flop synchronizer with asynchronous assertion,
+then two more plain flops, so both of its edges are timed. The last plain flop
+drives every synchronous reset of the top and gates ``req{p}_ready``,
+``rel_ready`` and ``wb_valid`` directly, so no port takes a transfer while
+the logic behind it is in reset. ASAP7 scan flops have no asynchronous reset,
+so only the synchronizers use one.
+
+Each bank's ``rst_n`` is that flop registered once more beside the bank, so a
+bank enters and leaves reset one edge after the top. This is harmless because
+the first request that the top accepts after a reset reaches a bank input
+register two edges later still, and a bank's outputs in the extra cycle meet
+top logic that is already in reset. The fabric reset has the same structure
+on ``clk_fabric`` at the west end. What a reset of one domain does is given
+in Interface, Resets.
+
+Read latency
+------------
+
+A read accepted at edge t has ``rsp{p}_valid`` sampled high at edge t + 9 for
+every bank (the requirements, Physical requirements). No register is added for
+the outer banks, so each long wire has a full cycle.
+
+====== ====================== ================================ ===============================
+Edge   Register               Placed                           Longest wire before it
+====== ====================== ================================ ===============================
+t      ingress buffer         spine, under the port's pins     north pin to spine, about 90 um
+t + 1  issue register         spine, beside the bank           up to about 390 um
+t + 2  bank input             bank, at its pins                a few um
+t + 3  lookup                 bank
+t + 4  SRAM read              bank macros
+t + 5  bank out (``rd_*``)    bank, at its pins                in-bank, about 400 ps of logic
+t + 6  response capture       spine, beside the bank           a few um
+t + 7  per-port merge         spine centre                     up to about 260 um
+t + 8  egress                 spine, under the port's pins     up to about 130 um
+t + 9  sampled by the tag      outside                         spine to north pin, about 90 um
+       pipeline
+====== ====================== ================================ ===============================
+
+The 390 um wire runs from the ingress bit under the easternmost request pin
+to the far end of the west outer bank. With the platform's M6 figures (about
+12 ohm and 0.18 fF per um) it has about 4.6 kOhm and 69 fF, so two or three
+repeaters keep it well inside the cycle. The 260 um wire into the merge is
+the one that the architecture plan already gave a full cycle.
+
+Port budgets
+------------
+
+The external delays are those of the requirements, Physical requirements. The
+inside figure is the period less the external delay and the setup
+uncertainty (28 ps on ``clk_core``, 75 ps on ``clk_fabric``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Interface
+     - External
+     - Inside
+     - Path inside the slice
+   * - request in, response out
+     - 380 ps
+     - 535 ps
+     - north pin over the north bank on M7, about 90 um, to or from a register
+       in the spine
+   * - writeback out, ``wb_ready`` and acknowledge in
+     - 470 ps
+     - 445 ps
+     - south pin over the south bank, then to the output buffer at the spine
+       centre
+   * - release
+     - 520 ps
+     - 395 ps
+     - west pins to registers at the spine's west end
+   * - AHB-Lite (``clk_fabric``)
+     - 1.25 ns
+     - 1.175 ns
+     - west pins to the AHB slave at the west end
+
+Every input and output has a minimum delay of zero, against the 8 ps hold
+uncertainty.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The macro is 8.36 x 33.6 um, or 12.36 x 37.6 = 464.7 um2 with its 2 um halo,
+and the nine take 4,180 um2. For the cells we follow the requirements'
+estimate of 22,000. About 4,400 of them are flops (1,280 for flags and tags,
+1,200 for the snapshot queue, some 1,500 in the pipeline and port registers,
+and 290 in the counters), at 0.36 um2 each as SDFHx1, or 1,600 um2. The other
+17,600 cells at about 0.11 um2 add 1,950 um2, and with repair buffers we
+expect about 3,600 um2. At 56% of the area left by the macros and halos
+(the requirements, Physical requirements) the bank needs
+3,600 / 0.56 + 4,180 = 10,610 um2. We take 124 x 86 um (10,664 um2), which
+puts the estimated cells at 55.5%. The cell area is an estimate until
+synthesis, and the outline is fixed at RTL freeze.
+
+The snapshot queue depth moves the cell area most, by about 150 um2 an entry
+(300 flops and their select and gating). In the fixed outline the utilization
+would be as follows.
+
+======= ================= ============
+DEPTH   cell area (um2)   utilization
+======= ================= ============
+2       3,300             51%
+4       3,600             56%
+6       3,900             60%
+======= ================= ============
+
+The nine macros sit in one row along the bank's far edge, 9 x 12.36 = 111.2 um
+of the 124 um width and 37.6 um of the height. They are placed in mirrored
+pairs (MY beside R0) so that two pin edges share each channel, with the mask
+macro in the middle. Their pins are on M4 and they block M1 to M4 only, so pin
+escapes climb to M5 in the channels and over the macros. The lookup logic, flag
+and tag flops and counters fill the centre of the remaining 48.4 um band, and
+the snapshot queue and port registers lie along the edge that faces the spine.
+All 944 bank pins are on that edge, on M5, which offers 2,583 tracks over 124
+um (2.7 tracks a pin).
+
+Slice
+~~~~~
+
+Four banks make a row, with 8 um plain channels between them (the limit is
+10 um). The north row is placed R0 and the south row MX, so every bank's pin
+edge faces the spine. The spine is 70 um tall and holds all the top logic and
+the horizontal buses. With a 3 um margin at each edge the slice is
+4 x 124 + 3 x 8 + 6 = 526 um wide and 2 x 86 + 70 + 6 = 248 um tall, which is
+130,450 um2 and 2.1:1.
+
+The spine's height is set by its tracks, not by its cells. The busiest cut,
+beside the spine centre, serves four banks and carries the nets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Nets across the busiest cut
+     - Count
+   * - request buses outward, 2 x 312
+     - 624
+   * - response buses inward after the per-port merge, 2 x 266
+     - 532
+   * - writeback head inward, merged like a response (one grant at a time)
+     - 301
+   * - control (``hold``, ``wr_hold``, ``wbq_count``, grants, acknowledges,
+       ``closed``, idle reports, events, reset, scan)
+     - about 120
+   * - Total
+     - about 1,580
+
+The horizontal layers over a 70 um spine, at the pitches of the kit's
+technology LEF, give the tracks below. M2 is counted at half because cell pins
+and local wiring take much of it, and we expect 70% of the total to be usable
+after power straps, vias and pin access.
+
+===================== ========== ================
+Layer                 Pitch      Tracks in 70 um
+===================== ========== ================
+M2 (at half)          36 nm      972
+M4                    48 nm      1,458
+M6                    64 nm      1,093
+Total                            3,523
+Usable at 70%                    about 2,470
+===================== ========== ================
+
+The cut then uses about 64% of the usable tracks. The top's global route must
+show no overflow in the spine (Design review, row 9).
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Request and response pins sit on the north edge above the two middle banks
+and reach the spine over the north row on M7. Writeback and acknowledge pins
+sit on the south edge above the two middle banks of the south row in the same
+way. Release, AHB-Lite, clocks, resets and scan enter the spine at its west
+end. The pin counts are in Integration notes, Pins.
+
+============== ================= ================
+Level          Signal routing    Power
+============== ================= ================
+``l2s_bank``   M1 to M6          M1, M5, M6
+``l2s_slice``  M1 to M7          M7, M8, M9
+============== ================= ================
+
+M8 and M9 carry power only. Over the banks the top has M7 alone for signals.
+
+Clocking
+--------
+
+``clk_core`` enters at the west end of the spine and runs along it to a root
+at the centre. From the root it branches to each bank's clock pin and to the
+spine registers, balanced against each bank's own insertion delay. Inside the
+bank, the macros get an early branch about 50 ps ahead of the flops that drive
+them. The flops' clock-to-output alone then covers the 50 ps SRAM input hold,
+which would otherwise take buffers on some 1,300 macro inputs, and the SRAM's
+read data starts earlier into the critical path. Setup into the macros loses
+the 50 ps and has room for it.
+
+``clk_fabric`` clocks only the AHB side at the west end and is asynchronous to
+``clk_core``. Every crossing between the two is a synchronizer or a qualified
+crossing (see Registers and clock crossing). Clock gates use one ICG wrapper
+whose test enable is ``scan_en``, so every gated register shifts in ``shift``
+mode.
+
+Power grid
+----------
+
+The bank's grid uses the cells' M1 rails and straps on M5 and M6, with its
+supply pins on M6. The macros' M4 supply stripes meet the M5 straps over
+them. The top adds M7 straps over the banks, which land on the banks' M6
+pins, and an M8 and M9 mesh fed at the bump positions. Each bump is modelled
+as source points spread over its pad, not as one point.
+
+The static drop may be 3% of the supply per rail. The bank gets 0.5% and the
+top 2.5% (3.5 mV and 17.5 mV of the 0.7 V nominal supply), because the drops
+add and the top's long path from the bumps dominates (Design review, row
+10). Each macro is taken at 1.2 mW, so the macros draw 86 mW. The slice is
+estimated at 0.15 to 0.2 W in all, or 1.2 to 1.5 W/mm2 over its
+0.130 mm2. These power figures are estimates until the sustained workload
+gives the activity.
+
+Modes and scan
+--------------
+
+================ =========== ================ ================
+Mode             ``scan_en`` ``clk_core``     ``clk_fabric``
+================ =========== ================ ================
+``func``         0           943.4 ps         2.5 ns
+``shift``        1           10 ns            10 ns
+================ =========== ================ ================
+
+The design is full scan. Each bank has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``) of about 1,100 flops at the estimated flop count. The slice
+has 40 chains. Chains 4b to 4b + 3 run through bank b, chains 32 to 38 through
+the top's core registers and chain 39 through its fabric registers. The RTL
+declares the scan ports at both levels and ties ``scan_out`` low, and the
+chains are stitched after synthesis.

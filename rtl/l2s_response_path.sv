@@ -1,0 +1,144 @@
+// Response crossbar from the eight banks to the two response ports. Each bank's
+// response is captured beside the bank, merged per port by an AND-OR tree into a
+// register at the spine centre, and registered again under the north pins. All
+// waiting happens before issue, so at most one bank answers a port in a cycle.
+module l2s_response_path (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [7:0]    rd_valid,
+  input  logic [7:0]    rd_port,
+  input  logic [63:0]   rd_id,
+  input  logic [2047:0] rd_data,
+
+  output logic [1:0]    rsp_valid,
+  output logic [15:0]   rsp_id,
+  output logic [511:0]  rsp_rdata
+);
+
+  logic [7:0]         capture_valid;
+  logic [7:0]         capture_port;
+  logic [7:0][7:0]    capture_id;
+  logic [7:0][255:0]  capture_data;
+
+  logic [1:0]         merge_valid;
+  logic [1:0][7:0]    merge_id;
+  logic [1:0][255:0]  merge_data;
+
+  logic [1:0]         egress_valid;
+
+  // Capture beside each bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= '0;
+    end else begin
+      capture_valid <= rd_valid;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_capture
+    logic         gated_clk;
+    logic         port_q;
+    logic [7:0]   id_q;
+    logic [255:0] data_q;
+
+    l2s_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_valid[b]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      port_q <= rd_port[b];
+      id_q <= rd_id[8*b +: 8];
+      data_q <= rd_data[256*b +: 256];
+    end
+
+    assign capture_port[b] = port_q;
+    assign capture_id[b] = id_q;
+    assign capture_data[b] = data_q;
+  end
+
+  // Merge per port at the spine centre
+  for (genvar port = 0; port < 2; port++) begin : g_merge
+    logic [7:0]   select;
+    logic [7:0]   id;
+    logic [255:0] data;
+    logic         gated_clk;
+    logic [7:0]   id_q;
+    logic [255:0] data_q;
+
+    assign select = capture_valid & (port == 1 ? capture_port : ~capture_port);
+
+    always_comb begin
+      id = '0;
+      data = '0;
+      for (int b = 0; b < 8; b++) begin
+        id = id | (capture_id[b] & {8{select[b]}});
+        data = data | (capture_data[b] & {256{select[b]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        merge_valid[port] <= 1'b0;
+      end else begin
+        merge_valid[port] <= |select;
+      end
+    end
+
+    l2s_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|select),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      id_q <= id;
+      data_q <= data;
+    end
+
+    assign merge_id[port] = id_q;
+    assign merge_data[port] = data_q;
+
+    a_one_response: assert property (@(posedge clk) disable iff (!rst_n)
+      (select & (select - 8'd1)) == 8'd0);
+  end
+
+  // Egress under the north pins
+  for (genvar port = 0; port < 2; port++) begin : g_egress
+    logic         gated_clk;
+    logic [7:0]   id_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        egress_valid[port] <= 1'b0;
+      end else begin
+        egress_valid[port] <= merge_valid[port];
+      end
+    end
+
+    l2s_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (merge_valid[port]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      id_q <= merge_id[port];
+      data_q <= merge_data[port];
+    end
+
+    assign rsp_id[8*port +: 8] = id_q;
+    assign rsp_rdata[256*port +: 256] = data_q;
+  end
+
+  // The valid bits fall with the reset itself and not an edge later.
+  assign rsp_valid = egress_valid & {2{rst_n}};
+
+endmodule

@@ -1,0 +1,249 @@
+// Writeback arbiter for the eight banks' snapshot queues. It grants one entry a
+// cycle, round-robin over banks with entries not yet granted, and reserves a slot
+// in its output buffer at the spine centre for each grant. The granted bank sends
+// the entry on the next edge, and it reaches the buffer one edge later. It also
+// registers the memory acknowledge and passes it to the bank that it names.
+module l2s_wb_arbiter (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [23:0]   wbq_count,
+  output logic [7:0]    wbq_grant,
+  input  logic [7:0]    wbq_valid,
+  input  logic [63:0]   wbq_sector,
+  input  logic [7:0]    wbq_scope,
+  input  logic [23:0]   wbq_epoch,
+  input  logic [255:0]  wbq_mask,
+  input  logic [2047:0] wbq_data,
+
+  output logic          wb_valid,
+  input  logic          wb_ready,
+  output logic [2:0]    wb_bank,
+  output logic [7:0]    wb_sector,
+  output logic          wb_scope,
+  output logic [2:0]    wb_epoch,
+  output logic [31:0]   wb_mask,
+  output logic [255:0]  wb_data,
+
+  input  logic          wb_ack_valid,
+  input  logic [2:0]    wb_ack_bank,
+  input  logic          wb_ack_scope,
+  input  logic [2:0]    wb_ack_epoch,
+  output logic [7:0]    ack_valid,
+  output logic          ack_scope,
+  output logic [2:0]    ack_epoch
+);
+
+  // Two grants are in flight (grant register and the bank's wbq registers) and
+  // one entry is at the port. The grant does not count a pop of the same cycle,
+  // which keeps wb_ready out of the grant loop, so one more entry is needed for
+  // a bank draining alone at one entry a cycle.
+  localparam int DEPTH = 4;
+  localparam logic [8:0] LIMIT = 9'd256;
+
+  logic [7:0]       sending;
+  logic [2:0]       sending_bank;
+  logic [2:0]       last_bank;
+  logic [7:0]       available;
+  logic [2:0]       reserved;
+  logic [7:0]       grant_next;
+  logic [2:0]       grant_bank;
+
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [1:0]       write_slot;
+  logic [3:0]       head_select;
+  logic             write;
+  logic             pop;
+  logic             valid_q;
+  logic [8:0]       outstanding;
+  logic [8:0]       outstanding_next;
+  logic             acknowledged;
+
+  logic [3*DEPTH-1:0]   entry_bank;
+  logic [8*DEPTH-1:0]   entry_sector;
+  logic [DEPTH-1:0]     entry_scope;
+  logic [3*DEPTH-1:0]   entry_epoch;
+  logic [32*DEPTH-1:0]  entry_mask;
+  logic [256*DEPTH-1:0] entry_data;
+
+  logic [7:0]   in_sector;
+  logic         in_scope;
+  logic [2:0]   in_epoch;
+  logic [31:0]  in_mask;
+  logic [255:0] in_data;
+
+  // Grant
+  // A grant issued at the last edge has not reached the bank's count yet.
+  for (genvar b = 0; b < 8; b++) begin : g_available
+    assign available[b] = wbq_count[3*b +: 3] > {2'b00, wbq_grant[b]};
+  end
+
+  assign reserved = count + {2'b00, |wbq_grant} + {2'b00, |sending};
+
+  always_comb begin
+    logic [2:0] bank;
+    logic       found;
+    grant_next = '0;
+    grant_bank = last_bank;
+    found = 1'b0;
+    for (int step = 1; step <= 8; step++) begin
+      bank = last_bank + 3'(step);
+      if (!found && available[bank]) begin
+        grant_next[bank] = 1'b1;
+        grant_bank = bank;
+        found = 1'b1;
+      end
+    end
+    if (reserved >= 3'(DEPTH)) begin
+      grant_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbq_grant <= '0;
+      sending <= '0;
+      sending_bank <= 3'd0;
+      last_bank <= 3'd7;
+    end else begin
+      wbq_grant <= grant_next;
+      sending <= wbq_grant;
+      // While wbq_grant is set, last_bank is the bank that it names.
+      sending_bank <= last_bank;
+      if (grant_next != 8'd0) begin
+        last_bank <= grant_bank;
+      end
+    end
+  end
+
+  // Entry from the sending bank
+  always_comb begin
+    in_sector = '0;
+    in_scope = 1'b0;
+    in_epoch = '0;
+    in_mask = '0;
+    in_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      in_sector = in_sector | (wbq_sector[8*b +: 8] & {8{sending[b]}});
+      in_scope = in_scope | (wbq_scope[b] & sending[b]);
+      in_epoch = in_epoch | (wbq_epoch[3*b +: 3] & {3{sending[b]}});
+      in_mask = in_mask | (wbq_mask[32*b +: 32] & {32{sending[b]}});
+      in_data = in_data | (wbq_data[256*b +: 256] & {256{sending[b]}});
+    end
+  end
+
+  // Output buffer
+  assign write = |sending;
+  assign pop = wb_valid & wb_ready;
+  assign count_next = count + {2'b00, write} - {2'b00, pop};
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         load;
+    logic         gated_clk;
+    logic [2:0]   bank_q;
+    logic [7:0]   sector_q;
+    logic         scope_q;
+    logic [2:0]   epoch_q;
+    logic [31:0]  mask_q;
+    logic [255:0] data_q;
+
+    assign load = write && write_slot == entry;
+
+    l2s_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      bank_q <= sending_bank;
+      sector_q <= in_sector;
+      scope_q <= in_scope;
+      epoch_q <= in_epoch;
+      mask_q <= in_mask;
+      data_q <= in_data;
+    end
+
+    assign entry_bank[3*entry +: 3] = bank_q;
+    assign entry_sector[8*entry +: 8] = sector_q;
+    assign entry_scope[entry] = scope_q;
+    assign entry_epoch[3*entry +: 3] = epoch_q;
+    assign entry_mask[32*entry +: 32] = mask_q;
+    assign entry_data[256*entry +: 256] = data_q;
+  end
+
+  // Unacknowledged writebacks
+  // An acknowledge with nothing outstanding is left to the bank to report.
+  assign acknowledged = |ack_valid;
+  assign outstanding_next = outstanding + {8'd0, pop} - {8'd0, acknowledged && outstanding != 9'd0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 3'd0;
+      write_slot <= 2'd0;
+      head_select <= 4'b0001;
+      valid_q <= 1'b0;
+      outstanding <= 9'd0;
+    end else begin
+      count <= count_next;
+      if (write) begin
+        write_slot <= write_slot + 2'd1;
+      end
+      if (pop) begin
+        head_select <= {head_select[2:0], head_select[3]};
+      end
+      valid_q <= count_next != 3'd0 && outstanding_next != LIMIT;
+      outstanding <= outstanding_next;
+    end
+  end
+
+  // Writeback port
+  // The read pointer is one-hot, so that the output select is a plain AND-OR.
+  assign wb_valid = valid_q & rst_n;
+
+  always_comb begin
+    wb_bank = '0;
+    wb_sector = '0;
+    wb_scope = 1'b0;
+    wb_epoch = '0;
+    wb_mask = '0;
+    wb_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      wb_bank = wb_bank | (entry_bank[3*entry +: 3] & {3{head_select[entry]}});
+      wb_sector = wb_sector | (entry_sector[8*entry +: 8] & {8{head_select[entry]}});
+      wb_scope = wb_scope | (entry_scope[entry] & head_select[entry]);
+      wb_epoch = wb_epoch | (entry_epoch[3*entry +: 3] & {3{head_select[entry]}});
+      wb_mask = wb_mask | (entry_mask[32*entry +: 32] & {32{head_select[entry]}});
+      wb_data = wb_data | (entry_data[256*entry +: 256] & {256{head_select[entry]}});
+    end
+  end
+
+  // Acknowledge input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_valid <= '0;
+    end else begin
+      ack_valid <= {7'd0, wb_ack_valid} << wb_ack_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_scope <= wb_ack_scope;
+    ack_epoch <= wb_ack_epoch;
+  end
+
+  // Checks
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(write && !pop && count == 3'(DEPTH)));
+
+  for (genvar b = 0; b < 8; b++) begin : g_check
+    a_grant_counted: assert property (@(posedge clk) disable iff (!rst_n)
+      !wbq_grant[b] || wbq_count[3*b +: 3] != 3'd0);
+    a_entry_sent: assert property (@(posedge clk) disable iff (!rst_n)
+      wbq_valid[b] == sending[b]);
+  end
+
+endmodule
