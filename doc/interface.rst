@@ -342,7 +342,13 @@ and served normally.
 ``rst_fabric_n`` clears the AHB-Lite side alone, and the core registers keep
 their values. The fabric logic leaves reset four edges of ``clk_fabric``
 after ``rst_fabric_n`` rises (five when the synchronizer resolves late), and
-an address phase before then is ignored with ``ahb_hreadyout`` high. A core-register access cut by a fabric reset takes effect once
+an address phase before then is ignored with ``ahb_hreadyout`` high. The
+fabric logic is held in reset from just after the second rising edge of
+``clk_fabric`` that follows the fall of ``rst_fabric_n``, so an address phase
+sampled at the first or second such edge is still taken, and a write then
+stores the ``ahb_hwdata`` driven in its data phase. A master that is
+reset by the same signal drives IDLE, so this only matters for a master on
+another reset. A core-register access cut by a fabric reset takes effect once
 or not at all. After a fabric reset the first core-register access waits,
 with ``ahb_hreadyout`` low, until any handshake that the reset cut has ended
 on the core side, and is then served normally.

@@ -146,13 +146,16 @@ Drain walker
 
 The walker picks the lowest dirty sector whose tag is a closed epoch (a bit
 of ``closed[15:0]``) by a registered find-first over the flags and tags, and
-holds it as its candidate. It reads the candidate's flag and tag in the cycle
-before the claim. It claims in a lookup cycle in which the access there does
-not read the SRAM (no access, or a write without the likely mark), only when
-an entry is left after every reservation above, and only when no access on
-the pins or in the input or lookup register names its sector. A claim clears
-the dirty flag, reads the row at the next edge with the one-ahead merge, and
-writes the queue entry at the edge after that.
+holds it as its candidate. It reads the candidate's flag and tag, and
+decides, in the cycle before the claim. It claims in a lookup cycle in which
+the access there does not read the SRAM (no access, or a write without the
+likely mark), only when an entry is left after every reservation above, and
+only when, in the deciding cycle, no access on the pins or in the input or
+lookup register names its sector and the walker is not claiming it already.
+In the claim cycle those accesses stand one stage further on (input, lookup
+and data stage), so no update of the flag or tag falls between the read and
+the claim. A claim clears the dirty flag, reads the row at the next edge with
+the one-ahead merge, and writes the queue entry at the edge after that.
 
 The walker cannot be disabled. When its candidate has waited
 ``starve_limit`` cycles (``CONTROL``, reset 32), the walker reserves a

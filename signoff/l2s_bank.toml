@@ -24,3 +24,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement, and the RTL ties scan_out low"
+
+# Port budgets of the partition
+# The top registers acc_* and rd_* beside the bank and the rest at the spine centre; every
+# port leaves 150 ps outside except hold and wr_hold, which feed the top's issue decision.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "hold"
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "wr_hold"
+output_ns = [0.0, 0.6]

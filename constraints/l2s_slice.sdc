@@ -1,0 +1,129 @@
+# l2s_slice constraints (ps, fF)
+
+# Mode
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "l2s_slice.sdc: unknown mode $mode"
+}
+
+# Core clock
+set core_period [expr {$mode eq "func" ? 943.4 : 10000.0}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Fabric clock
+set fabric_period [expr {$mode eq "func" ? 2500.0 : 10000.0}]
+create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
+set_clock_uncertainty -setup 75 [get_clocks clk_fabric]
+set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeregfile macros have a typical view only, so they get 10% wherever they are timed flat.
+set regfile_cells [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $regfile_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $regfile_cells
+    set_timing_derate -late 1.10 -cell_delay $regfile_cells
+}
+
+# Scan enable
+# scan_en is held low in func and high in shift. The chains' SI checks have no condition on
+# SE, so the flow's hold repair still sees them in func.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# Request ports
+set request_inputs [get_ports {req0_* req1_*} -filter "direction == input"]
+set request_outputs [get_ports {req0_ready req1_ready}]
+set_input_delay {*}$core_outside -max 380 $request_inputs
+set_input_delay {*}$core_outside -min 0 $request_inputs
+set_output_delay {*}$core_outside -max 380 $request_outputs
+set_output_delay {*}$core_outside -min 0 $request_outputs
+
+# Response ports
+set response_outputs [get_ports {rsp0_* rsp1_*}]
+set_output_delay {*}$core_outside -max 380 $response_outputs
+set_output_delay {*}$core_outside -min 0 $response_outputs
+
+# Writeback and acknowledge ports
+set writeback_inputs [get_ports {wb_ready wb_ack_*}]
+set writeback_outputs [get_ports wb_* -filter "direction == output"]
+set_input_delay {*}$core_outside -max 470 $writeback_inputs
+set_input_delay {*}$core_outside -min 0 $writeback_inputs
+set_output_delay {*}$core_outside -max 470 $writeback_outputs
+set_output_delay {*}$core_outside -min 0 $writeback_outputs
+
+# Release ports
+set release_inputs [get_ports {rel_valid rel_scope}]
+set release_outputs [get_ports {rel_ready rel_done_*}]
+set_input_delay {*}$core_outside -max 520 $release_inputs
+set_input_delay {*}$core_outside -min 0 $release_inputs
+set_output_delay {*}$core_outside -max 520 $release_outputs
+set_output_delay {*}$core_outside -min 0 $release_outputs
+
+# AHB-Lite port
+set register_inputs [get_ports ahb_* -filter "direction == input"]
+set register_outputs [get_ports ahb_* -filter "direction == output"]
+set_input_delay {*}$fabric_outside -max 1250 $register_inputs
+set_input_delay {*}$fabric_outside -min 0 $register_inputs
+set_output_delay {*}$fabric_outside -max 1250 $register_outputs
+set_output_delay {*}$fabric_outside -min 0 $register_outputs
+
+# Scan ports
+# Chains 0 to 38 shift on clk_core and chain 39 on clk_fabric. In shift the tester gets half of
+# each period. The scan ports carry nothing in func, so there they count from the edge itself.
+set scan_share [expr {$mode eq "shift" ? 0.5 : 0.0}]
+set core_scan_inputs [get_ports {scan_in[*]}]
+set core_scan_inputs [lsearch -all -inline -not -exact $core_scan_inputs [get_ports {scan_in[39]}]]
+set core_scan_outputs [get_ports {scan_out[*]}]
+set core_scan_outputs [lsearch -all -inline -not -exact $core_scan_outputs [get_ports {scan_out[39]}]]
+set_input_delay {*}$core_outside -max [expr {$core_period * $scan_share}] $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max [expr {$core_period * $scan_share}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_in[39]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_out[39]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
+
+# Resets
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$fabric_outside 0 [get_ports rst_fabric_n]
+
+# rst_core_n and rst_fabric_n are asynchronous. Each reaches only the clear pins of its own
+# two-flop synchronizer at the west end of the spine, so the wire from the pin is bounded to
+# half of its clock's period in place of a budget, and its hold check is dropped because the
+# synchronizer resolves the deassertion.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 470
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_fabric_n] 1250
+set_false_path -hold -from [get_ports rst_fabric_n]
+
+# AHB-Lite crossing
+# clk_core and clk_fabric are asynchronous. A core register access crosses by a four-phase
+# request and acknowledge, each through a two-flop synchronizer, and the held address, write
+# data and read data stay stable for at least two cycles of the receiving clock before they are
+# sampled. Every path between the clocks is bounded to one core period, which covers that
+# margin, and has no hold check because the handshake orders the transfers.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core] 943.4
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric] 943.4
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]

@@ -1,0 +1,53 @@
+# Scan flops in place of plain ones, sourced by the place stage
+#
+# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same QN output, so the
+# logic needs no inverter. SE goes to scan_en. SI stays open until the chains are stitched in
+# placement order.
+
+set block [ord::get_db_block]
+set tech_db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Flops
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQN(x\d+_ASAP7_75t_\w+)$} $master_name -> variant]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$tech_db findMaster SDFH$variant] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# Clock gate test enables
+# Synthesis ties SE low on the gates it adds. In shift every gate must pass the clock. The tie
+# cells left without loads go when the chains are stitched.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+      incr gates
+    }
+  }
+}
+
+set left [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF|^DLL|^DHL}]]
+puts "scan swap: $swapped flops replaced, $gates clock gates joined to scan_en, $left other registers left"
+if {$left > 0} {
+  error "registers without a scan twin remain"
+}

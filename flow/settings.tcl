@@ -1,0 +1,98 @@
+# ASAP7 settings shared by every stage of the bank flow
+
+set design l2s_bank
+set out_dir $::env(OUT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_source_dir $platform_dir/lib/NLDM
+set lib_dir $out_dir/lib
+file mkdir $lib_dir
+
+# Physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour {L R SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_name fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_name.lef
+set macro_lib $lib_source_dir/$macro_name.lib
+
+# Vt flavours
+# Synthesis takes its flops from the first one.
+set vt_flavours {LVT RVT SLVT}
+
+# Liberty for one corner (SS, TT or FF), as run-time copies because the kit ships most of them gzipped
+proc corner_libs {corner} {
+  global lib_source_dir lib_dir vt_flavours
+  set libs {}
+  foreach vt $vt_flavours {
+    foreach source [list \
+        asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+      set copy $lib_dir/[file rootname $source]
+      if {[file extension $source] ne ".gz"} {
+        set copy $lib_dir/$source
+      }
+      if {![file exists $copy]} {
+        if {[file extension $source] eq ".gz"} {
+          exec gzip -dc $lib_source_dir/$source > $copy.tmp
+        } else {
+          file copy -force $lib_source_dir/$source $copy.tmp
+        }
+        file rename -force $copy.tmp $copy
+      }
+      lappend libs $copy
+    }
+  }
+  return $libs
+}
+
+# Corner
+# Synthesis and placement run at SS (0.63 V, 100 C). The SRAM has a typical view only.
+set corner SS
+
+# Cells kept out of mapping and repair
+# The platform bars the xp and x1p sizes. DFFHQx4 has no scan twin, and no scan flop has an
+# asynchronous reset, so synthesis must map every register to DFFHQN, which the place stage
+# turns into SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+
+# Cells the flow inserts
+set clock_gate ICGx1_ASAP7_75t_R
+set tie_high TIEHIx1_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# Floorplan
+# The utilization target holds for the placed bank, so the die allows for the cell area that
+# repair adds at placement (1.7% over the scan netlist in the first placed run). The clock
+# tree and the SRAM hold buffers come on top. The slice outline gives the bank's aspect
+# ratio (width over height).
+set utilization 0.56
+set repair_growth 1.02
+set aspect_ratio 1.44
+set macro_halo 2.0
+set core_margin 1.08
+
+# Power grid
+# The M5 strap pitch is short enough for a VDD and VSS pair to land on the rows of every channel
+# between macros, which the floorplan checks.
+set strap_pitch 3.78
+set strap_pair_width 0.312
+
+# Placement
+# PLACE_MODE=ci legalizes without timing repair. The latencies stand in for the clock tree until
+# it is built.
+set sdc_file constraints/l2s_bank.sdc
+set place_mode full
+if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) ne ""} {
+  set place_mode $::env(PLACE_MODE)
+}
+set place_density 0.65
+set setup_margin 0
+set clock_latency 250
+set gate_latency 150

@@ -1,0 +1,49 @@
+# Slice power grid: openroad -exit flow/slice_pdn.tcl, with OUT_DIR set by flow/slice.mk
+
+source flow/settings.tcl
+read_db $out_dir/2_floorplan.odb
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine and mesh
+# Rails and M5 straps feed the spine's cells. M6 straps in the spine are kept few because the
+# spine's horizontal buses need its M6 tracks. M7 runs over the whole die, over the banks too,
+# and the M8 and M9 mesh above it takes the bumps.
+define_pdn_grid -name slice -voltage_domains CORE -pins M9
+add_pdn_stripe -grid slice -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid slice -layers {M1 M2}
+add_pdn_connect -grid slice -layers {M2 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# The kit's deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen's default
+# arrays leave, so both connections get an explicit cut pitch.
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice -layers {M7 M8}
+add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Banks
+# Each bank's supply pins are its M6 straps, which the M7 straps above cross.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells l2s_bank -halo {0 0 0 0}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# M8 and M9 have no resistance in the platform, which stops the power analysis (PSM-0021).
+# They get the values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Checks and database
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $out_dir/3_pdn.odb

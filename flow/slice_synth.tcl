@@ -1,0 +1,72 @@
+# Slice synthesis: yosys -c flow/slice_synth.tcl, with OUT_DIR, RTL_FILES and BANK_LIB set by flow/slice.mk
+
+yosys -import
+source flow/settings.tcl
+set design l2s_slice
+
+# The reset synchronizers are the only registers with an asynchronous clear.
+set dont_use [lsearch -all -inline -not -exact $dont_use DFFASR*]
+
+# Cell libraries as black boxes
+set libs [corner_libs $corner]
+foreach lib $libs {
+  read_liberty -lib $lib
+}
+
+# The bank is read from its abstract's Liberty, so the top sees exactly the pins of the placed block.
+# The bank's own files are parsed with the rest, so its SRAM cell must be known too.
+read_liberty -lib $::env(BANK_LIB)
+read_liberty -lib $macro_lib
+
+# RTL
+read_slang --top $design --blackboxed-module l2s_bank {*}$::env(RTL_FILES)
+
+# slang hands every parameter of the bank, local ones too, to each black-box instance. The
+# abstract's cell has none, and the top sets none, so they are taken off.
+set bank_cells [tee -q -s result.string dump $design/t:l2s_bank]
+foreach {match name} [regexp -all -inline {parameter \\(\S+)} $bank_cells] {
+  setparam -unset $name $design/t:l2s_bank
+}
+hierarchy -check -top $design
+
+# Generic synthesis
+# The RTL's assertions are for simulation only.
+chformal -remove
+synth -top $design -flatten -noabc
+opt -purge
+
+# Registers keep the names of the RTL signals they drive, so that timing reports name them.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# Registers
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty [lsearch -inline -glob $libs *SEQ_[lindex $vt_flavours 0]_*] {*}$dont_use_args
+opt
+setundef -zero
+
+# Logic mapped for delay at the clock period
+set constraints_file $out_dir/abc.constr
+set constraints [open $constraints_file w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.9"
+close $constraints
+set liberty_args {}
+foreach lib $libs {
+  lappend liberty_args -liberty $lib
+}
+abc -D 943 -constr $constraints_file {*}$liberty_args {*}$dont_use_args \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# Netlist clean-up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_high H -locell $tie_low L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# Reports and netlist
+tee -o $out_dir/synth_stat.txt stat {*}$liberty_args -liberty $::env(BANK_LIB)
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -1,0 +1,2713 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of l2s_slice.
+// Every task is inlined by Verilator where it is called, so loops are kept rolled and
+// long procedures run in one service process each, to keep the build short.
+module l2s_slice_tb;
+  import l2s_tb_pkg::*;
+
+  // run setup
+  real period_ns = 0.9434;
+  real fabric_period_ns = 2.5;
+  string test_name = "";
+  string case_name = "random_a";
+  int unsigned seed = 1;
+  int trace_bank = -1;
+  int trace_sector = -1;
+  longint watchdog_edges = 20000;
+  bit started = 1'b0;
+
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fabric_n = 1'b0;
+
+  // request and response ports
+  logic req_valid [2];
+  logic req_ready [2];
+  logic [1:0] req_op [2];
+  logic [2:0] req_bank [2];
+  logic [7:0] req_sector [2];
+  logic req_scope [2];
+  logic [7:0] req_id [2];
+  logic [31:0] req_be [2];
+  logic [255:0] req_wdata [2];
+  logic rsp_valid [2];
+  logic [7:0] rsp_id [2];
+  logic [255:0] rsp_rdata [2];
+
+  // writeback and acknowledge ports
+  logic wb_valid;
+  logic wb_ready;
+  logic [2:0] wb_bank;
+  logic [7:0] wb_sector;
+  logic wb_scope;
+  logic [2:0] wb_epoch;
+  logic [31:0] wb_mask;
+  logic [255:0] wb_data;
+  logic wb_ack_valid;
+  logic [2:0] wb_ack_bank;
+  logic wb_ack_scope;
+  logic [2:0] wb_ack_epoch;
+
+  // release ports
+  logic rel_valid;
+  logic rel_ready;
+  logic rel_scope;
+  logic rel_done_valid;
+  logic rel_done_scope;
+  logic [2:0] rel_done_epoch;
+
+  // register port
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  logic scan_en;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  l2s_slice dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .rst_fabric_n(rst_fabric_n),
+    .req0_valid(req_valid[0]),
+    .req0_ready(req_ready[0]),
+    .req0_op(req_op[0]),
+    .req0_bank(req_bank[0]),
+    .req0_sector(req_sector[0]),
+    .req0_scope(req_scope[0]),
+    .req0_id(req_id[0]),
+    .req0_be(req_be[0]),
+    .req0_wdata(req_wdata[0]),
+    .req1_valid(req_valid[1]),
+    .req1_ready(req_ready[1]),
+    .req1_op(req_op[1]),
+    .req1_bank(req_bank[1]),
+    .req1_sector(req_sector[1]),
+    .req1_scope(req_scope[1]),
+    .req1_id(req_id[1]),
+    .req1_be(req_be[1]),
+    .req1_wdata(req_wdata[1]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_id(rsp_id[0]),
+    .rsp0_rdata(rsp_rdata[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_id(rsp_id[1]),
+    .rsp1_rdata(rsp_rdata[1]),
+    .wb_valid(wb_valid),
+    .wb_ready(wb_ready),
+    .wb_bank(wb_bank),
+    .wb_sector(wb_sector),
+    .wb_scope(wb_scope),
+    .wb_epoch(wb_epoch),
+    .wb_mask(wb_mask),
+    .wb_data(wb_data),
+    .wb_ack_valid(wb_ack_valid),
+    .wb_ack_bank(wb_ack_bank),
+    .wb_ack_scope(wb_ack_scope),
+    .wb_ack_epoch(wb_ack_epoch),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_scope(rel_scope),
+    .rel_done_valid(rel_done_valid),
+    .rel_done_scope(rel_done_scope),
+    .rel_done_epoch(rel_done_epoch),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+
+  int errors = 0;
+  longint edge_count = 0;
+  longint sample_edge = 0;
+  event sampled;
+
+  // request drivers
+  queued_t port_queue [2][$];
+  bit present_valid [2];
+  queued_t present [2];
+  int gap_left [2];
+  int submitted [2];
+  int accepted [2];
+  longint accept_edge [2][int];
+  int latency_of [2][int];
+  logic [255:0] response_data_of [2][int];
+  int outstanding [2];
+  longint accepted_bytes = 0;
+  int generated_responses_checked = 0;
+
+  // release driver
+  release_request_t release_queue [$];
+  bit release_present = 1'b0;
+  logic release_present_scope = 1'b0;
+  int release_wait_left = -1;
+  int releases_submitted = 0;
+  int releases_accepted = 0;
+  longint release_accept_edge [int];
+  int completions = 0;
+  longint completion_edge [int];
+  logic [3:0] completion_tag [int];
+
+  // memory side
+  int wb_ready_percent = 100;
+  int ack_delay_min = 1;
+  int ack_delay_max = 8;
+  bit ack_hold = 1'b0;
+  bit ack_shuffle = 1'b1;
+  ack_t ack_list [$];
+  bit ack_present = 1'b0;
+  ack_t ack_driven;
+  ack_t stray_acks [$];
+  logic [7:0] memory_data [BANKS][SECTORS][SECTOR_BYTES];
+  int wb_transfers = 0;
+  int wb_transfers_since_reset = 0;
+  int wb_unacked_peak = 0;
+  longint wb_edges [$];
+  int wb_bank_of [$];
+  logic [7:0] wb_sector_of [$];
+  logic [3:0] wb_tag_of [$];
+
+  // reset tracking
+  bit core_in_reset = 1'b1;
+  longint core_fall_edge = 1;
+  longint core_rise_edge = 64'd1 << 40;
+  bit ready_seen [3];
+  bit ready_check_open = 1'b0;
+  longint first_ready_edge [2];
+
+  // Scoreboard state
+
+  logic [7:0] shadow_data [BANKS][SECTORS][SECTOR_BYTES];
+  bit shadow_known [BANKS][SECTORS][SECTOR_BYTES];
+  logic [7:0] written_data [BANKS][SECTORS][SECTOR_BYTES];
+  bit written [BANKS][SECTORS][SECTOR_BYTES];
+  logic [31:0] certain_mask [BANKS][SECTORS];
+  logic [31:0] maybe_mask [BANKS][SECTORS];
+  logic [3:0] sector_tag [BANKS][SECTORS];
+  int last_wb_serial [BANKS][SECTORS];
+  longint last_touch_edge [BANKS][SECTORS];
+
+  // bytes owed to memory: per bank, sector, tag and byte, the values written in order
+  longint owed [int][$];
+  int owed_keys [16];
+
+  expected_t expected [2][$];
+  release_t release_fifo [$];
+  longint release_edges [2][$];
+  int closed_pending [2];
+  bit tag_closed [16];
+  int unacked_tag [16];
+  int unacked_bank_tag [BANKS][16];
+  int unacked_total = 0;
+  int write_serial = 0;
+
+  // counts since the last core reset
+  int count_reads = 0;
+  int count_writes = 0;
+  int count_fills = 0;
+  int count_evicts = 0;
+  int count_releases = 0;
+
+  // generated case files
+  bit use_case_files = 1'b0;
+  case_response_t case_responses [2][$];
+
+  // Reporting
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL edge %0d (%0.1f ns): %s", sample_edge, $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note edge %0d: %s", sample_edge, message);
+  endfunction
+
+  function automatic void figure(string name, string value);
+    $display("FIGURE %s %s", name, value);
+  endfunction
+
+  task automatic finish_run();
+    figure("cycles", $sformatf("%0d", edge_count));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Helpers
+
+  function automatic int key_of(int bank, int sector, int tag, int byte_index);
+    return (((bank * SECTORS + sector) * 16 + tag) * SECTOR_BYTES) + byte_index;
+  endfunction
+
+  function automatic int stamp_epoch(int scope, longint now);
+    int count = release_edges[scope].size();
+    /* verilator unroll_disable */
+    for (int i = release_edges[scope].size() - 1; i >= 0 && i >= release_edges[scope].size() - 3; i--) begin
+      if (release_edges[scope][i] > now - 2)
+        count--;
+    end
+    return count % EPOCHS;
+  endfunction
+
+  function automatic int open_epoch(int scope);
+    return release_edges[scope].size() % EPOCHS;
+  endfunction
+
+  function automatic logic [31:0] known_mask(int bank, int sector);
+    logic [31:0] mask = '0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++)
+      mask[i] = shadow_known[bank][sector][i];
+    return mask;
+  endfunction
+
+  function automatic logic [255:0] shadow_sector(int bank, int sector);
+    logic [255:0] data = '0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++)
+      data[8*i +: 8] = shadow_data[bank][sector][i];
+    return data;
+  endfunction
+
+  function automatic string tag_name(int tag);
+    return $sformatf("scope %0d epoch %0d", tag >> 3, tag & 7);
+  endfunction
+
+  // Write data whose bytes differ from the last values written to each byte, so
+  // that a writeback can be matched to the write that it carries.
+  localparam int RECENT = 24;
+  logic [7:0] recent_values [BANKS][SECTORS][SECTOR_BYTES][RECENT];
+  logic [4:0] recent_next [BANKS][SECTORS];
+
+  function automatic logic [255:0] fresh_data(int bank, int sector);
+    logic [255:0] data;
+    int slot = recent_next[bank][sector];
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++) begin
+      logic [7:0] value;
+      bit used;
+      do begin
+        value = 8'($urandom);
+        used = 1'b0;
+        /* verilator unroll_disable */
+        for (int k = 0; k < RECENT; k++)
+          if (recent_values[bank][sector][i][k] == value)
+            used = 1'b1;
+      end while (used);
+      recent_values[bank][sector][i][slot] = value;
+      data[8*i +: 8] = value;
+    end
+    recent_next[bank][sector] = 5'((slot + 1) % RECENT);
+    return data;
+  endfunction
+
+  function automatic logic [31:0] random_be();
+    case ($urandom_range(3, 0))
+      0: return 32'hFFFF_FFFF;
+      1: begin
+        int low = $urandom_range(31, 0);
+        int high = $urandom_range(31, low);
+        logic [31:0] mask = '0;
+        /* verilator unroll_disable */
+        for (int i = low; i <= high; i++)
+          mask[i] = 1'b1;
+        return mask;
+      end
+      default: begin
+        logic [31:0] mask;
+        do mask = $urandom; while (mask == 0);
+        return mask;
+      end
+    endcase
+  endfunction
+
+  // Stimulus interface for the tests
+
+  function automatic int send(int port, logic [1:0] op, int bank, int sector, logic scope,
+                              logic [31:0] be, logic [255:0] data, int gap = 0, bit sync = 1'b0,
+                              int id = -1);
+    queued_t entry;
+    entry.request.gap = 8'(gap);
+    entry.request.sync = sync;
+    entry.request.op = op;
+    entry.request.bank = 3'(bank);
+    entry.request.sector = 8'(sector);
+    entry.request.scope = scope;
+    entry.request.id = (id < 0) ? 8'(submitted[port]) : 8'(id);
+    entry.request.be = be;
+    entry.request.wdata = data;
+    entry.index = submitted[port];
+    submitted[port]++;
+    port_queue[port].push_back(entry);
+    return entry.index;
+  endfunction
+
+  function automatic int read(int port, int bank, int sector, int gap = 0);
+    return send(port, OP_READ, bank, sector, 1'b0, '0, '0, gap);
+  endfunction
+
+  function automatic int write(int port, int bank, int sector, logic scope, logic [31:0] be, int gap = 0);
+    return send(port, OP_WRITE, bank, sector, scope, be, fresh_data(bank, sector), gap);
+  endfunction
+
+  function automatic int fill(int port, int bank, int sector, logic [31:0] be, int gap = 0);
+    return send(port, OP_FILL, bank, sector, 1'b0, be, fresh_data(bank, sector), gap);
+  endfunction
+
+  function automatic int evict(int port, int bank, int sector, int gap = 0);
+    return send(port, OP_EVICT, bank, sector, 1'b0, '0, '0, gap);
+  endfunction
+
+  function automatic int release_scope(logic scope, int wait_cycles = 0, bit final_release = 1'b0);
+    release_request_t entry;
+    entry.scope = scope;
+    entry.wait_cycles = wait_cycles;
+    entry.final_release = final_release;
+    release_queue.push_back(entry);
+    releases_submitted++;
+    return releases_submitted - 1;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  function automatic bit ports_idle();
+    return port_queue[0].size() == 0 && port_queue[1].size() == 0 && !present_valid[0] && !present_valid[1]
+           && expected[0].size() == 0 && expected[1].size() == 0;
+  endfunction
+
+  task automatic wait_accepted(int port, int index, int limit = 2000);
+    int waited = 0;
+    while (!accept_edge[port].exists(index)) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d request %0d not accepted within %0d cycles", port, index, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response(int port, int index, int limit = 2000);
+    int waited = 0;
+    while (!latency_of[port].exists(index)) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("port %0d request %0d got no response within %0d cycles", port, index, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_settle(int limit);
+    int waited = 0;
+    while (!ports_idle() || release_queue.size() != 0 || release_present) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not served within %0d cycles (queued %0d/%0d, expected %0d/%0d)", limit,
+                       port_queue[0].size(), port_queue[1].size(), expected[0].size(), expected[1].size()));
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic do_wait_completions(int limit);
+    int waited = 0;
+    while (release_fifo.size() != 0 || release_queue.size() != 0 || release_present) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d releases not completed within %0d cycles", release_fifo.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic do_drain(int limit);
+    int waited = 0;
+    do_settle(limit);
+    do_wait_completions(limit);
+    while (ack_list.size() != 0 || ack_present || unacked_total != 0) begin
+      @(sampled);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d writebacks not acknowledged within %0d cycles", unacked_total, limit));
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  // release both scopes and wait until everything written has reached memory
+  task automatic do_flush_all(int limit);
+    do_settle(limit);
+    void'(release_scope(1'b0));
+    void'(release_scope(1'b1));
+    do_drain(limit);
+    check_memory();
+  endtask
+
+  // Long waits and checks run in one process, so that their code exists once.
+  int helper_command = -1;
+  int helper_limit = 0;
+
+  task automatic helper(int command, int limit);
+    wait (helper_command < 0);
+    helper_limit = limit;
+    helper_command = command;
+    wait (helper_command < 0);
+  endtask
+
+  task automatic settle(int limit = 3000);
+    helper(0, limit);
+  endtask
+
+  task automatic wait_completions(int limit = 4000);
+    helper(1, limit);
+  endtask
+
+  task automatic drain(int limit = 4000);
+    helper(2, limit);
+  endtask
+
+  task automatic flush_all(int limit = 6000);
+    helper(3, limit);
+  endtask
+
+  initial begin
+    forever begin
+      wait (helper_command >= 0);
+      case (helper_command)
+        0: do_settle(helper_limit);
+        1: do_wait_completions(helper_limit);
+        2: do_drain(helper_limit);
+        default: do_flush_all(helper_limit);
+      endcase
+      helper_command = -1;
+    end
+  end
+
+  function automatic void check_memory();
+    int mismatches = 0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SECTORS; s++)
+        for (int i = 0; i < SECTOR_BYTES; i++)
+          if (written[b][s][i] && memory_data[b][s][i] !== written_data[b][s][i]) begin
+            mismatches++;
+            if (mismatches <= 4)
+              fail($sformatf("memory bank %0d sector %0d byte %0d holds %02x, last write was %02x", b, s, i,
+                             memory_data[b][s][i], written_data[b][s][i]));
+          end
+    /* verilator unroll_disable */
+    for (int t = 0; t < 16; t++)
+      if (owed_keys[t] != 0)
+        fail($sformatf("%0d bytes still owed under %s after the drain", owed_keys[t], tag_name(t)));
+  endfunction
+
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_bank=%d", trace_bank));
+    void'($value$plusargs("trace_sector=%d", trace_sector));
+    void'($urandom(seed));
+    started = 1'b1;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (started);
+    #0.3;
+    forever #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+  // Core-clock driver and monitor
+
+  initial begin
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p] = 1'b0;
+      req_op[p] = '0;
+      req_bank[p] = '0;
+      req_sector[p] = '0;
+      req_scope[p] = 1'b0;
+      req_id[p] = '0;
+      req_be[p] = '0;
+      req_wdata[p] = '0;
+      gap_left[p] = -1;
+      present_valid[p] = 1'b0;
+      first_ready_edge[p] = -1;
+    end
+    submitted = '{default: 0};
+    accepted = '{default: 0};
+    outstanding = '{default: 0};
+    ready_seen = '{default: 1'b0};
+    owed_keys = '{default: 0};
+    tag_closed = '{default: 1'b0};
+    unacked_tag = '{default: 0};
+    closed_pending = '{default: 0};
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      unacked_bank_tag[b] = '{default: 0};
+    wb_ready = 1'b0;
+    wb_ack_valid = 1'b0;
+    wb_ack_bank = '0;
+    wb_ack_scope = 1'b0;
+    wb_ack_epoch = '0;
+    rel_valid = 1'b0;
+    rel_scope = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SECTORS; s++) begin
+        certain_mask[b][s] = '0;
+        maybe_mask[b][s] = '0;
+        sector_tag[b][s] = '0;
+        last_wb_serial[b][s] = -1;
+        last_touch_edge[b][s] = -100;
+        recent_next[b][s] = '0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < SECTOR_BYTES; i++) begin
+          shadow_known[b][s][i] = 1'b0;
+          written[b][s][i] = 1'b0;
+          shadow_data[b][s][i] = '0;
+          memory_data[b][s][i] = '0;
+          /* verilator unroll_disable */
+          for (int k = 0; k < RECENT; k++)
+            recent_values[b][s][i][k] = 8'(k);
+        end
+      end
+    wait (started);
+    forever begin
+      @(posedge clk_core);
+      edge_count++;
+      #(period_ns * 0.1);
+      apply_inputs();
+      #(period_ns * 0.78);
+      sample_edge = edge_count + 1;
+      score(sample_edge);
+      plan(sample_edge);
+      if (errors >= 20 || sample_edge > watchdog_edges) begin
+        if (sample_edge > watchdog_edges)
+          fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_edges));
+        finish_run();
+      end
+      -> sampled;
+    end
+  end
+
+  task automatic apply_inputs();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p] = present_valid[p];
+      if (present_valid[p]) begin
+        req_op[p] = present[p].request.op;
+        req_bank[p] = present[p].request.bank;
+        req_sector[p] = present[p].request.sector;
+        req_scope[p] = present[p].request.scope;
+        req_id[p] = present[p].request.id;
+        req_be[p] = present[p].request.be;
+        req_wdata[p] = present[p].request.wdata;
+      end
+    end
+    rel_valid = release_present;
+    rel_scope = release_present_scope;
+    wb_ready = ($urandom_range(99, 0) < wb_ready_percent);
+    wb_ack_valid = ack_present;
+    if (ack_present) begin
+      wb_ack_bank = ack_driven.bank;
+      wb_ack_scope = ack_driven.scope;
+      wb_ack_epoch = ack_driven.epoch;
+    end
+  endtask
+
+  // Scoreboard, one call per rising edge of clk_core, with the values that edge samples
+
+  task automatic score(longint now);
+    bit take_request [2];
+    bit take_release;
+    bit take_writeback;
+
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      take_request[p] = req_valid[p] && req_ready[p];
+    take_release = rel_valid && rel_ready;
+    take_writeback = wb_valid && wb_ready;
+
+    // reset window
+    if (core_in_reset && rst_core_n && now >= core_rise_edge + 2) begin
+      core_in_reset = 1'b0;
+      ready_check_open = 1'b1;
+      ready_seen = '{default: 1'b0};
+      first_ready_edge = '{default: -1};
+    end
+
+    if (core_in_reset) begin
+      bit quiet = (now >= core_fall_edge + 4) && (!rst_core_n || now <= core_rise_edge + 1);
+      if (quiet) begin
+        if (req_ready[0] || req_ready[1])
+          fail("req_ready high during core reset");
+        if (rel_ready)
+          fail("rel_ready high during core reset");
+        if (wb_valid)
+          fail("wb_valid high during core reset");
+        if (rsp_valid[0] || rsp_valid[1])
+          fail("rsp_valid high during core reset");
+        if (rel_done_valid)
+          fail("rel_done_valid high during core reset");
+      end
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++)
+        if (take_request[p]) begin
+          lose_request(present[p].request, now);
+          driver_accepted(p, now);
+        end
+      if (take_release) begin
+        release_present = 1'b0;
+        releases_accepted++;
+        release_accept_edge[releases_accepted - 1] = now;
+      end
+      if (take_writeback)
+        apply_to_memory();
+      if (ack_present) begin
+        ack_present = 1'b0;
+      end
+      return;
+    end
+
+    // readiness after reset
+    if (ready_check_open) begin
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++)
+        if (req_ready[p]) begin
+          ready_seen[p] = 1'b1;
+          if (first_ready_edge[p] < 0)
+            first_ready_edge[p] = now;
+        end
+      if (rel_ready)
+        ready_seen[2] = 1'b1;
+      if (now >= core_rise_edge + 7) begin
+        if (!ready_seen[0] || !ready_seen[1] || !ready_seen[2])
+          fail($sformatf("ready not high within eight edges of rst_core_n rising (req0 %0d req1 %0d rel %0d)",
+                         ready_seen[0], ready_seen[1], ready_seen[2]));
+        ready_check_open = 1'b0;
+      end
+    end
+
+    if (rel_done_valid)
+      take_completion(now);
+    if (ack_present) begin
+      take_ack();
+      ack_present = 1'b0;
+    end
+    if (take_writeback)
+      take_writeback_transfer(now);
+    if (take_release)
+      take_release_transfer(now);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      if (take_request[p]) begin
+        take_request_transfer(p, present[p].request, present[p].index, now);
+        driver_accepted(p, now);
+      end
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      if (rsp_valid[p])
+        take_response(p, now);
+  endtask
+
+  task automatic driver_accepted(int port, longint now);
+    accept_edge[port][present[port].index] = now;
+    accepted[port]++;
+    accepted_bytes += SECTOR_BYTES;
+    present_valid[port] = 1'b0;
+  endtask
+
+  // a request taken while the core side may be entering reset: its effect is unknown
+  task automatic lose_request(request_t request, longint now);
+    if (request.op == OP_WRITE || request.op == OP_FILL)
+      for (int i = 0; i < SECTOR_BYTES; i++)
+        if (request.be[i])
+          shadow_known[request.bank][request.sector][i] = 1'b0;
+  endtask
+
+  task automatic take_request_transfer(int port, request_t request, int index, longint now);
+    int bank = request.bank;
+    int sector = request.sector;
+    if (bank == trace_bank && sector == trace_sector)
+      $display("trace edge %0d: port %0d op %0d scope %0d stamp %0d be %08x data %064x certain %08x maybe %08x tag %02x",
+               now, port, request.op, request.scope, stamp_epoch(request.scope, now), request.be, request.wdata,
+               certain_mask[bank][sector], maybe_mask[bank][sector], sector_tag[bank][sector]);
+    last_touch_edge[bank][sector] = now;
+
+    if (first_ready_edge[port] >= 0 && now == first_ready_edge[port])
+      note($sformatf("port %0d request taken in the first ready cycle after reset", port));
+
+    case (request.op)
+      OP_READ, OP_EVICT: begin
+        expected_t entry;
+        entry.id = request.id;
+        entry.data = shadow_sector(bank, sector);
+        entry.known = known_mask(bank, sector);
+        entry.accepted = now;
+        entry.index = index;
+        entry.from_file = 1'b0;
+        if (use_case_files) begin
+          if (case_responses[port].size() == 0) begin
+            fail($sformatf("port %0d read or evict beyond the generated responses", port));
+          end else begin
+            case_response_t line = case_responses[port].pop_front();
+            entry.from_file = 1'b1;
+            entry.file_data = line.data;
+            entry.file_known = line.known;
+            if (line.id != request.id)
+              fail($sformatf("port %0d generated response id %02x for request id %02x", port, line.id, request.id));
+            /* verilator unroll_disable */
+            for (int i = 0; i < SECTOR_BYTES; i++)
+              if (line.known[i] && entry.known[i] && line.data[8*i +: 8] !== entry.data[8*i +: 8])
+                fail($sformatf("bench and Python model disagree on bank %0d sector %0d byte %0d (%02x, %02x)",
+                               bank, sector, i, entry.data[8*i +: 8], line.data[8*i +: 8]));
+          end
+        end
+        expected[port].push_back(entry);
+        outstanding[port]++;
+        if (request.op == OP_READ) begin
+          count_reads++;
+        end else begin
+          count_evicts++;
+          certain_mask[bank][sector] = '0;
+          maybe_mask[bank][sector] = '0;
+        end
+      end
+
+      OP_WRITE: begin
+        int tag = {request.scope, 3'(stamp_epoch(request.scope, now))};
+        bit closed = tag_closed[tag];
+        count_writes++;
+        write_serial++;
+        if ((certain_mask[bank][sector] | maybe_mask[bank][sector]) != 0 && sector_tag[bank][sector] != 4'(tag)) begin
+          certain_mask[bank][sector] = '0;
+          maybe_mask[bank][sector] = '0;
+        end
+        if ((certain_mask[bank][sector] | maybe_mask[bank][sector]) == 0)
+          sector_tag[bank][sector] = 4'(tag);
+        /* verilator unroll_disable */
+        for (int i = 0; i < SECTOR_BYTES; i++) begin
+          if (request.be[i]) begin
+            logic [7:0] value = request.wdata[8*i +: 8];
+            int key = key_of(bank, sector, tag, i);
+            longint entry = (longint'(write_serial) << 8) | longint'(value);
+            // Every value is kept until a writeback carries it or a newer one, because an
+            // accepted write may wait at issue while the walker takes the sector.
+            if (!owed.exists(key) || owed[key].size() == 0)
+              owed_keys[tag]++;
+            owed[key].push_back(entry);
+            shadow_data[bank][sector][i] = value;
+            shadow_known[bank][sector][i] = 1'b1;
+            written_data[bank][sector][i] = value;
+            written[bank][sector][i] = 1'b1;
+          end
+        end
+        if (closed) begin
+          maybe_mask[bank][sector] |= request.be;
+          certain_mask[bank][sector] &= ~request.be;
+        end else begin
+          certain_mask[bank][sector] |= request.be;
+        end
+      end
+
+      OP_FILL: begin
+        count_fills++;
+        /* verilator unroll_disable */
+        for (int i = 0; i < SECTOR_BYTES; i++) begin
+          if (request.be[i]) begin
+            if (maybe_mask[bank][sector][i]) begin
+              shadow_known[bank][sector][i] = 1'b0;
+            end else if (!certain_mask[bank][sector][i]) begin
+              shadow_data[bank][sector][i] = request.wdata[8*i +: 8];
+              shadow_known[bank][sector][i] = 1'b1;
+            end
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic take_response(int port, longint now);
+    expected_t entry;
+    if (expected[port].size() == 0) begin
+      fail($sformatf("port %0d response id %02x with no read or evict outstanding", port, rsp_id[port]));
+      return;
+    end
+    entry = expected[port].pop_front();
+    outstanding[port]--;
+    if (entry.from_file)
+      generated_responses_checked++;
+    latency_of[port][entry.index] = int'(now - entry.accepted);
+    response_data_of[port][entry.index] = rsp_rdata[port];
+    if (rsp_id[port] !== entry.id)
+      fail($sformatf("port %0d response id %02x, expected %02x (accepted at edge %0d)", port, rsp_id[port],
+                     entry.id, entry.accepted));
+    if (now - entry.accepted < READ_LATENCY)
+      fail($sformatf("port %0d response id %02x after %0d cycles, less than %0d", port, entry.id,
+                     now - entry.accepted, READ_LATENCY));
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++) begin
+      if (entry.known[i] && rsp_rdata[port][8*i +: 8] !== entry.data[8*i +: 8]) begin
+        fail($sformatf("port %0d response id %02x byte %0d is %02x, expected %02x", port, entry.id, i,
+                       rsp_rdata[port][8*i +: 8], entry.data[8*i +: 8]));
+        break;
+      end
+      if (entry.from_file && entry.file_known[i] && rsp_rdata[port][8*i +: 8] !== entry.file_data[8*i +: 8]) begin
+        fail($sformatf("port %0d response id %02x byte %0d is %02x, generated case expects %02x", port,
+                       entry.id, i, rsp_rdata[port][8*i +: 8], entry.file_data[8*i +: 8]));
+        break;
+      end
+    end
+  endtask
+
+  task automatic take_release_transfer(longint now);
+    release_t entry;
+    int tag;
+    if (closed_pending[0] >= MAX_CLOSED || closed_pending[1] >= MAX_CLOSED)
+      fail($sformatf("release taken with seven closed epochs (scope 0 %0d, scope 1 %0d)", closed_pending[0],
+                     closed_pending[1]));
+    entry.scope = rel_scope;
+    entry.epoch = 3'(open_epoch(rel_scope));
+    entry.accepted = now;
+    release_fifo.push_back(entry);
+    release_edges[rel_scope].push_back(now);
+    closed_pending[rel_scope]++;
+    count_releases++;
+    releases_accepted++;
+    release_accept_edge[releases_accepted - 1] = now;
+    release_present = 1'b0;
+    tag = {entry.scope, entry.epoch};
+    tag_closed[tag] = 1'b1;
+    if (trace_bank >= 0)
+      $display("trace edge %0d: release of %s", now, tag_name(tag));
+    // the walker may take any sector of this tag from now on
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SECTORS; s++)
+        if (sector_tag[b][s] == 4'(tag) && certain_mask[b][s] != 0) begin
+          maybe_mask[b][s] |= certain_mask[b][s];
+          certain_mask[b][s] = '0;
+        end
+  endtask
+
+  task automatic take_completion(longint now);
+    release_t head;
+    int tag;
+    if (release_fifo.size() == 0) begin
+      fail($sformatf("completion of scope %0d epoch %0d with no release outstanding", rel_done_scope,
+                     rel_done_epoch));
+      return;
+    end
+    head = release_fifo.pop_front();
+    tag = {head.scope, head.epoch};
+    completion_edge[completions] = now;
+    completion_tag[completions] = 4'(tag);
+    completions++;
+    if (rel_done_scope !== head.scope || rel_done_epoch !== head.epoch)
+      fail($sformatf("completion of scope %0d epoch %0d, oldest release is scope %0d epoch %0d",
+                     rel_done_scope, rel_done_epoch, head.scope, head.epoch));
+    if (owed_keys[tag] != 0)
+      fail($sformatf("release of %s completed with %0d dirty bytes never written back", tag_name(tag),
+                     owed_keys[tag]));
+    if (unacked_tag[tag] != 0)
+      fail($sformatf("release of %s completed with %0d writebacks not acknowledged", tag_name(tag),
+                     unacked_tag[tag]));
+    closed_pending[head.scope]--;
+    tag_closed[tag] = 1'b0;
+    if (trace_bank >= 0)
+      $display("trace edge %0d: completion of %s", now, tag_name(tag));
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SECTORS; s++)
+        if (sector_tag[b][s] == 4'(tag)) begin
+          certain_mask[b][s] = '0;
+          maybe_mask[b][s] = '0;
+        end
+  endtask
+
+  task automatic take_ack();
+    int tag = {ack_driven.scope, ack_driven.epoch};
+    if (ack_driven.stray)
+      return;
+    unacked_bank_tag[ack_driven.bank][tag]--;
+    unacked_tag[tag]--;
+    unacked_total--;
+  endtask
+
+  task automatic apply_to_memory();
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++)
+      if (wb_mask[i])
+        memory_data[wb_bank][wb_sector][i] = wb_data[8*i +: 8];
+  endtask
+
+  task automatic take_writeback_transfer(longint now);
+    int tag = {wb_scope, wb_epoch};
+    int bank = wb_bank;
+    int sector = wb_sector;
+    int first_serial = 1 << 30;
+    int last_serial = -1;
+    ack_t ack;
+
+    if (bank == trace_bank && sector == trace_sector)
+      $display("trace edge %0d: writeback %s mask %08x data %064x", now, tag_name(tag), wb_mask, wb_data);
+    if (unacked_total >= MAX_UNACKED)
+      fail($sformatf("writeback sent with %0d unacknowledged", unacked_total));
+    if (wb_mask == 0)
+      fail($sformatf("writeback of bank %0d sector %0d with an empty mask", bank, sector));
+
+    /* verilator unroll_disable */
+    for (int i = 0; i < SECTOR_BYTES; i++) begin
+      if (wb_mask[i]) begin
+        int key = key_of(bank, sector, tag, i);
+        int found = -1;
+        if (owed.exists(key))
+          for (int k = 0; k < owed[key].size(); k++)
+            if (owed[key][k][7:0] == wb_data[8*i +: 8]) begin
+              found = k;
+              break;
+            end
+        if (found < 0) begin
+          fail($sformatf("writeback bank %0d sector %0d %s byte %0d = %02x is not owed under that tag%s", bank,
+                         sector, tag_name(tag), i, wb_data[8*i +: 8],
+                         (owed.exists(key) && owed[key].size() != 0) ? " (value differs)" : ""));
+        end else begin
+          int serial = int'(owed[key][found] >> 8);
+          if (serial < first_serial)
+            first_serial = serial;
+          if (serial > last_serial)
+            last_serial = serial;
+          /* verilator unroll_disable */
+          for (int k = 0; k <= found; k++)
+            void'(owed[key].pop_front());
+          if (owed[key].size() == 0) begin
+            owed.delete(key);
+            owed_keys[tag]--;
+          end
+        end
+      end
+    end
+    if (last_serial >= 0) begin
+      if (first_serial <= last_wb_serial[bank][sector])
+        fail($sformatf("writebacks of bank %0d sector %0d out of creation order (%s)", bank, sector,
+                       tag_name(tag)));
+      last_wb_serial[bank][sector] = last_serial;
+    end
+
+    apply_to_memory();
+    wb_transfers++;
+    wb_transfers_since_reset++;
+    wb_edges.push_back(now);
+    wb_bank_of.push_back(bank);
+    wb_sector_of.push_back(8'(sector));
+    wb_tag_of.push_back(4'(tag));
+    unacked_bank_tag[bank][tag]++;
+    unacked_tag[tag]++;
+    unacked_total++;
+    if (unacked_total > wb_unacked_peak)
+      wb_unacked_peak = unacked_total;
+    ack.bank = 3'(bank);
+    ack.scope = wb_scope;
+    ack.epoch = wb_epoch;
+    ack.due = now + $urandom_range(ack_delay_max, ack_delay_min);
+    ack.stray = 1'b0;
+    ack_list.push_back(ack);
+  endtask
+
+  // Next inputs
+
+  task automatic plan(longint now);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      if (!present_valid[p] && port_queue[p].size() != 0) begin
+        if (gap_left[p] < 0)
+          gap_left[p] = port_queue[p][0].request.gap;
+        if (gap_left[p] > 0) begin
+          gap_left[p]--;
+        end else if (!port_queue[p][0].request.sync || outstanding[p] == 0) begin
+          present[p] = port_queue[p].pop_front();
+          present_valid[p] = 1'b1;
+          gap_left[p] = -1;
+        end
+      end
+    end
+
+    if (!release_present && release_queue.size() != 0) begin
+      if (release_wait_left < 0)
+        release_wait_left = release_queue[0].wait_cycles;
+      if (release_wait_left > 0) begin
+        release_wait_left--;
+      end else if (!release_queue[0].final_release || (ports_idle() && port_queue[0].size() == 0)) begin
+        release_request_t entry = release_queue.pop_front();
+        release_present = 1'b1;
+        release_present_scope = entry.scope;
+        release_wait_left = -1;
+      end
+    end
+
+    if (!ack_present && !core_in_reset) begin
+      if (stray_acks.size() != 0) begin
+        ack_driven = stray_acks.pop_front();
+        ack_present = 1'b1;
+      end else if (!ack_hold) begin
+        int due [$];
+        /* verilator unroll_disable */
+        for (int k = 0; k < ack_list.size(); k++)
+          if (ack_list[k].due <= now)
+            due.push_back(k);
+        if (due.size() != 0) begin
+          int pick = ack_shuffle ? due[$urandom_range(due.size() - 1, 0)] : due[0];
+          ack_driven = ack_list[pick];
+          ack_list.delete(pick);
+          ack_present = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Resets
+
+  // Assert rst_core_n between edges, so that it is asynchronous to the clock.
+  task automatic core_reset_assert(real phase = 0.37);
+    @(posedge clk_core);
+    #(period_ns * phase);
+    rst_core_n = 1'b0;
+    core_fall_edge = edge_count + 1;
+    core_rise_edge = 64'd1 << 40;
+    core_in_reset = 1'b1;
+    ready_check_open = 1'b0;
+
+    // memory drops the acknowledges it owes
+    ack_list.delete();
+    ack_present = 1'b0;
+    wb_ack_valid = 1'b0;
+
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      expected[p].delete();
+      outstanding[p] = 0;
+    end
+    owed.delete();
+    owed_keys = '{default: 0};
+    release_fifo.delete();
+    release_edges[0].delete();
+    release_edges[1].delete();
+    closed_pending = '{default: 0};
+    tag_closed = '{default: 1'b0};
+    unacked_tag = '{default: 0};
+    unacked_total = 0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      unacked_bank_tag[b] = '{default: 0};
+      /* verilator unroll_disable */
+      for (int s = 0; s < SECTORS; s++) begin
+        certain_mask[b][s] = '0;
+        maybe_mask[b][s] = '0;
+        last_wb_serial[b][s] = -1;
+        // writes in flight may or may not have reached the SRAM
+        if (last_touch_edge[b][s] >= core_fall_edge - 64)
+          for (int i = 0; i < SECTOR_BYTES; i++)
+            shadow_known[b][s][i] = 1'b0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < SECTOR_BYTES; i++)
+          written[b][s][i] = 1'b0;
+      end
+    end
+    count_reads = 0;
+    count_writes = 0;
+    count_fills = 0;
+    count_evicts = 0;
+    count_releases = 0;
+    wb_transfers_since_reset = 0;
+  endtask
+
+  task automatic core_reset_release(real phase = 0.61);
+    @(posedge clk_core);
+    #(period_ns * phase);
+    rst_core_n = 1'b1;
+    core_rise_edge = edge_count + 1;
+  endtask
+
+  // AHB-Lite master on clk_fabric
+
+  real fabric_drive = 0.3;
+
+  // A master cut by its reset right after its address phase was taken either
+  // still drives the write data (reset taken a cycle late) or drives zero.
+  bit ahb_cut_keeps_data = 1'b1;
+  real fabric_sample = 2.0;
+
+  initial begin
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+  end
+
+  // +ahb_trace prints the register port at every fabric edge
+  initial begin
+    if ($test$plusargs("ahb_trace")) begin
+      forever begin
+        @(posedge clk_fabric);
+        $display("ahb %0.1f rst %0d sel %0d trans %0d addr %03x write %0d wdata %08x | readyout %0d resp %0d rdata %08x",
+                 $realtime, rst_fabric_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hwdata, ahb_hreadyout,
+                 ahb_hresp, ahb_hrdata);
+      end
+    end
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // One transfer. cut is set when rst_fabric_n falls before it ends.
+  task automatic ahb_execute(input bit write_access, input logic [11:0] address, input logic [31:0] data_in,
+                             output logic [31:0] data_out, output bit error, output int wait_states,
+                             output bit cut, input logic [2:0] size);
+    bit ready_sample;
+    bit resp_sample;
+    bit error_first = 1'b0;
+    logic [31:0] rdata_sample;
+    cut = 1'b0;
+    error = 1'b0;
+    wait_states = 0;
+    data_out = '0;
+
+    @(posedge clk_fabric);
+    #(fabric_drive);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write_access;
+    ahb_hsize = size;
+
+    // address phase
+    forever begin
+      #(fabric_sample);
+      ready_sample = ahb_hreadyout;
+      @(posedge clk_fabric);
+      #(fabric_drive);
+      if (!rst_fabric_n) begin
+        cut = 1'b1;
+        ahb_idle();
+        if (ready_sample && ahb_cut_keeps_data)
+          ahb_hwdata = data_in;
+        return;
+      end
+      if (ready_sample)
+        break;
+    end
+    ahb_idle();
+    ahb_hwdata = data_in;
+
+    // data phase
+    forever begin
+      #(fabric_sample);
+      ready_sample = ahb_hreadyout;
+      resp_sample = ahb_hresp;
+      rdata_sample = ahb_hrdata;
+      @(posedge clk_fabric);
+      #(fabric_drive);
+      if (!rst_fabric_n) begin
+        cut = 1'b1;
+        return;
+      end
+      if (ready_sample)
+        break;
+      if (resp_sample)
+        error_first = 1'b1;
+      wait_states++;
+      if (wait_states > 400) begin
+        fail($sformatf("AHB access to %03x never completed", address));
+        return;
+      end
+    end
+    data_out = rdata_sample;
+    error = resp_sample;
+    if (error && !error_first)
+      fail($sformatf("AHB ERROR response to %03x without its first cycle", address));
+  endtask
+
+  // Transfers run in one master process, so that its code exists once.
+  bit ahb_busy = 1'b0;
+  bit ahb_start = 1'b0;
+  bit ahb_write_access;
+  logic [11:0] ahb_address;
+  logic [31:0] ahb_data_in;
+  logic [2:0] ahb_size;
+  logic [31:0] ahb_data_out;
+  bit ahb_error;
+  bit ahb_cut;
+  int ahb_wait_states;
+
+  initial begin
+    forever begin
+      wait (ahb_start);
+      ahb_execute(ahb_write_access, ahb_address, ahb_data_in, ahb_data_out, ahb_error, ahb_wait_states, ahb_cut,
+                  ahb_size);
+      ahb_start = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write_access, input logic [11:0] address, input logic [31:0] data_in,
+                              output logic [31:0] data_out, output bit error, output int wait_states,
+                              output bit cut, input logic [2:0] size = 3'b010);
+    wait (!ahb_busy);
+    ahb_busy = 1'b1;
+    ahb_write_access = write_access;
+    ahb_address = address;
+    ahb_data_in = data_in;
+    ahb_size = size;
+    ahb_start = 1'b1;
+    wait (!ahb_start);
+    data_out = ahb_data_out;
+    error = ahb_error;
+    wait_states = ahb_wait_states;
+    cut = ahb_cut;
+    ahb_busy = 1'b0;
+  endtask
+
+  function automatic void check_wait_states(logic [11:0] address, int waits);
+    bit core_register = address[11:2] >= 1 && address[11:2] <= 12;
+    if (core_register && waits > 7)
+      fail($sformatf("AHB access to %03x took %0d wait states", address, waits));
+    if (!core_register && waits != 0)
+      fail($sformatf("AHB access to %03x outside the core registers took %0d wait states", address, waits));
+  endfunction
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    bit cut;
+    int waits;
+    ahb_transfer(1'b0, address, '0, value, error, waits, cut);
+    if (error)
+      fail($sformatf("AHB read of %03x gave ERROR", address));
+    check_wait_states(address, waits);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    bit error;
+    bit cut;
+    int waits;
+    logic [31:0] ignored;
+    ahb_transfer(1'b1, address, value, ignored, error, waits, cut);
+    if (error)
+      fail($sformatf("AHB write of %03x gave ERROR", address));
+    check_wait_states(address, waits);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] got;
+    reg_read(address, got);
+    if ((got & mask) !== (value & mask))
+      fail($sformatf("register %s reads %08x, expected %08x (mask %08x)", name, got, value, mask));
+  endtask
+
+  function automatic logic [31:0] epoch_register(int scope);
+    int oldest = open_epoch(scope);
+    /* verilator unroll_disable */
+    for (int k = 0; k < release_fifo.size(); k++)
+      if (release_fifo[k].scope == scope) begin
+        oldest = release_fifo[k].epoch;
+        break;
+      end
+    return 32'(open_epoch(scope)) | (32'(oldest) << 8) | (32'(closed_pending[scope]) << 16);
+  endfunction
+
+  // counters and epochs against the bench's own counts; call with the core side quiet
+  task automatic check_core_registers(bit check_writebacks = 1'b1);
+    logic [31:0] splits;
+    logic [31:0] walks;
+    reg_expect(REG_READS, count_reads, '1, "READS");
+    reg_expect(REG_WRITES, count_writes, '1, "WRITES");
+    reg_expect(REG_FILLS, count_fills, '1, "FILLS");
+    reg_expect(REG_EVICTS, count_evicts, '1, "EVICTS");
+    reg_expect(REG_RELEASES, count_releases, '1, "RELEASES");
+    reg_expect(REG_EPOCH0, epoch_register(0), 32'h0007_0707, "EPOCH0");
+    reg_expect(REG_EPOCH1, epoch_register(1), 32'h0007_0707, "EPOCH1");
+    if (check_writebacks) begin
+      reg_read(REG_SPLITS, splits);
+      reg_read(REG_WALKS, walks);
+      if (splits + walks != wb_transfers_since_reset)
+        fail($sformatf("SPLITS %0d + WALKS %0d differ from %0d writebacks sent", splits, walks,
+                       wb_transfers_since_reset));
+    end
+  endtask
+
+  // Start-up
+
+  bit test_go = 1'b0;
+  bit test_done = 1'b0;
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    core_fall_edge = 1;
+    core_in_reset = 1'b1;
+    repeat (12) @(posedge clk_core);
+    #(period_ns * 0.45);
+    rst_fabric_n = 1'b1;
+    core_reset_release(0.55);
+    wait (!core_in_reset);
+    cycles(10);
+  endtask
+
+  initial begin
+    wait (started);
+    start_up();
+    if (!(test_name inside {"workload", "latency", "hazards", "splits", "release", "walker", "wblink", "reset_core",
+                            "reset_fabric", "registers", "random"})) begin
+      fail($sformatf("unknown test '%s'", test_name));
+      finish_run();
+    end
+    test_go = 1'b1;
+    wait (test_done);
+    settle();
+    if (expected[0].size() != 0 || expected[1].size() != 0)
+      fail("responses missing at the end of the run");
+    finish_run();
+  end
+
+  // one process per test keeps each test in its own function
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "hazards") begin
+      test_hazards();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "splits") begin
+      test_splits();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "release") begin
+      test_release();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "walker") begin
+      test_walker();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "wblink") begin
+      test_wblink();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_fabric") begin
+      test_reset_fabric();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  // Sustained workload
+
+  // flags of forked stimulus loops live in the module, so that the loops see them change
+  bit feeding = 1'b0;
+  bit reading = 1'b0;
+
+  task automatic test_workload();
+    int warmup = 60;
+    int window = 2000;
+    longint start_bytes;
+    longint start_edge;
+    real gbps;
+    watchdog_edges = 4000;
+    wb_ready_percent = 100;
+    feeding = 1'b1;
+
+    fork
+      while (feeding) begin
+        while (port_queue[0].size() < 4 && port_queue[1].size() < 4) begin
+          int bank0 = $urandom_range(7, 0);
+          int bank1 = (bank0 + $urandom_range(7, 1)) % BANKS;
+          int sector0 = $urandom_range(255, 0);
+          int sector1 = $urandom_range(255, 0);
+          if ($urandom_range(1, 0))
+            void'(read(0, bank0, sector0));
+          else
+            void'(send(0, OP_WRITE, bank0, sector0, 1'b0, random_be(), fresh_data(bank0, sector0)));
+          if ($urandom_range(1, 0))
+            void'(read(1, bank1, sector1));
+          else
+            void'(send(1, OP_WRITE, bank1, sector1, 1'b0, random_be(), fresh_data(bank1, sector1)));
+        end
+        @(sampled);
+      end
+    join_none
+
+    cycles(warmup);
+    start_bytes = accepted_bytes;
+    start_edge = sample_edge;
+    cycles(window);
+    gbps = real'(accepted_bytes - start_bytes) / (real'(sample_edge - start_edge) * period_ns);
+    feeding = 1'b0;
+    figure("sustained_gbps", $sformatf("%.2f", gbps));
+    if (gbps < 67.8)
+      fail($sformatf("sustained throughput %.2f GB/s is below 67.8", gbps));
+    settle();
+  endtask
+
+  // Read latency
+
+  task automatic test_latency();
+    int worst [BANKS];
+    int index [2];
+    watchdog_edges = 3000;
+
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int p = 0; p < 2; p++)
+        void'(write(p, b, 10 + p, 1'b0, 32'hFFFF_FFFF));
+    settle();
+
+    // one read at a time on each bank and port
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      worst[b] = 0;
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++) begin
+        int i = read(p, b, 10 + p);
+        wait_response(p, i);
+        if (latency_of[p][i] != READ_LATENCY)
+          fail($sformatf("read latency on bank %0d port %0d is %0d cycles", b, p, latency_of[p][i]));
+        if (latency_of[p][i] > worst[b])
+          worst[b] = latency_of[p][i];
+        cycles(2);
+      end
+      figure($sformatf("latency_bank%0d", b), $sformatf("%0d", worst[b]));
+    end
+
+    // both ports to different banks at one edge
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      index[0] = read(0, b, 10);
+      index[1] = read(1, (b + 3) % BANKS, 11);
+      wait_response(0, index[0]);
+      wait_response(1, index[1]);
+      if (accept_edge[0][index[0]] != accept_edge[1][index[1]])
+        fail("reads to two banks were not taken at one edge");
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++)
+        if (latency_of[p][index[p]] != READ_LATENCY)
+          fail($sformatf("read latency with both ports busy, port %0d: %0d", p, latency_of[p][index[p]]));
+    end
+
+    // both ports to one bank at one edge: port 1 issues a cycle later
+    index[0] = read(0, 6, 10);
+    index[1] = read(1, 6, 11);
+    wait_response(0, index[0]);
+    wait_response(1, index[1]);
+    if (accept_edge[0][index[0]] != accept_edge[1][index[1]])
+      fail("same-bank reads were not taken at one edge");
+    if (latency_of[0][index[0]] != READ_LATENCY || latency_of[1][index[1]] != READ_LATENCY + 1)
+      fail($sformatf("same-bank reads at one edge took %0d and %0d cycles, expected 9 and 10",
+                     latency_of[0][index[0]], latency_of[1][index[1]]));
+    figure("latency_same_bank_port1", $sformatf("%0d", latency_of[1][index[1]]));
+
+    // back-to-back reads to one bank from one port
+    begin
+      int first = submitted[0];
+      /* verilator unroll_disable */
+      for (int k = 0; k < 12; k++)
+        void'(read(0, 2, 10));
+      settle();
+      /* verilator unroll_disable */
+      for (int k = first; k < first + 12; k++) begin
+        if (latency_of[0][k] != READ_LATENCY)
+          fail($sformatf("back-to-back read %0d took %0d cycles", k - first, latency_of[0][k]));
+        if (k > first && accept_edge[0][k] != accept_edge[0][k - 1] + 1)
+          fail("back-to-back reads were not taken one a cycle");
+      end
+    end
+  endtask
+
+  // Accesses meeting on one sector
+
+  task automatic test_hazards();
+    watchdog_edges = 4000;
+    ack_delay_min = 2;
+    ack_delay_max = 30;
+
+    // back-to-back writes to one sector, then a read
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      int bank = n ? 7 : 0;
+      int last;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++)
+        void'(write(0, bank, 17, 1'b0, random_be()));
+      last = read(0, bank, 17);
+      settle();
+      if (accept_edge[0][last] != accept_edge[0][last - 6] + 6)
+        fail("back-to-back writes to one sector were not taken one a cycle");
+      if (latency_of[0][last] != READ_LATENCY)
+        fail($sformatf("read behind back-to-back writes took %0d cycles", latency_of[0][last]));
+    end
+
+    // the same from both ports at one edge, port 0 first
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      void'(write(0, 3, 18, 1'b0, random_be()));
+      void'(write(1, 3, 18, 1'b0, random_be()));
+    end
+    void'(read(0, 3, 18));
+    settle();
+
+    // read after write at every distance, same port and other port
+    /* verilator unroll_disable */
+    for (int distance = 0; distance <= 11; distance++) begin
+      /* verilator unroll_disable */
+      for (int bank_choice = 0; bank_choice < 2; bank_choice++) begin
+        int bank = bank_choice ? 7 : 0;
+        int sector = 40 + distance;
+        int w = write(0, bank, sector, 1'b0, random_be());
+        int r = read(1, bank, sector, distance);
+        settle();
+        if (accept_edge[1][r] - accept_edge[0][w] != distance)
+          fail($sformatf("read-after-write case at distance %0d was not reached", distance));
+        if (distance >= 1) begin
+          w = write(0, bank, sector + 20, 1'b0, random_be());
+          r = read(0, bank, sector + 20, distance - 1);
+          settle();
+          if (accept_edge[0][r] - accept_edge[0][w] != distance)
+            fail($sformatf("same-port read-after-write at distance %0d was not reached", distance));
+        end
+      end
+    end
+
+    // a write with no byte enabled to a clean sector changes nothing
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      void'(send(b % 2, OP_WRITE, b, 95, 1'b0, 32'h0, fresh_data(b, 95)));
+      void'(read(b % 2, b, 95));
+    end
+    settle();
+
+    // fill over dirty bytes keeps them
+    void'(write(0, 4, 90, 1'b0, 32'h0000_FFFF));
+    void'(fill(0, 4, 90, 32'hFFFF_FFFF));
+    void'(read(0, 4, 90));
+    settle();
+
+    // evict of a dirty sector, then a fill of all bytes after its response
+    begin
+      int count_before = wb_transfers;
+      int e;
+      int r;
+      void'(write(1, 5, 91, 1'b1, 32'h00FF_FF00));
+      e = evict(1, 5, 91);
+      wait_response(1, e);
+      cycles(40);
+      if (wb_transfers != count_before + 1)
+        fail($sformatf("evict of a dirty sector gave %0d writebacks", wb_transfers - count_before));
+      void'(fill(1, 5, 91, 32'hFFFF_FFFF));
+      r = read(1, 5, 91);
+      wait_response(1, r);
+      /* verilator unroll_disable */
+      for (int i = 0; i < SECTOR_BYTES; i++)
+        if (!shadow_known[5][91][i])
+          fail("fill after evict left a byte unknown to the bench");
+    end
+
+    // evict of a clean sector: only the response
+    begin
+      int count_before = wb_transfers;
+      int e = evict(0, 6, 92);
+      wait_response(0, e);
+      cycles(40);
+      if (wb_transfers != count_before)
+        fail("evict of a clean sector sent a writeback");
+    end
+
+    // Fill over bytes that a split cleaned. The fill wins, so the cache then
+    // disagrees with memory. This is the documented outcome of an illegal fill.
+    begin
+      int r;
+      logic [255:0] filled;
+      void'(write(0, 0, 93, 1'b0, 32'hFFFF_FFFF));
+      settle();
+      void'(release_scope(1'b0));
+      settle();
+      cycles(3);
+      void'(write(0, 0, 93, 1'b0, 32'h0000_00FF));
+      filled = fresh_data(0, 93);
+      void'(send(0, OP_FILL, 0, 93, 1'b0, 32'hFFFF_FFFF, filled));
+      r = read(0, 0, 93);
+      wait_response(0, r);
+      /* verilator unroll_disable */
+      for (int i = 8; i < SECTOR_BYTES; i++)
+        if (response_data_of[0][r][8*i +: 8] !== filled[8*i +: 8]) begin
+          fail($sformatf("fill over split-cleaned byte %0d did not win", i));
+          break;
+        end
+      note("fill over bytes cleaned by a split: the fill wins and memory keeps the older write");
+    end
+
+    flush_all();
+  endtask
+
+  // Snapshot queue: plain writes never wait, splits up to and past a full queue
+
+  // writes at one a cycle followed by a read; the writes must not wait
+  task automatic stream_without_wait(int port, int bank, int first_sector, int count, logic scope, string label);
+    int first = submitted[port];
+    int probe;
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++)
+      void'(write(port, bank, first_sector + (k % 24), scope, random_be()));
+    probe = read(port, bank, first_sector);
+    wait_response(port, probe, 4000);
+    /* verilator unroll_disable */
+    for (int k = first + 1; k <= probe; k++)
+      if (accept_edge[port][k] != accept_edge[port][k - 1] + 1) begin
+        fail($sformatf("%s: request %0d of the stream waited %0d cycles at the port", label, k - first,
+                       accept_edge[port][k] - accept_edge[port][k - 1] - 1));
+        break;
+      end
+    if (latency_of[port][probe] != READ_LATENCY)
+      fail($sformatf("%s: read behind the write stream took %0d cycles, so a write waited", label,
+                     latency_of[port][probe]));
+  endtask
+
+  // memory stops taking writebacks, and twelve splits in one bank fill the arbiter
+  task automatic fill_arbiter(input int bank, inout int split_count);
+    wb_ready_percent = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 12; s++)
+      void'(write(1, bank, 100 + s, 1'b0, 32'hFFFF_FFFF));
+    /* verilator unroll_disable */
+    for (int s = 0; s < 12; s++)
+      void'(write(1, bank, 100 + s, 1'b1, 32'h0F0F_0F0F));
+    split_count += 12;
+    cycles(60);
+  endtask
+
+  // two splits leave the bank's queue partly full, then plain writes at one a cycle
+  task automatic partly_full_stream(input int bank, inout int split_count);
+    void'(write(0, bank, 40, 1'b0, 32'hFFFF_FFFF));
+    void'(write(0, bank, 41, 1'b0, 32'hFFFF_FFFF));
+    void'(write(0, bank, 40, 1'b1, 32'h0000_FFFF));
+    void'(write(0, bank, 41, 1'b1, 32'h0000_FFFF));
+    split_count += 2;
+    cycles(20);
+    stream_without_wait(0, bank, 60, 24, 1'b1, $sformatf("plain writes with a partly full queue, bank %0d", bank));
+  endtask
+
+  task automatic test_splits();
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    logic [31:0] splits;
+    int split_count = 0;
+    int first;
+    int waited;
+    watchdog_edges = 8000;
+    ack_delay_min = 2;
+    ack_delay_max = 20;
+
+    // plain writes at full rate on every bank
+    reg_read(REG_HOLDS, holds_before);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b += 2) begin
+      fork
+        stream_without_wait(0, b, 0, 24, 1'b0, $sformatf("plain writes, bank %0d", b));
+        stream_without_wait(1, b + 1, 0, 24, 1'b0, $sformatf("plain writes, bank %0d", b + 1));
+      join
+    end
+    settle();
+    reg_read(REG_HOLDS, holds_after);
+    if (holds_after != holds_before)
+      fail($sformatf("HOLDS moved from %0d to %0d during plain writes", holds_before, holds_after));
+
+    // every bank but the one that fills the arbiter
+    fill_arbiter(5, split_count);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      if (b != 5)
+        partly_full_stream(b, split_count);
+
+    // past a full queue: six more splits in bank 2
+    /* verilator unroll_disable */
+    for (int s = 2; s < 8; s++)
+      void'(write(0, 2, 40 + s, 1'b0, 32'hFFFF_FFFF));
+    cycles(10);
+    first = submitted[0];
+    /* verilator unroll_disable */
+    for (int s = 2; s < 8; s++)
+      void'(write(0, 2, 40 + s, 1'b1, 32'hFFFF_0000));
+    split_count += 6;
+    cycles(80);
+    figure("split_queue_full_accepted", $sformatf("%0d", accepted[0] - first));
+    wb_ready_percent = 100;
+    settle();
+    waited = 0;
+    /* verilator unroll_disable */
+    for (int k = first + 1; k < first + 6; k++)
+      waited += int'(accept_edge[0][k] - accept_edge[0][k - 1] - 1);
+    figure("split_wait_cycles", $sformatf("%0d", waited));
+    drain();
+
+    // bank 5 with bank 2 filling the arbiter
+    fill_arbiter(2, split_count);
+    partly_full_stream(5, split_count);
+    wb_ready_percent = 100;
+    drain();
+
+    // back-to-back splits of one sector in every bank while memory is slow
+    wb_ready_percent = 30;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10; k++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++)
+        void'(write(b % 2, b, 90, 1'(k % 2), random_be()));
+    end
+    split_count += 9 * BANKS;
+    settle();
+    wb_ready_percent = 100;
+    drain();
+
+    // two writebacks of one sector outstanding leave in creation order
+    begin
+      int mark;
+      int seen = 0;
+      logic [3:0] order [3];
+      wb_ready_percent = 0;
+      void'(write(0, 6, 7, 1'b0, 32'hFFFF_FFFF));
+      void'(write(0, 6, 7, 1'b1, 32'hFFFF_FFFF));
+      void'(write(0, 6, 7, 1'b0, 32'hFFFF_FFFF));
+      void'(write(0, 6, 7, 1'b1, 32'hFFFF_FFFF));
+      split_count += 3;
+      settle();
+      mark = wb_edges.size();
+      cycles(20);
+      wb_ready_percent = 100;
+      cycles(60);
+      /* verilator unroll_disable */
+      for (int k = mark; k < wb_edges.size(); k++)
+        if (wb_bank_of[k] == 6 && wb_sector_of[k] == 7) begin
+          if (seen < 3)
+            order[seen] = wb_tag_of[k];
+          seen++;
+        end
+      if (seen != 3)
+        fail($sformatf("three splits of one sector gave %0d writebacks", seen));
+      else if (order[0][3] != 1'b0 || order[1][3] != 1'b1 || order[2][3] != 1'b0)
+        fail("writebacks of one sector left out of creation order");
+    end
+
+    settle();
+    drain();
+    reg_read(REG_SPLITS, splits);
+    if (splits != split_count)
+      fail($sformatf("SPLITS reads %0d, %0d splits were made", splits, split_count));
+    reg_read(REG_HOLDS, holds_after);
+    figure("holds", $sformatf("%0d", holds_after));
+    flush_all();
+  endtask
+
+  // Releases: stamps, order and the limit of live epochs
+
+  task automatic test_release();
+    watchdog_edges = 8000;
+    ack_delay_min = 3;
+    ack_delay_max = 20;
+
+    // write at an offset from a release of its scope
+    /* verilator unroll_disable */
+    for (int offset = -1; offset <= 3; offset++) begin
+      int w;
+      int r;
+      int bank = offset + 3;
+      settle();
+      if (offset < 0) begin
+        w = write(0, bank, 120, 1'b0, random_be());
+        r = release_scope(1'b0, 1);
+      end else begin
+        r = release_scope(1'b0);
+        w = write(0, bank, 120, 1'b0, random_be(), offset);
+      end
+      wait_accepted(0, w);
+      wait_completions();
+      if (accept_edge[0][w] - release_accept_edge[r] != offset)
+        fail($sformatf("write at offset %0d from its release was taken at offset %0d", offset,
+                       accept_edge[0][w] - release_accept_edge[r]));
+    end
+
+    // write and release in one cycle to a clean sector of an outer bank
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      int bank = n ? 7 : 0;
+      int w;
+      int r;
+      settle();
+      ack_delay_min = 25;
+      ack_delay_max = 25;
+      r = release_scope(1'b1);
+      w = write(1, bank, 130 + n, 1'b1, 32'h8000_0001);
+      wait_completions();
+      if (accept_edge[1][w] != release_accept_edge[r])
+        fail("write and release were not taken at one edge");
+      if (completion_edge[completions - 1] <= accept_edge[1][w] + 25)
+        fail("release completed before the acknowledge of its write could arrive");
+    end
+    ack_delay_min = 3;
+    ack_delay_max = 20;
+    settle();
+    drain();
+
+    // up to eight live epochs per scope; rel_ready low with seven closed
+    begin
+      int count_before;
+      wb_ready_percent = 0;
+      void'(write(0, 1, 140, 1'b0, 32'hFFFF_FFFF));
+      settle();
+      void'(release_scope(1'b0));
+      /* verilator unroll_disable */
+      for (int k = 0; k < 6; k++) begin
+        void'(write(k % 2, 2 + k, 141, 1'b1, random_be(), 2));
+        void'(release_scope(1'b1, 3));
+        if (k % 2 == 0)
+          void'(write(0, 2 + k, 142, 1'b0, random_be(), 2));
+        void'(release_scope(1'b0, 3));
+      end
+      settle();
+      if (closed_pending[0] != 7 || closed_pending[1] != 6)
+        fail($sformatf("expected seven and six closed epochs, bench counts %0d and %0d", closed_pending[0],
+                       closed_pending[1]));
+      reg_expect(REG_EPOCH0, epoch_register(0), 32'h0007_0707, "EPOCH0 with seven closed");
+      reg_expect(REG_EPOCH1, epoch_register(1), 32'h0007_0707, "EPOCH1 with six closed");
+      count_before = releases_accepted;
+      void'(release_scope(1'b1));
+      cycles(60);
+      if (releases_accepted != count_before)
+        fail("a release was taken while scope 0 had seven closed epochs");
+      wb_ready_percent = 100;
+      void'(release_scope(1'b0));
+      wait_completions();
+    end
+
+    drain();
+    check_core_registers();
+    flush_all();
+  endtask
+
+  // Drain walker: a write of a just-closed epoch, and the starvation hold
+
+  task automatic starvation_case(input int bank, input int sector, input int limit, input string label,
+                                 output longint taken);
+    int r;
+    void'(write(0, bank, sector, 1'b1, random_be()));
+    settle();
+    reading = 1'b1;
+    fork
+      while (reading) begin
+        /* verilator unroll_disable */
+        for (int p = 0; p < 2; p++)
+          if (port_queue[p].size() < 2)
+            void'(read(p, bank, sector));
+        @(sampled);
+      end
+    join_none
+    cycles(20);
+    r = release_scope(1'b1);
+    wait_completions(limit + 400);
+    taken = completion_edge[completions - 1] - release_accept_edge[r];
+    if (taken > limit + 200)
+      fail($sformatf("%s: release took %0d cycles under steady reads", label, taken));
+    if (taken <= limit)
+      fail($sformatf("%s: release took %0d cycles, but the walker must first wait %0d", label, taken, limit));
+    cycles(10);
+    reading = 1'b0;
+    settle();
+  endtask
+
+  task automatic test_walker();
+    logic [31:0] holds;
+    longint taken_default;
+    longint taken_short;
+    watchdog_edges = 12000;
+    ack_delay_min = 1;
+    ack_delay_max = 6;
+
+    // a write stamped with the just-closed epoch to a sector dirty under it
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      int bank = n ? 7 : 0;
+      /* verilator unroll_disable */
+      for (int ahead = 0; ahead <= 4; ahead++)
+        for (int offset = 0; offset <= 1; offset++) begin
+          int w;
+          int r;
+          int target = 150 + ahead;
+          /* verilator unroll_disable */
+          for (int s = 150; s <= target; s++)
+            void'(write(1, bank, s, 1'b0, random_be()));
+          settle();
+          r = release_scope(1'b0);
+          w = write(0, bank, target, 1'b0, random_be(), offset);
+          wait_accepted(0, w);
+          if (accept_edge[0][w] - release_accept_edge[r] != offset)
+            fail($sformatf("walker case: write taken at offset %0d, intended %0d",
+                           accept_edge[0][w] - release_accept_edge[r], offset));
+          wait_completions();
+          void'(read(1, bank, target));
+          settle();
+        end
+    end
+
+    // A closed epoch with dirty sectors in one bank only, whose walker has no free
+    // snapshot entry, must not complete until memory takes writebacks again.
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      int done_before;
+      wb_ready_percent = 0;
+      void'(write(0, b, 160, 1'b0, 32'hFFFF_FFFF));
+      /* verilator unroll_disable */
+      for (int s = 0; s < 10; s++)
+        void'(write(0, b, 170 + s, 1'b1, 32'hFFFF_FFFF));
+      /* verilator unroll_disable */
+      for (int s = 0; s < 10; s++)
+        void'(write(0, b, 170 + s, 1'b0, 32'h0000_00FF));
+      cycles(40);
+      done_before = completions;
+      void'(release_scope(1'b0));
+      cycles(40);
+      if (completions != done_before)
+        fail($sformatf("release completed while bank %0d held dirty sectors its walker could not take", b));
+      wb_ready_percent = 100;
+      settle();
+      wait_completions();
+    end
+
+    // steady reads of one dirty sector must not hold off its release
+    taken_default = 0;
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++) begin
+      longint taken;
+      starvation_case(b, 9, 32, $sformatf("bank %0d", b), taken);
+      if (taken > taken_default)
+        taken_default = taken;
+    end
+    figure("starvation_release_cycles", $sformatf("%0d", taken_default));
+    reg_read(REG_HOLDS, holds);
+    if (holds == 0)
+      fail("HOLDS stayed zero although the walker had to hold the bank");
+    reg_write(REG_CONTROL, 32'd4);
+    reg_expect(REG_CONTROL, 32'd4, 32'hFF, "CONTROL");
+    starvation_case(3, 200, 4, "limit 4", taken_short);
+    figure("starvation_release_cycles_limit4", $sformatf("%0d", taken_short));
+    if (taken_short + 16 > taken_default)
+      fail($sformatf("starvation limit 4 gave %0d cycles against %0d for limit 32", taken_short, taken_default));
+    reg_write(REG_CONTROL, 32'd0);
+    starvation_case(1, 33, 1, "limit 0", taken_short);
+    figure("starvation_release_cycles_limit0", $sformatf("%0d", taken_short));
+    reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+    flush_all();
+  endtask
+
+  // Writeback link
+
+  function automatic real writeback_rate(int from, int bank);
+    longint first = -1;
+    longint last = -1;
+    int count = 0;
+    /* verilator unroll_disable */
+    for (int k = from; k < wb_edges.size(); k++)
+      if (bank < 0 || wb_bank_of[k] == bank) begin
+        if (first < 0)
+          first = wb_edges[k];
+        last = wb_edges[k];
+        count++;
+      end
+    if (count < 2)
+      return 0.0;
+    return real'(count) / real'(last - first + 1);
+  endfunction
+
+  task automatic test_wblink();
+    int mark;
+    watchdog_edges = 16000;
+
+    // one bank alone, a split at every cycle
+    wb_ready_percent = 100;
+    ack_delay_min = 2;
+    ack_delay_max = 10;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 40; s++)
+      void'(write(0, 4, s, 1'b0, 32'hFFFF_FFFF));
+    settle();
+    mark = wb_edges.size();
+    begin
+      int first = submitted[0];
+      /* verilator unroll_disable */
+      for (int s = 0; s < 40; s++)
+        void'(write(0, 4, s, 1'b1, random_be()));
+      settle();
+      figure("split_stream_cycles_for_40", $sformatf("%0d", accept_edge[0][first + 39] - accept_edge[0][first] + 1));
+    end
+    cycles(60);
+    figure("wb_rate_one_bank", $sformatf("%.2f", writeback_rate(mark, 4)));
+    if (wb_edges.size() - mark != 40)
+      fail($sformatf("40 splits in one bank gave %0d writebacks", wb_edges.size() - mark));
+
+    // one bank's queued writebacks leave in a burst once memory takes them
+    wb_ready_percent = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 8; s++)
+      void'(write(0, 4, s, 1'b0, 32'hFFFF_FFFF));
+    cycles(60);
+    mark = wb_edges.size();
+    wb_ready_percent = 100;
+    cycles(60);
+    if (wb_edges.size() - mark < 6) begin
+      fail($sformatf("only %0d writebacks left bank 4 after memory took them again", wb_edges.size() - mark));
+    end else begin
+      figure("wb_burst_cycles_for_6", $sformatf("%0d", wb_edges[mark + 5] - wb_edges[mark] + 1));
+      if (wb_edges[mark + 5] - wb_edges[mark] + 1 > 6)
+        fail("one bank alone did not drain its queued writebacks at one a cycle");
+    end
+    settle();
+
+    // the limit of 256 unacknowledged writebacks
+    wb_ready_percent = 100;
+    ack_hold = 1'b1;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 40; s++)
+      for (int b = 0; b < BANKS; b++)
+        void'(write(b % 2, b, 100 + s, 1'b0, 32'h0000_00FF << (8 * (s % 4))));
+    /* verilator unroll_disable */
+    for (int s = 0; s < 40; s++)
+      for (int b = 0; b < BANKS; b++)
+        void'(write(b % 2, b, 100 + s, 1'b1, 32'hFF00_0000 >> (8 * (s % 4))));
+    begin
+      int stable = 0;
+      int last = wb_transfers + accepted[0] + accepted[1];
+      while (stable < 60) begin
+        @(sampled);
+        if (wb_transfers + accepted[0] + accepted[1] == last)
+          stable++;
+        else
+          stable = 0;
+        last = wb_transfers + accepted[0] + accepted[1];
+      end
+    end
+    if (wb_unacked_peak < MAX_UNACKED)
+      note($sformatf("writebacks stopped at %0d unacknowledged", wb_unacked_peak));
+    figure("wb_unacked_peak", $sformatf("%0d", wb_unacked_peak));
+    ack_hold = 1'b0;
+    ack_delay_min = 1;
+    ack_delay_max = 20;
+    settle();
+    flush_all(8000);
+
+    // an acknowledge with nothing outstanding sets the bank's ERROR bit
+    begin
+      ack_t stray;
+      logic [7:0] expected_error = '0;
+      reg_expect(REG_ERROR, 32'h0, 32'hFF, "ERROR before a stray acknowledge");
+      /* verilator unroll_disable */
+      for (int k = 0; k < BANKS; k++) begin
+        stray.bank = 3'((k * 5) % BANKS);
+        stray.scope = 1'(k % 2);
+        stray.epoch = 3'(7 - k);
+        stray.due = 0;
+        stray.stray = 1'b1;
+        if (unacked_bank_tag[stray.bank][{stray.scope, stray.epoch}] != 0)
+          fail("stray acknowledge case not reached: the bank has writebacks outstanding");
+        stray_acks.push_back(stray);
+        expected_error[stray.bank] = 1'b1;
+        cycles(12);
+        reg_expect(REG_ERROR, 32'(expected_error), 32'hFF, $sformatf("ERROR after a stray acknowledge to bank %0d",
+                                                                   stray.bank));
+      end
+      reg_write(REG_ERROR, 32'h0000_0020);
+      reg_expect(REG_ERROR, 32'h0000_00DF, 32'hFF, "ERROR after clearing bit 5");
+      reg_write(REG_ERROR, 32'h0000_0000);
+      reg_expect(REG_ERROR, 32'h0000_00DF, 32'hFF, "ERROR after writing zero");
+      reg_write(REG_ERROR, 32'h0000_00DF);
+      reg_expect(REG_ERROR, 32'h0000_0000, 32'hFF, "ERROR after clearing every bit");
+    end
+
+    // counts still right after the stray acknowledges
+    void'(write(0, 5, 210, 1'b1, random_be()));
+    void'(write(1, 2, 211, 1'b1, random_be()));
+    flush_all();
+
+    // All eight banks competing: every sector of every bank is written under
+    // scope 1 and then split by a scope 0 write. Memory is slow and acknowledges
+    // out of order. The scope 0 bytes are left dirty to keep the run short.
+    wb_ready_percent = 90;
+    ack_delay_min = 1;
+    ack_delay_max = 40;
+    /* verilator unroll_disable */
+    for (int s = 0; s < SECTORS; s++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++)
+        void'(write(b % 2, b, s, 1'b1, 32'h1 << (s % 32)));
+    end
+    settle(6000);
+    mark = wb_edges.size();
+    /* verilator unroll_disable */
+    for (int s = 0; s < SECTORS; s++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++)
+        void'(write((b + 1) % 2, b, s, 1'b0, 32'h8000_0000 >> (s % 32)));
+    end
+    settle(8000);
+    cycles(100);
+    figure("wb_rate_eight_banks", $sformatf("%.2f", writeback_rate(mark, -1)));
+    if (wb_edges.size() - mark != BANKS * SECTORS)
+      fail($sformatf("%0d splits over eight banks gave %0d writebacks", BANKS * SECTORS, wb_edges.size() - mark));
+    drain(4000);
+  endtask
+
+  // Core reset in mid-traffic
+
+  bit background = 1'b0;
+
+  task automatic background_traffic(int release_every);
+    int since_release = 0;
+    while (background) begin
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++)
+        if (port_queue[p].size() < 3) begin
+          int bank = $urandom_range(7, 0);
+          int sector = 2 * $urandom_range(20, 0) + p;
+          case ($urandom_range(3, 0))
+            0: void'(read(p, bank, sector));
+            1: void'(write(p, bank, sector, 1'($urandom_range(1, 0)), random_be()));
+            2: void'(write(p, bank, sector, 1'($urandom_range(1, 0)), random_be()));
+            default: void'(read(p, bank, sector, $urandom_range(2, 0)));
+          endcase
+        end
+      since_release++;
+      if (release_every > 0 && since_release >= release_every && release_queue.size() == 0 && !release_present) begin
+        void'(release_scope(1'($urandom_range(1, 0))));
+        since_release = 0;
+      end
+      @(sampled);
+    end
+  endtask
+
+  task automatic core_reset_case(int length, real fall_phase, real rise_phase);
+    logic [31:0] value;
+    bit error;
+    bit cut;
+    int waits;
+    int read_index [2];
+    int waited = 0;
+
+    // wait until writebacks are outstanding
+    while (unacked_total == 0 && waited < 400) begin
+      @(sampled);
+      waited++;
+    end
+    if (unacked_total == 0)
+      fail("core reset case not reached: no writeback outstanding");
+    note($sformatf("core reset with %0d writebacks unacknowledged", unacked_total));
+    background = 1'b0;
+    port_queue[0].delete();
+    port_queue[1].delete();
+    release_queue.delete();
+
+    core_reset_assert(fall_phase);
+    repeat (6) @(posedge clk_core);
+
+    // requests held through the reset are taken in the first ready cycle
+    read_index[0] = read(0, 0, 250);
+    read_index[1] = read(1, 7, 251);
+    void'(release_scope(1'b1));
+    repeat (10) @(posedge clk_core);
+
+    // core registers answer ERROR, ID answers normally
+    ahb_transfer(1'b0, REG_READS, '0, value, error, waits, cut);
+    if (!error)
+      fail("AHB read of READS during core reset did not give ERROR");
+    ahb_transfer(1'b1, REG_CONTROL, 32'h77, value, error, waits, cut);
+    if (!error)
+      fail("AHB write of CONTROL during core reset did not give ERROR");
+    ahb_transfer(1'b0, REG_ID, '0, value, error, waits, cut);
+    if (error || value !== ID_VALUE)
+      fail($sformatf("ID during core reset reads %08x (error %0d)", value, error));
+    while (edge_count < core_fall_edge + length)
+      @(posedge clk_core);
+    core_reset_release(rise_phase);
+
+    wait_response(0, read_index[0]);
+    wait_response(1, read_index[1]);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      if (!accept_edge[p].exists(read_index[p]))
+        fail("request held through reset was not taken");
+    settle();
+    cycles(10);
+    reg_expect(REG_CONTROL, 32'(CONTROL_RESET), 32'hFF, "CONTROL after core reset");
+    reg_expect(REG_ERROR, 32'h0, 32'hFF, "ERROR after core reset with writebacks outstanding");
+    check_core_registers(1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    watchdog_edges = 9000;
+    wb_ready_percent = 60;
+    ack_delay_min = 10;
+    ack_delay_max = 60;
+
+    // data written well before a reset survives it
+    void'(write(0, 0, 250, 1'b0, 32'hFFFF_FFFF));
+    void'(write(1, 7, 251, 1'b1, 32'hFFFF_FFFF));
+    settle();
+    cycles(30);
+
+    background = 1'b1;
+    fork
+      background_traffic(40);
+    join_none
+    cycles(250);
+    core_reset_case(60, 0.37, 0.61);
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      if (!shadow_known[p ? 7 : 0][p ? 251 : 250][0])
+        fail($sformatf("bench lost track of the data written before the reset (last touched at edge %0d)",
+                       last_touch_edge[p ? 7 : 0][p ? 251 : 250]));
+
+    background = 1'b1;
+    fork
+      background_traffic(30);
+    join_none
+    cycles(200);
+    core_reset_case(50, 0.83, 0.12);
+
+    background = 1'b1;
+    fork
+      background_traffic(50);
+    join_none
+    cycles(150);
+    background = 1'b0;
+    flush_all();
+  endtask
+
+  // Fabric reset at each phase of a core-register access
+
+  task automatic fabric_reset_pulse(int delay_cycles, real phase);
+    repeat (delay_cycles) @(posedge clk_fabric);
+    #(fabric_period_ns * phase);
+    rst_fabric_n = 1'b0;
+    repeat (3) @(posedge clk_fabric);
+    #(fabric_period_ns * 0.4);
+    rst_fabric_n = 1'b1;
+    // The fabric side leaves reset four or five edges after rst_fabric_n rises,
+    // so the next address phase is sampled at the sixth.
+    repeat (4) @(posedge clk_fabric);
+  endtask
+
+  // an address phase of a CONTROL write that the slave must ignore with hreadyout high
+  task automatic ignored_write(logic [7:0] value, string label);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CONTROL;
+    ahb_hwrite = 1'b1;
+    repeat (2) begin
+      #(fabric_sample);
+      if (!ahb_hreadyout)
+        fail($sformatf("ahb_hreadyout low after an address phase %s", label));
+      @(posedge clk_fabric);
+      #(fabric_drive);
+      ahb_idle();
+      ahb_hwdata = 32'(value);
+    end
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [7:0] current = CONTROL_RESET;
+    watchdog_edges = 12000;
+    wb_ready_percent = 100;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+
+    background = 1'b1;
+    fork
+      background_traffic(60);
+    join_none
+
+    // a fabric reset with the port idle
+    fabric_reset_pulse(0, 0.5);
+    reg_expect(REG_CONTROL, 32'(current), 32'hFF, "CONTROL after a fabric reset with the port idle");
+    reg_write(REG_CONTROL, 32'h0000_0021);
+    reg_expect(REG_CONTROL, 32'h21, 32'hFF, "CONTROL written after a fabric reset");
+    current = 8'h21;
+
+    // a core-register write cut at each phase
+    /* verilator unroll_disable */
+    for (int delay = 0; delay <= 10; delay++) begin
+      logic [7:0] next = current ^ 8'(8'h5A + delay);
+      logic [31:0] value;
+      logic [31:0] ignored;
+      bit error;
+      bit cut;
+      int waits;
+      if (next == 0)
+        next = 8'h81;
+      fork
+        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, cut);
+        fabric_reset_pulse(delay, 0.55);
+      join
+      // first access right after the reset ends
+      ahb_transfer(1'b0, REG_CONTROL, '0, value, error, waits, cut);
+      if (error || cut)
+        fail($sformatf("first CONTROL read after a fabric reset at phase %0d failed", delay));
+      else if (value[7:0] !== current && value[7:0] !== next)
+        fail($sformatf("fabric reset at phase %0d of a CONTROL write left %02x (old %02x, new %02x)", delay,
+                       value[7:0], current, next));
+      else
+        current = value[7:0];
+      reg_expect(REG_CONTROL, 32'(current), 32'hFF, "CONTROL read again");
+    end
+
+    // the same with the master driving zero data once its reset is seen
+    ahb_cut_keeps_data = 1'b0;
+    /* verilator unroll_disable */
+    for (int delay = 0; delay <= 3; delay++) begin
+      logic [7:0] next = current ^ 8'h3C;
+      logic [31:0] value;
+      logic [31:0] ignored;
+      bit error;
+      bit cut;
+      int waits;
+      fork
+        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, cut);
+        fabric_reset_pulse(delay, 0.55);
+      join
+      ahb_transfer(1'b0, REG_CONTROL, '0, value, error, waits, cut);
+      if (value[7:0] !== current && value[7:0] !== next)
+        note($sformatf("fabric reset at phase %0d of a CONTROL write, zero data after the cut: CONTROL is %02x (old %02x, new %02x)",
+                       delay, value[7:0], current, next));
+      current = value[7:0];
+    end
+    ahb_cut_keeps_data = 1'b1;
+
+    // a core-register read cut at each phase
+    /* verilator unroll_disable */
+    for (int delay = 0; delay <= 10; delay++) begin
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      int waits;
+      fork
+        ahb_transfer(1'b0, REG_EPOCH0, '0, value, error, waits, cut);
+        fabric_reset_pulse(delay, 0.2);
+      join
+      ahb_transfer(1'b0, REG_CONTROL, '0, value, error, waits, cut);
+      if (error || cut || value[7:0] !== current)
+        fail($sformatf("first CONTROL read after a fabric reset cut a read at phase %0d gave %02x (error %0d)",
+                       delay, value[7:0], error));
+      reg_write(REG_CONTROL, 32'(current ^ 8'h0F));
+      current = current ^ 8'h0F;
+      reg_expect(REG_CONTROL, 32'(current), 32'hFF, "CONTROL written after a cut read");
+    end
+
+    // address phases during a fabric reset, and before the fabric side has left it, are ignored
+    begin
+      @(posedge clk_fabric);
+      #(fabric_period_ns * 0.3);
+      rst_fabric_n = 1'b0;
+      repeat (4) @(posedge clk_fabric);
+      #(fabric_drive);
+      ignored_write(8'hC3, "during a fabric reset");
+      #(fabric_period_ns * 0.1);
+      rst_fabric_n = 1'b1;
+      @(posedge clk_fabric);
+      #(fabric_drive);
+      ignored_write(8'hC5, "in the second fabric edge after the reset");
+      reg_expect(REG_CONTROL, 32'(current), 32'hFF, "CONTROL after writes presented during a fabric reset");
+    end
+
+    reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+    background = 1'b0;
+    flush_all();
+    check_core_registers();
+  endtask
+
+  // Registers
+
+  task automatic test_registers();
+    logic [31:0] value;
+    bit error;
+    bit cut;
+    int waits;
+    watchdog_edges = 6000;
+
+    ahb_transfer(1'b0, REG_ID, '0, value, error, waits, cut);
+    if (value !== ID_VALUE || error)
+      fail($sformatf("ID reads %08x", value));
+    if (waits != 0)
+      fail($sformatf("ID read took %0d wait states", waits));
+    reg_expect(REG_CONTROL, 32'(CONTROL_RESET), 32'hFF, "CONTROL after reset");
+    reg_expect(REG_ERROR, 32'h0, 32'hFF, "ERROR after reset");
+    reg_expect(REG_HOLDS, 32'h0, '1, "HOLDS after reset");
+    check_core_registers();
+
+    // read and write
+    reg_write(REG_CONTROL, 32'h0000_005A);
+    reg_expect(REG_CONTROL, 32'h5A, 32'hFF, "CONTROL");
+    reg_write(REG_CONTROL, 32'hFFFF_FF03);
+    reg_expect(REG_CONTROL, 32'h03, 32'hFF, "CONTROL upper bits");
+    begin
+      logic [31:0] ignored;
+      ahb_transfer(1'b1, REG_CONTROL, 32'h0000_0011, ignored, error, waits, cut, 3'b000);
+      if (error)
+        fail("byte-sized write to CONTROL gave ERROR");
+      reg_expect(REG_CONTROL, 32'h11, 32'hFF, "CONTROL after a byte-sized write");
+    end
+    reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+
+    // read-only and unmapped addresses
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_READS, 32'h0000_0100);
+    reg_write(REG_EPOCH0, 32'h0000_0005);
+    reg_write(12'h040, 32'hFFFF_FFFF);
+    reg_write(12'hFFC, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    reg_expect(12'h034, 32'h0, '1, "unmapped 0x034");
+    reg_expect(12'h040, 32'h0, '1, "unmapped 0x040");
+    reg_expect(12'hFFC, 32'h0, '1, "unmapped 0xFFC");
+    reg_expect(REG_CONTROL, 32'(CONTROL_RESET), 32'hFF, "CONTROL after writes elsewhere");
+    check_core_registers();
+
+    // counters with known traffic, before any release
+    /* verilator unroll_disable */
+    for (int k = 0; k < 5; k++)
+      void'(read(k % 2, k, 3));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 7; k++)
+      void'(write(k % 2, k, 4, 1'b0, random_be()));
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++)
+      void'(fill(0, 7, 5 + k, 32'hFFFF_FFFF));
+    void'(write(1, 6, 9, 1'b1, 32'hFFFF_FFFF));
+    void'(write(1, 6, 9, 1'b0, 32'hFFFF_FFFF));
+    void'(evict(0, 0, 4));
+    void'(evict(0, 1, 5));
+    settle();
+    cycles(20);
+    reg_expect(REG_SPLITS, 32'd2, '1, "SPLITS after one split and one dirty evict");
+    reg_expect(REG_WALKS, 32'd0, '1, "WALKS before any release");
+    reg_expect(REG_HOLDS, 32'd0, '1, "HOLDS without any wait");
+    check_core_registers();
+
+    // epochs
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++)
+      void'(release_scope(1'b0));
+    void'(release_scope(1'b1));
+    drain();
+    check_core_registers();
+    flush_all();
+    check_core_registers();
+  endtask
+
+  // Generated random case, checked against the Python model's results
+
+  localparam int CASE_LINES = 4096;
+  case_request_t case_requests0 [CASE_LINES];
+  case_request_t case_requests1 [CASE_LINES];
+  case_response_t case_responses0 [CASE_LINES];
+  case_response_t case_responses1 [CASE_LINES];
+  case_release_t case_releases [64];
+  logic [7:0] case_done [64];
+  logic [287:0] case_memory [BANKS * SECTORS];
+  logic [31:0] case_counts [16];
+
+  task automatic test_random();
+    string prefix = {"tests/cases/", case_name};
+    int request_count [2];
+    int response_count [2];
+    int release_count;
+    int done_count;
+    int first_completion;
+    int mismatches = 0;
+    watchdog_edges = 12000;
+    wb_ready_percent = 80;
+    ack_delay_min = 1;
+    ack_delay_max = 30;
+
+    $readmemh({prefix, "_counts.hex"}, case_counts);
+    $readmemh({prefix, "_port0.hex"}, case_requests0);
+    $readmemh({prefix, "_port1.hex"}, case_requests1);
+    $readmemh({prefix, "_rsp0.hex"}, case_responses0);
+    $readmemh({prefix, "_rsp1.hex"}, case_responses1);
+    $readmemh({prefix, "_releases.hex"}, case_releases);
+    $readmemh({prefix, "_done.hex"}, case_done);
+    $readmemh({prefix, "_memory.hex"}, case_memory);
+    request_count[0] = case_counts[0];
+    request_count[1] = case_counts[1];
+    response_count[0] = case_counts[2];
+    response_count[1] = case_counts[3];
+    release_count = case_counts[4];
+    done_count = case_counts[5];
+    if (request_count[0] == 0 || request_count[0] > CASE_LINES || release_count > 64)
+      fail($sformatf("case %s could not be read", case_name));
+
+    use_case_files = 1'b1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < response_count[p]; k++)
+        case_responses[p].push_back(p ? case_responses1[k] : case_responses0[k]);
+      /* verilator unroll_disable */
+      for (int k = 0; k < request_count[p]; k++) begin
+        request_t request = from_case(p ? case_requests1[k] : case_requests0[k]);
+        void'(send(p, request.op, request.bank, request.sector, request.scope, request.be, request.wdata,
+                   request.gap, request.sync, request.id));
+      end
+    end
+    first_completion = completions;
+    /* verilator unroll_disable */
+    for (int k = 0; k < release_count; k++)
+      void'(release_scope(case_releases[k].scope[0], case_releases[k].wait_cycles, case_releases[k].final_release[0]));
+
+    settle(8000);
+    drain(6000);
+    use_case_files = 1'b0;
+
+    if (case_responses[0].size() != 0 || case_responses[1].size() != 0)
+      fail("fewer reads and evicts were answered than the generated case holds");
+    if (completions - first_completion != done_count)
+      fail($sformatf("%0d completions, the generated case expects %0d", completions - first_completion, done_count));
+    /* verilator unroll_disable */
+    for (int k = 0; k < done_count && first_completion + k < completions; k++)
+      if (completion_tag[first_completion + k] !== {case_done[k][4], case_done[k][2:0]})
+        fail($sformatf("completion %0d is %s, the generated case expects scope %0d epoch %0d", k,
+                       tag_name(completion_tag[first_completion + k]), case_done[k][4], case_done[k][2:0]));
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      for (int s = 0; s < SECTORS; s++)
+        for (int i = 0; i < SECTOR_BYTES; i++) begin
+          logic [287:0] line = case_memory[b * SECTORS + s];
+          if (line[256 + i] && memory_data[b][s][i] !== line[8*i +: 8]) begin
+            mismatches++;
+            if (mismatches <= 4)
+              fail($sformatf("memory bank %0d sector %0d byte %0d is %02x, generated case expects %02x", b, s, i,
+                             memory_data[b][s][i], line[8*i +: 8]));
+          end
+          if (line[256 + i] != written[b][s][i])
+            fail($sformatf("bench and Python model disagree on whether bank %0d sector %0d byte %0d was written",
+                           b, s, i));
+        end
+    check_memory();
+    note($sformatf("case %s: %0d responses checked against the generated case, %0d completions, %0d writebacks",
+                   case_name, generated_responses_checked, completions - first_completion, wb_transfers));
+    reg_expect(REG_READS, case_counts[6], '1, "READS against the generated case");
+    reg_expect(REG_WRITES, case_counts[7], '1, "WRITES against the generated case");
+    reg_expect(REG_FILLS, case_counts[8], '1, "FILLS against the generated case");
+    reg_expect(REG_EVICTS, case_counts[9], '1, "EVICTS against the generated case");
+    reg_expect(REG_RELEASES, case_counts[10], '1, "RELEASES against the generated case");
+    check_core_registers();
+  endtask
+
+endmodule
