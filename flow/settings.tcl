@@ -70,11 +70,12 @@ set site asap7sc7p5t
 # Floorplan
 # The utilization target holds for the placed bank, so the die allows for the cell area that
 # repair adds at placement (1.7% over the scan netlist in the first placed run). The clock
-# tree and the SRAM hold buffers come on top. The slice outline gives the bank's aspect
-# ratio (width over height).
+# tree and the SRAM hold buffers come on top.
 set utilization 0.56
 set repair_growth 1.02
-set aspect_ratio 1.44
+# The macro row, with five pin channels that each hold an M5 strap pair, needs about 134 um of
+# core width, so the bank is a little wider than the plan's 124 x 86 um.
+set aspect_ratio 1.52
 set macro_halo 2.0
 set core_margin 1.08
 
