@@ -88,9 +88,9 @@ set_output_delay {*}$fabric_outside -max 1250 $register_outputs
 set_output_delay {*}$fabric_outside -min 0 $register_outputs
 
 # Scan ports
-# Chains 0 to 38 shift on clk_core and chain 39 on clk_fabric. In shift the tester gets half of
-# each period. The scan ports carry nothing in func, so there they count from the edge itself.
-set scan_share [expr {$mode eq "shift" ? 0.5 : 0.0}]
+# Chains 0 to 38 shift on clk_core and chain 39 on clk_fabric. The tester gets a fifth of each
+# period, which leaves the chains through the far banks their wire across the spine in func.
+set scan_share 0.2
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_inputs [lsearch -all -inline -not -exact $core_scan_inputs [get_ports {scan_in[39]}]]
 set core_scan_outputs [get_ports {scan_out[*]}]

@@ -344,9 +344,11 @@ their values. The fabric logic leaves reset four edges of ``clk_fabric``
 after ``rst_fabric_n`` rises (five when the synchronizer resolves late), and
 an address phase before then is ignored with ``ahb_hreadyout`` high. The
 fabric logic is held in reset from just after the second rising edge of
-``clk_fabric`` that follows the fall of ``rst_fabric_n``, so an address phase
-sampled at the first or second such edge is still taken, and a write then
-stores the ``ahb_hwdata`` driven in its data phase. A master that is
+``clk_fabric`` that follows the fall of ``rst_fabric_n``. An address phase
+sampled at the first such edge is still taken, and a write to a core register
+then stores the ``ahb_hwdata`` driven in its data phase, once or not at all.
+An address phase sampled at the second edge is dropped, because its data
+phase falls in reset. A master that is
 reset by the same signal drives IDLE, so this only matters for a master on
 another reset. A core-register access cut by a fabric reset takes effect once
 or not at all. After a fabric reset the first core-register access waits,

@@ -123,7 +123,12 @@ estimate_parasitics -placement
 # Repair
 if {$place_mode eq "full"} {
   buffer_ports
+
+  # func holds scan_en low, and the repair would then leave its net of some 9,000 pins
+  # unbuffered, so it is freed for the electrical repair.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_tie_fanout -separation 1.0 $tie_low/L
   repair_tie_fanout -separation 1.0 $tie_high/H
   detailed_placement
@@ -205,7 +210,9 @@ close $report
 if {$place_mode eq "full"} {
   set_global_routing_layer_adjustment M2-M7 0.25
   set_routing_layers -signal M2-M7 -clock M4-M7
-  global_route -congestion_report_file $out_dir/4_place_congestion.rpt -allow_congestion -verbose
+  # The spine overflows, and each round of rip-up costs about a minute, so five rounds only.
+  global_route -congestion_report_file $out_dir/4_place_congestion.rpt -allow_congestion \
+    -congestion_iterations 5 -verbose
 
   set rows [$block getRows]
   set spine_bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
