@@ -48,14 +48,14 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - serious
      - Pull link. The bank reports its count, the arbiter grants one entry
        at a time with a buffer slot reserved, and the bank sends on the grant.
-     - ``+test=writeback``
+     - ``+test=wblink``
    * - 5
      - A split cleans new bytes of a sector allocated without a fetch, then a
        full fill writes older bytes from memory over them.
      - serious
      - A fill's ``be`` must cover only bytes the tag pipeline holds invalid.
        The bank's dirty check stays as a guard.
-     - ``+test=same_sector``, Interface, Operations
+     - ``+test=hazards``, Interface, Operations
    * - 6
      - A core reset with writebacks outstanding. The port registers still take
        or send one transfer, the counts step below zero and the arbiter's
@@ -64,7 +64,7 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - The synchronized reset gates the handshake outputs directly, an
        acknowledge with nothing outstanding is ignored and flagged, and memory
        drops acknowledges owed from before the reset.
-     - ``+test=core_reset``
+     - ``+test=reset_core``
    * - 7
      - A fabric reset during a core register write clears the held address
        and data, and the core writes zero to address zero. A short reset can
@@ -73,7 +73,7 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - The held registers have no reset, the acknowledge synchronizer is
        outside the fabric reset, and the first access after it waits for the
        acknowledge to stay low.
-     - ``+test=fabric_reset``
+     - ``+test=reset_fabric``
    * - 8
      - The walker is disabled. A dirty sector of a closed epoch that no write
        touches keeps every later release waiting.
@@ -87,7 +87,7 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - serious
      - Ingress and egress data bits placed under their own pins (about 1,580
        nets) and a 70 um spine (about 2,470 usable tracks).
-     - top global route, ``runs/``
+     - top global route, ``runs/``: not met by the built design, see row h
    * - 10
      - The IR-drop shares gave the top 2.0%, while the top alone can drop 1.3
        to 2.7% at about 1.6 W/mm2, depending on how the bumps are modelled.
@@ -116,14 +116,14 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - serious
      - Memory applies writebacks of one bank and sector in port order, and
        the slice sends them in creation order.
-     - ``+test=writeback``, ``+test=same_sector``
+     - ``+test=wblink``, ``+test=hazards``
    * - d
      - The tag pipeline has no way to replace a dirty sector, so a legal fill
        mixes two addresses.
      - serious
      - Op 3 is an evict. It writes back the dirty bytes, cleans the sector and
        returns a response, after which the sector may be reassigned.
-     - ``+test=same_sector``, ``+test=random``
+     - ``+test=hazards``, ``+test=random``
    * - e
      - The asynchronous assertion of ``rst_core_n`` reached the handshake
        gates and the synchronous resets untimed, so a port could take half a
@@ -131,10 +131,31 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - serious
      - Two plain flops follow each reset synchronizer, and the last one drives
        the port gates and every synchronous reset.
-     - ``+test=core_reset``, ``+test=fabric_reset``
+     - ``+test=reset_core``, ``+test=reset_fabric``, and the timed path from
+       the last reset flop to ``req1_ready`` in the top's placement report
    * - f
      - The plan's register list has a walker enable in ``CONTROL``, against
        the rule that the walker cannot be disabled.
      - minor
      - Already fixed by row 8. The register map has no such bit.
      - ``+test=registers``
+   * - g
+     - The bank pipeline model: the walker reads its candidate's flag and tag
+       a cycle before the claim and skips only the sectors on the pins and in
+       input and lookup, so a split by the access in the data stage, or its
+       own claim of the cycle before, lands between the read and the claim.
+     - serious
+     - The walker decides in the cycle of the read, against the pins, input,
+       lookup and its own claim of that cycle, which at the claim are the
+       input, lookup and data stages and the previous claim. The RTL already
+       worked so, and the specification now says it.
+     - Murphi bank model (``WALKER_READ`` 2), ``+test=walker``
+   * - h
+     - The placed top's global route overflows in the middle of the spine.
+       The centre cut carries 2,717 nets, because the response captures and
+       writeback heads of four banks on each side reach the spine centre
+       before they are merged.
+     - serious
+     - Open. The merge must move along the spine (one 266-bit bus per port and
+       one writeback bus on each side of the centre), or the spine must grow.
+     - top global route, ``runs/``, slice-place-3

@@ -19,7 +19,8 @@ asynchronous). The ports, the outcome of every operation and the register map
 are given in Interface, and this document does not repeat them.
 
 Sizes below are derived from the estimates of the requirements (22,000 cells
-for a bank and 18,000 for the top) and will be replaced by synthesis figures.
+for a bank and 18,000 for the top), and each floorplan section ends with the
+figures of the built design.
 The kit's SRAM model has one typical corner only (0.7 V, 25 C, a flat 218 ps
 read and 50 ps setup and hold), so every figure that rests on SRAM timing is
 an estimate.
@@ -465,6 +466,16 @@ the snapshot queue and port registers lie along the edge that faces the spine.
 All 944 bank pins are on that edge, on M5, which offers 2,583 tracks over 124
 um (2.7 tracks a pin).
 
+As built, the bank is larger than this estimate. Synthesis gives 31,218
+cells at DEPTH 4 (5,046 flops), and every depth from 2 to 6 lies between
+29,756 and 33,212, because the flag and tag read ports and the walker's
+per-sector closed-epoch lookup are most of the bank (runs/, bank-depth-sweep).
+DEPTH stays at 4, since at DEPTH 2 the write reservations leave the walker no
+entry outside its starvation hold. The placed cells take 4,245 um2, and the
+die for 56% is 136.08 x 90.18 um. It is wider than 124 um because the macro
+row needs about 134 um of core width for five pin channels that each hold an
+M5 strap pair (runs/, bank-floorplan-2 and bank-place-3).
+
 Slice
 ~~~~~
 
@@ -513,6 +524,14 @@ Usable at 70%                    about 2,470
 
 The cut then uses about 64% of the usable tracks. The top's global route must
 show no overflow in the spine (Design review, row 9).
+
+As built, with the bank at 136.08 x 90.18 um and 8.2 um channels, the slice
+is 575.4 x 256.5 um (2.24:1) with a 70.2 um spine. The first global route of
+the placed top overflowed in the middle 200 um of the spine. Counting the net
+spans at the centre cut gives 2,717 nets, not 1,580, because the response
+capture and the writeback heads of all four banks on each side travel to the
+spine centre before they are merged. The merge must move along the spine, or
+the spine must grow, before the top can be routed (runs/, slice-place-3).
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -190,6 +190,9 @@ module l2s_slice_tb;
   int wb_bank_of [$];
   logic [7:0] wb_sector_of [$];
   logic [3:0] wb_tag_of [$];
+  logic [31:0] wb_mask_of [$];
+  logic [255:0] wb_data_of [$];
+  longint last_ack_edge [BANKS][16];
 
   // reset tracking
   bit core_in_reset = 1'b1;
@@ -210,6 +213,9 @@ module l2s_slice_tb;
   logic [3:0] sector_tag [BANKS][SECTORS];
   int last_wb_serial [BANKS][SECTORS];
   longint last_touch_edge [BANKS][SECTORS];
+
+  // tag + 1 of a sector left dirty with an empty mask by a split, else 0
+  logic [4:0] empty_dirty_tag [BANKS][SECTORS];
 
   // bytes owed to memory: per bank, sector, tag and byte, the values written in order
   longint owed [int][$];
@@ -246,6 +252,10 @@ module l2s_slice_tb;
 
   function automatic void note(string message);
     $display("note edge %0d: %s", sample_edge, message);
+  endfunction
+
+  function automatic void case_result(string name, int errors_before, string detail);
+    $display("CASE %s: %s, %s", name, (errors == errors_before) ? "pass" : "fail", detail);
   endfunction
 
   function automatic void figure(string name, string value);
@@ -584,8 +594,10 @@ module l2s_slice_tb;
     unacked_tag = '{default: 0};
     closed_pending = '{default: 0};
     /* verilator unroll_disable */
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       unacked_bank_tag[b] = '{default: 0};
+      last_ack_edge[b] = '{default: -1};
+    end
     wb_ready = 1'b0;
     wb_ack_valid = 1'b0;
     wb_ack_bank = '0;
@@ -603,6 +615,7 @@ module l2s_slice_tb;
         sector_tag[b][s] = '0;
         last_wb_serial[b][s] = -1;
         last_touch_edge[b][s] = -100;
+        empty_dirty_tag[b][s] = '0;
         recent_next[b][s] = '0;
         /* verilator unroll_disable */
         for (int i = 0; i < SECTOR_BYTES; i++) begin
@@ -673,7 +686,7 @@ module l2s_slice_tb;
     take_writeback = wb_valid && wb_ready;
 
     // reset window
-    if (core_in_reset && rst_core_n && now >= core_rise_edge + 2) begin
+    if (core_in_reset && rst_core_n && now >= core_rise_edge + 3) begin
       core_in_reset = 1'b0;
       ready_check_open = 1'b1;
       ready_seen = '{default: 1'b0};
@@ -681,7 +694,7 @@ module l2s_slice_tb;
     end
 
     if (core_in_reset) begin
-      bit quiet = (now >= core_fall_edge + 4) && (!rst_core_n || now <= core_rise_edge + 1);
+      bit quiet = (now >= core_fall_edge + 4) && (!rst_core_n || now <= core_rise_edge + 2);
       if (quiet) begin
         if (req_ready[0] || req_ready[1])
           fail("req_ready high during core reset");
@@ -700,6 +713,8 @@ module l2s_slice_tb;
           lose_request(present[p].request, now);
           driver_accepted(p, now);
         end
+      if (take_release && quiet)
+        fail("release taken during core reset");
       if (take_release) begin
         release_present = 1'b0;
         releases_accepted++;
@@ -823,6 +838,11 @@ module l2s_slice_tb;
         bit closed = tag_closed[tag];
         count_writes++;
         write_serial++;
+        if (request.be == 0 && (certain_mask[bank][sector] | maybe_mask[bank][sector]) != 0
+            && sector_tag[bank][sector] != 4'(tag))
+          empty_dirty_tag[bank][sector] = 5'(tag + 1);
+        else if (request.be != 0 && empty_dirty_tag[bank][sector] == 5'(tag + 1))
+          empty_dirty_tag[bank][sector] = '0;
         if ((certain_mask[bank][sector] | maybe_mask[bank][sector]) != 0 && sector_tag[bank][sector] != 4'(tag)) begin
           certain_mask[bank][sector] = '0;
           maybe_mask[bank][sector] = '0;
@@ -974,6 +994,7 @@ module l2s_slice_tb;
     if (ack_driven.stray)
       return;
     unacked_bank_tag[ack_driven.bank][tag]--;
+    last_ack_edge[ack_driven.bank][tag] = sample_edge;
     unacked_tag[tag]--;
     unacked_total--;
   endtask
@@ -997,8 +1018,12 @@ module l2s_slice_tb;
       $display("trace edge %0d: writeback %s mask %08x data %064x", now, tag_name(tag), wb_mask, wb_data);
     if (unacked_total >= MAX_UNACKED)
       fail($sformatf("writeback sent with %0d unacknowledged", unacked_total));
-    if (wb_mask == 0)
-      fail($sformatf("writeback of bank %0d sector %0d with an empty mask", bank, sector));
+    if (wb_mask == 0) begin
+      if (empty_dirty_tag[bank][sector] == 5'(tag + 1))
+        empty_dirty_tag[bank][sector] = '0;
+      else
+        fail($sformatf("writeback of bank %0d sector %0d with an empty mask", bank, sector));
+    end
 
     /* verilator unroll_disable */
     for (int i = 0; i < SECTOR_BYTES; i++) begin
@@ -1045,6 +1070,8 @@ module l2s_slice_tb;
     wb_bank_of.push_back(bank);
     wb_sector_of.push_back(8'(sector));
     wb_tag_of.push_back(4'(tag));
+    wb_mask_of.push_back(wb_mask);
+    wb_data_of.push_back(wb_data);
     unacked_bank_tag[bank][tag]++;
     unacked_tag[tag]++;
     unacked_total++;
@@ -1148,6 +1175,7 @@ module l2s_slice_tb;
         certain_mask[b][s] = '0;
         maybe_mask[b][s] = '0;
         last_wb_serial[b][s] = -1;
+        empty_dirty_tag[b][s] = '0;
         // writes in flight may or may not have reached the SRAM
         if (last_touch_edge[b][s] >= core_fall_edge - 64)
           for (int i = 0; i < SECTOR_BYTES; i++)
@@ -1180,6 +1208,27 @@ module l2s_slice_tb;
   // still drives the write data (reset taken a cycle late) or drives zero.
   bit ahb_cut_keeps_data = 1'b1;
   real fabric_sample = 2.0;
+
+  // Fabric edges counted from the start, and the count when rst_fabric_n last
+  // fell. A transfer cut in its address phase gives the edge, counted from the
+  // fall, at which that phase was sampled.
+  longint fabric_edges = 0;
+  longint fabric_fall_edges = 0;
+  int ahb_cut_address_edge = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk_fabric);
+      fabric_edges++;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge rst_fabric_n);
+      fabric_fall_edges = fabric_edges;
+    end
+  end
 
   initial begin
     ahb_hsel = 1'b0;
@@ -1220,6 +1269,7 @@ module l2s_slice_tb;
     error = 1'b0;
     wait_states = 0;
     data_out = '0;
+    ahb_cut_address_edge = 0;
 
     @(posedge clk_fabric);
     #(fabric_drive);
@@ -1238,8 +1288,12 @@ module l2s_slice_tb;
       if (!rst_fabric_n) begin
         cut = 1'b1;
         ahb_idle();
-        if (ready_sample && ahb_cut_keeps_data)
-          ahb_hwdata = data_in;
+        if (ready_sample) begin
+          ahb_cut_address_edge = int'(fabric_edges - fabric_fall_edges);
+          ahb_hwdata = ahb_cut_keeps_data ? data_in : '0;
+        end else begin
+          ahb_cut_address_edge = -1;
+        end
         return;
       end
       if (ready_sample)
@@ -1393,6 +1447,8 @@ module l2s_slice_tb;
     rst_fabric_n = 1'b0;
     core_fall_edge = 1;
     core_in_reset = 1'b1;
+    if (test_name == "reset_core")
+      void'(release_scope(1'b0, 4));
     repeat (12) @(posedge clk_core);
     #(period_ns * 0.45);
     rst_fabric_n = 1'b1;
@@ -1690,6 +1746,56 @@ module l2s_slice_tb;
     end
     settle();
 
+    // A write with no byte enabled to a sector dirty under another tag splits
+    // it and leaves it dirty with an empty mask, which its release sends.
+    begin
+      int errors_before = errors;
+      int tag [2];
+      int mark;
+      int later;
+      int r;
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++)
+        void'(write(b % 2, b, 96, 1'b1, 32'hFFFF_FFFF));
+      settle();
+      tag[0] = {1'b0, 3'(open_epoch(0))};
+      tag[1] = {1'b1, 3'(open_epoch(1))};
+      mark = wb_edges.size();
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send(b % 2, OP_WRITE, b, 96, 1'b0, 32'h0, fresh_data(b, 96)));
+        void'(read(b % 2, b, 96));
+      end
+      settle();
+      cycles(40);
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++) begin
+        int k = first_writeback_of(mark, b, 96, tag[1]);
+        if (k < 0 || writebacks_of(mark, b, 96, tag[1]) != 1 || wb_mask_of[k] != 32'hFFFF_FFFF)
+          fail($sformatf("write with no byte enabled over bank %0d sector 96 dirty under %s gave no split writeback",
+                         b, tag_name(tag[1])));
+        if (writebacks_of(mark, b, 96, tag[0]) != 0)
+          fail($sformatf("bank %0d sector 96 sent a writeback under %s before its release", b, tag_name(tag[0])));
+      end
+      later = wb_edges.size();
+      r = release_scope(1'b0);
+      wait_completions();
+      drain();
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++) begin
+        int k = first_writeback_of(later, b, 96, tag[0]);
+        if (k < 0 || writebacks_of(later, b, 96, tag[0]) != 1 || wb_mask_of[k] != 32'h0)
+          fail($sformatf("bank %0d sector 96, dirty with an empty mask under %s, did not send one writeback with mask 0",
+                         b, tag_name(tag[0])));
+        else if (wb_edges[k] >= completion_edge[completions - 1])
+          fail($sformatf("release of %s completed at edge %0d before bank %0d sent its empty-mask writeback at %0d",
+                         tag_name(tag[0]), completion_edge[completions - 1], b, wb_edges[k]));
+      end
+      case_result("write with no byte enabled splits a dirty sector", errors_before,
+                  $sformatf("eight banks, release of %s at edge %0d completed at %0d", tag_name(tag[0]),
+                            release_accept_edge[r], completion_edge[completions - 1]));
+    end
+
     // fill over dirty bytes keeps them
     void'(write(0, 4, 90, 1'b0, 32'h0000_FFFF));
     void'(fill(0, 4, 90, 32'hFFFF_FFFF));
@@ -1800,6 +1906,123 @@ module l2s_slice_tb;
     stream_without_wait(0, bank, 60, 24, 1'b1, $sformatf("plain writes with a partly full queue, bank %0d", bank));
   endtask
 
+  // Counterexample 3 in banks bank and bank + 4 at once: memory stops taking
+  // writebacks, prefill splits of other sectors leave each queue nearly full,
+  // and then four writes of alternating scope go to sector 0 at one a cycle.
+  // With spaced set, a read of sector 1 follows each write, so that every
+  // split meets the write before it in the lookup register and not in input.
+  task automatic split_burst_case(int bank, int prefill, bit spaced);
+    int errors_before = errors;
+    int mark;
+    int tag [2];
+    int index [2][4];
+    logic [7:0] value [2][4];
+    string detail = "";
+    string name;
+    wb_ready_percent = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < prefill; k++)
+      for (int p = 0; p < 2; p++)
+        void'(write(p, bank + 4 * p, 30 + k, 1'b1, 32'h0000_00FF));
+    /* verilator unroll_disable */
+    for (int k = 0; k < prefill; k++)
+      for (int p = 0; p < 2; p++)
+        void'(write(p, bank + 4 * p, 30 + k, 1'b0, 32'h0000_FF00));
+    cycles(2 * prefill + 20);
+    mark = wb_edges.size();
+    tag[0] = {1'b0, 3'(open_epoch(0))};
+    tag[1] = {1'b1, 3'(open_epoch(1))};
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++) begin
+        logic [255:0] data = fresh_data(bank + 4 * p, 0);
+        value[p][k] = data[7:0];
+        index[p][k] = send(p, OP_WRITE, bank + 4 * p, 0, 1'(k % 2), 32'h1, data);
+        if (spaced && k < 3)
+          void'(read(p, bank + 4 * p, 1));
+      end
+    cycles(40);
+    wb_ready_percent = 100;
+    settle();
+    cycles(40);
+
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      int b = bank + 4 * p;
+      int seen = 0;
+      /* verilator unroll_disable */
+      for (int k = mark; k < wb_edges.size(); k++)
+        if (wb_bank_of[k] == b && wb_sector_of[k] == 8'd0) begin
+          if (seen < 3) begin
+            if (wb_tag_of[k] != 4'(tag[seen % 2]) || wb_mask_of[k] != 32'h1 || wb_data_of[k][7:0] !== value[p][seen])
+              fail($sformatf("counterexample 3, bank %0d, prefill %0d: writeback %0d of sector 0 is %s mask %08x byte %02x, expected %s mask 00000001 byte %02x",
+                             b, prefill, seen, tag_name(wb_tag_of[k]), wb_mask_of[k], wb_data_of[k][7:0],
+                             tag_name(tag[seen % 2]), value[p][seen]));
+          end
+          seen++;
+        end
+      if (seen != 3)
+        fail($sformatf("counterexample 3, bank %0d, prefill %0d: %0d writebacks of sector 0 before the release of scope 1, expected 3",
+                       b, prefill, seen));
+      if (p == 1)
+        detail = {detail, ", "};
+      detail = {detail, $sformatf("bank %0d requests taken over %0d cycles", b,
+                                  accept_edge[p][index[p][3]] - accept_edge[p][index[p][0]] + 1)};
+    end
+
+    // the last write's byte stays dirty under scope 1 until its release
+    mark = wb_edges.size();
+    void'(release_scope(1'b1));
+    void'(release_scope(1'b0));
+    drain();
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      int k = first_writeback_of(mark, bank + 4 * p, 0, tag[1]);
+      if (k < 0 || writebacks_of(mark, bank + 4 * p, 0, tag[1]) != 1 || wb_mask_of[k] != 32'h1
+          || wb_data_of[k][7:0] !== value[p][3])
+        fail($sformatf("counterexample 3, bank %0d, prefill %0d: the scope 1 byte did not leave once after its release",
+                       bank + 4 * p, prefill));
+      if (writebacks_of(mark, bank + 4 * p, 0, tag[0]) != 0)
+        fail($sformatf("counterexample 3, bank %0d, prefill %0d: a scope 0 writeback of sector 0 after the splits",
+                       bank + 4 * p, prefill));
+    end
+    name = $sformatf("counterexample 3 (a split takes the entry of the write on the pins), banks %0d and %0d, prefill %0d",
+                     bank, bank + 4, prefill);
+    if (spaced)
+      name = {name, ", reads between"};
+    case_result(name, errors_before, detail);
+  endtask
+
+  // Writes of both scopes, reads and evicts over three sectors of banks bank
+  // and bank + 4, with memory slow and releases in between, so that splits
+  // meet each other and the walker in every stage of the bank.
+  task automatic split_storm(int bank, int count);
+    int errors_before = errors;
+    int first_writeback = wb_edges.size();
+    wb_ready_percent = 30;
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++) begin
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++) begin
+        int target = bank + 4 * p;
+        int sector = $urandom_range(2, 0);
+        int gap = ($urandom_range(3, 0) == 0) ? 1 : 0;
+        case ($urandom_range(9, 0))
+          0, 1: void'(read(p, target, sector, gap));
+          2: void'(evict(p, target, sector, gap));
+          default: void'(write(p, target, sector, 1'($urandom_range(1, 0)), random_be(), gap));
+        endcase
+      end
+      if (k % 40 == 39)
+        void'(release_scope(1'($urandom_range(1, 0))));
+    end
+    settle(4000);
+    wb_ready_percent = 100;
+    drain();
+    case_result($sformatf("split storm, banks %0d and %0d", bank, bank + 4), errors_before,
+                $sformatf("%0d requests a port, %0d writebacks", count, wb_edges.size() - first_writeback));
+  endtask
+
   task automatic test_splits();
     logic [31:0] holds_before;
     logic [31:0] holds_after;
@@ -1807,7 +2030,7 @@ module l2s_slice_tb;
     int split_count = 0;
     int first;
     int waited;
-    watchdog_edges = 8000;
+    watchdog_edges = 20000;
     ack_delay_min = 2;
     ack_delay_max = 20;
 
@@ -1908,13 +2131,147 @@ module l2s_slice_tb;
       fail($sformatf("SPLITS reads %0d, %0d splits were made", splits, split_count));
     reg_read(REG_HOLDS, holds_after);
     figure("holds", $sformatf("%0d", holds_after));
+
+    // counterexample 3 on every bank, from an empty queue to a full one
+    flush_all();
+    /* verilator unroll_disable */
+    for (int prefill = 0; prefill <= 6; prefill++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int spaced = 0; spaced < 2; spaced++)
+          split_burst_case(bank, prefill, 1'(spaced));
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++)
+      split_storm(bank, 200);
     flush_all();
   endtask
 
   // Releases: stamps, order and the limit of live epochs
 
+  // writebacks of one sector and tag sent since index from
+  function automatic int writebacks_of(int from, int bank, int sector, int tag);
+    int count = 0;
+    /* verilator unroll_disable */
+    for (int k = from; k < wb_edges.size(); k++)
+      if (wb_bank_of[k] == bank && wb_sector_of[k] == 8'(sector) && wb_tag_of[k] == 4'(tag))
+        count++;
+    return count;
+  endfunction
+
+  // index of the first such writeback, or -1
+  function automatic int first_writeback_of(int from, int bank, int sector, int tag);
+    /* verilator unroll_disable */
+    for (int k = from; k < wb_edges.size(); k++)
+      if (wb_bank_of[k] == bank && wb_sector_of[k] == 8'(sector) && wb_tag_of[k] == 4'(tag))
+        return k;
+    return -1;
+  endfunction
+
+  // the write's writeback must be acknowledged before the release completes
+  function automatic void check_completion_after_ack(string name, int errors_before, int from, int bank, int tag,
+                                                     longint released, longint written);
+    longint completed = completion_edge[completions - 1];
+    longint acknowledged = last_ack_edge[bank][tag];
+    if (completion_tag[completions - 1] != 4'(tag))
+      fail($sformatf("%s: last completion is %s, expected %s", name, tag_name(completion_tag[completions - 1]),
+                     tag_name(tag)));
+    if (writebacks_of(from, bank, 0, tag) != 1)
+      fail($sformatf("%s: %0d writebacks of sector 0 under %s, expected one", name, writebacks_of(from, bank, 0, tag),
+                     tag_name(tag)));
+    else if (acknowledged <= written || acknowledged >= completed)
+      fail($sformatf("%s: completion at edge %0d, writeback acknowledged at edge %0d", name, completed,
+                     acknowledged));
+    case_result(name, errors_before, $sformatf("release at edge %0d, write at %0d, acknowledge at %0d, completion at %0d",
+                                               released, written, acknowledged, completed));
+  endfunction
+
+  // Counterexample 1: a release with nothing dirty, then a write in its stamp lag
+  task automatic release_before_write(int bank);
+    int errors_before = errors;
+    int tag = {1'b0, 3'(open_epoch(0))};
+    int mark = wb_edges.size();
+    int r = release_scope(1'b0);
+    int w = write(0, bank, 0, 1'b0, 32'h1, 1);
+    wait_accepted(0, w);
+    wait_completions();
+    drain();
+    if (accept_edge[0][w] != release_accept_edge[r] + 1)
+      fail($sformatf("counterexample 1: write taken %0d edges after the release", accept_edge[0][w] - release_accept_edge[r]));
+    check_completion_after_ack($sformatf("counterexample 1 (release completes inside its stamp lag), bank %0d", bank),
+                               errors_before, mark, bank, tag, release_accept_edge[r], accept_edge[0][w]);
+  endtask
+
+  // Counterexample 2: a write and the release of its scope at one edge
+  task automatic release_with_write(int bank, logic scope);
+    int errors_before = errors;
+    int tag = {scope, 3'(open_epoch(scope))};
+    int mark = wb_edges.size();
+    int r = release_scope(scope);
+    int w = write(1, bank, 0, scope, 32'h1);
+    wait_accepted(1, w);
+    wait_completions();
+    drain();
+    if (accept_edge[1][w] != release_accept_edge[r])
+      fail("counterexample 2: write and release not taken at one edge");
+    check_completion_after_ack($sformatf("counterexample 2 (release completes on a stale idle report), bank %0d scope %0d",
+                                         bank, scope), errors_before, mark, bank, tag, release_accept_edge[r],
+                               accept_edge[1][w]);
+  endtask
+
+  // Every bank in turn keeps a closed epoch busy with dirty sectors alone: its
+  // walker waits behind reads for the starvation limit, while the other banks
+  // write their sectors back at once and have them acknowledged.
+  int held_read_bank = -1;
+
+  task automatic release_held_by_one_bank(int limit);
+    int errors_before = errors;
+    longint shortest = 1 << 30;
+    longint longest = 0;
+    reg_write(REG_CONTROL, 32'(limit));
+    ack_delay_min = 1;
+    ack_delay_max = 6;
+    fork
+      while (held_read_bank != -2) begin
+        if (held_read_bank >= 0 && port_queue[1].size() < 2)
+          void'(read(1, held_read_bank, 9));
+        @(sampled);
+      end
+    join_none
+    /* verilator unroll_disable */
+    for (int k = 0; k < 64; k++) begin
+      /* verilator unroll_disable */
+      for (int scope = 0; scope < 2; scope++) begin
+        int bank = (k % 8 + k / 8) % BANKS;
+        int tag = {1'(scope), 3'(open_epoch(scope))};
+        int r;
+        longint taken;
+        /* verilator unroll_disable */
+        for (int b = 0; b < BANKS; b++)
+          void'(write(b % 2, b, 20 + k % 8, 1'(scope), random_be()));
+        settle();
+        held_read_bank = bank;
+        cycles(4);
+        r = release_scope(1'(scope));
+        wait_completions(limit + 400);
+        taken = completion_edge[completions - 1] - release_accept_edge[r];
+        if (taken <= limit)
+          fail($sformatf("release of %s completed after %0d cycles while bank %0d, read every cycle, held a dirty sector and a starvation limit of %0d",
+                         tag_name(tag), taken, bank, limit));
+        if (taken < shortest)
+          shortest = taken;
+        if (taken > longest)
+          longest = taken;
+        held_read_bank = -1;
+        settle();
+      end
+    end
+    held_read_bank = -2;
+    reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+    case_result("release held by one bank, every bank and tag", errors_before,
+                $sformatf("128 releases took %0d to %0d cycles with a limit of %0d", shortest, longest, limit));
+  endtask
+
   task automatic test_release();
-    watchdog_edges = 8000;
+    watchdog_edges = 30000;
     ack_delay_min = 3;
     ack_delay_max = 20;
 
@@ -1991,6 +2348,22 @@ module l2s_slice_tb;
       void'(release_scope(1'b0));
       wait_completions();
     end
+    drain();
+
+    // counterexamples 1 and 2, with memory acknowledging 30 cycles after each writeback
+    ack_delay_min = 30;
+    ack_delay_max = 30;
+    release_before_write(0);
+    release_before_write(7);
+    /* verilator unroll_disable */
+    for (int b = 0; b < BANKS; b++)
+      release_with_write(b, 1'b0);
+    release_with_write(7, 1'b1);
+    release_with_write(0, 1'b1);
+
+    release_held_by_one_bank(40);
+    ack_delay_min = 3;
+    ack_delay_max = 20;
 
     drain();
     check_core_registers();
@@ -2027,11 +2400,111 @@ module l2s_slice_tb;
     settle();
   endtask
 
+  // Counterexample 4: port 1 reads bank 0 up to edge r + offset, the release
+  // of scope 0 is taken at r and a write of that scope at r + 1, so the
+  // walker's first free slot falls on the write or after it.
+  task automatic walker_merge_case(int offset);
+    int errors_before = errors;
+    int tag = {1'b0, 3'(open_epoch(0))};
+    logic [255:0] first = fresh_data(0, 0);
+    logic [255:0] second;
+    int mark;
+    int last_read;
+    int r;
+    int w;
+    int count;
+    int k;
+    int next;
+    bit merged;
+    bit separate;
+    string reads_to = $sformatf("reads to r%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+    void'(send(0, OP_WRITE, 0, 0, 1'b0, 32'h1, first));
+    settle();
+    second = fresh_data(0, 0);
+    mark = wb_edges.size();
+    /* verilator unroll_disable */
+    for (int n = 0; n <= 20 + offset; n++)
+      last_read = read(1, 0, 2);
+    r = release_scope(1'b0, 20);
+    w = send(0, OP_WRITE, 0, 0, 1'b0, 32'h2, second, 21);
+    wait_accepted(0, w);
+    wait_completions();
+    settle();
+    drain();
+    if (accept_edge[0][w] != release_accept_edge[r] + 1)
+      fail($sformatf("counterexample 4: write taken %0d edges after the release, intended 1",
+                     accept_edge[0][w] - release_accept_edge[r]));
+    count = writebacks_of(mark, 0, 0, tag);
+    k = first_writeback_of(mark, 0, 0, tag);
+    next = (k < 0) ? -1 : first_writeback_of(k + 1, 0, 0, tag);
+    merged = count == 1 && wb_mask_of[k] == 32'h3 && wb_data_of[k][15:0] === {second[15:8], first[7:0]};
+
+    // With the read stream ending before the write, the walker may claim the
+    // sector before the write reaches the bank, and the write's byte then
+    // leaves in a second writeback.
+    separate = count == 2 && wb_mask_of[k] == 32'h1 && wb_data_of[k][7:0] === first[7:0]
+               && wb_mask_of[next] == 32'h2 && wb_data_of[next][15:8] === second[15:8];
+    if (!merged && !(offset < 0 && separate))
+      fail($sformatf("counterexample 4, %s: %0d writebacks of sector 0 under %s, first mask %08x data %04x, expected one with mask 00000003 data %04x",
+                     reads_to, count, tag_name(tag), (k < 0) ? 32'h0 : wb_mask_of[k],
+                     (k < 0) ? 16'h0 : wb_data_of[k][15:0], {second[15:8], first[7:0]}));
+    case_result({"counterexample 4 (the walker reads stale bytes), ", reads_to}, errors_before,
+                $sformatf("release at edge %0d, write at %0d, last read at %0d, %0d writeback(s) of %s, first mask %08x",
+                          release_accept_edge[r], accept_edge[0][w], accept_edge[1][last_read], count, tag_name(tag),
+                          (k < 0) ? 32'h0 : wb_mask_of[k]));
+  endtask
+
+  // Counterexample 5: after 20 cycles of reads on port 0, a scope 1 write to
+  // the sector that is dirty under the closed scope 0 epoch, gap cycles later.
+  task automatic walker_read_case(int gap);
+    int errors_before = errors;
+    int tag0 = {1'b0, 3'(open_epoch(0))};
+    int tag1 = {1'b1, 3'(open_epoch(1))};
+    logic [255:0] first = fresh_data(0, 0);
+    logic [255:0] second;
+    int mark;
+    int later;
+    int r;
+    int w;
+    int k;
+    void'(send(0, OP_WRITE, 0, 0, 1'b0, 32'h1, first));
+    settle();
+    second = fresh_data(0, 0);
+    mark = wb_edges.size();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 24; n++)
+      void'(read(0, 0, 2));
+    r = release_scope(1'b0, 3);
+    w = send(0, OP_WRITE, 0, 0, 1'b1, 32'h2, second, gap);
+    wait_accepted(0, w);
+    wait_completions();
+    settle();
+    cycles(60);
+    k = first_writeback_of(mark, 0, 0, tag0);
+    if (writebacks_of(mark, 0, 0, tag0) != 1 || wb_mask_of[k] != 32'h1 || wb_data_of[k][7:0] !== first[7:0])
+      fail($sformatf("counterexample 5, gap %0d: %0d writebacks of sector 0 under %s, first mask %08x, expected one with mask 00000001",
+                     gap, writebacks_of(mark, 0, 0, tag0), tag_name(tag0), (k < 0) ? 32'h0 : wb_mask_of[k]));
+    if (writebacks_of(mark, 0, 0, tag1) != 0)
+      fail($sformatf("counterexample 5, gap %0d: the scope 1 byte left before the release of scope 1", gap));
+    later = wb_edges.size();
+    void'(release_scope(1'b1));
+    wait_completions();
+    drain();
+    k = first_writeback_of(later, 0, 0, tag1);
+    if (writebacks_of(later, 0, 0, tag1) != 1 || wb_mask_of[k] != 32'h2 || wb_data_of[k][15:8] !== second[15:8])
+      fail($sformatf("counterexample 5, gap %0d: %0d writebacks of sector 0 under %s after its release, expected one with mask 00000002",
+                     gap, writebacks_of(later, 0, 0, tag1), tag_name(tag1)));
+    if (writebacks_of(later, 0, 0, tag0) != 0)
+      fail($sformatf("counterexample 5, gap %0d: a second writeback under %s", gap, tag_name(tag0)));
+    case_result($sformatf("counterexample 5 (the walker claims on a flag read a cycle early), gap %0d", gap), errors_before,
+                $sformatf("release at edge %0d, scope 1 write at %0d", release_accept_edge[r], accept_edge[0][w]));
+  endtask
+
   task automatic test_walker();
     logic [31:0] holds;
     longint taken_default;
     longint taken_short;
-    watchdog_edges = 12000;
+    watchdog_edges = 20000;
     ack_delay_min = 1;
     ack_delay_max = 6;
 
@@ -2107,6 +2580,21 @@ module l2s_slice_tb;
     reg_write(REG_CONTROL, 32'd0);
     starvation_case(1, 33, 1, "limit 0", taken_short);
     figure("starvation_release_cycles_limit0", $sformatf("%0d", taken_short));
+    reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+    flush_all();
+
+    // counterexamples 4 and 5, with memory acknowledging 30 cycles after each writeback
+    reg_write(REG_CONTROL, 32'd255);
+    ack_delay_min = 30;
+    ack_delay_max = 30;
+    /* verilator unroll_disable */
+    for (int offset = -2; offset <= 4; offset++)
+      walker_merge_case(offset);
+    /* verilator unroll_disable */
+    for (int gap = 0; gap <= 5; gap++)
+      walker_read_case(gap);
+    ack_delay_min = 1;
+    ack_delay_max = 6;
     reg_write(REG_CONTROL, 32'(CONTROL_RESET));
     flush_all();
   endtask
@@ -2239,6 +2727,44 @@ module l2s_slice_tb;
     void'(write(1, 2, 211, 1'b1, random_be()));
     flush_all();
 
+    // Every bank is kept supplied with splits of one sector, so once the
+    // queues have filled the writebacks must leave in bank rotation.
+    begin
+      int errors_before = errors;
+      int checked = 0;
+      int sent [BANKS];
+      wb_ready_percent = 100;
+      ack_delay_min = 1;
+      ack_delay_max = 20;
+      mark = wb_edges.size();
+      /* verilator unroll_disable */
+      for (int k = 0; k < 24; k++)
+        for (int b = 0; b < BANKS; b++)
+          void'(write(b / 4, b, 220, 1'(k % 2), random_be()));
+      settle();
+      cycles(40);
+      sent = '{default: 0};
+      /* verilator unroll_disable */
+      for (int k = mark; k < wb_edges.size(); k++) begin
+        sent[wb_bank_of[k]]++;
+        if (k >= mark + 16 && k + 40 < wb_edges.size()) begin
+          checked++;
+          if (wb_bank_of[k] != (wb_bank_of[k - 1] + 1) % BANKS) begin
+            fail($sformatf("writeback %0d of the rotation case came from bank %0d after bank %0d", k - mark,
+                           wb_bank_of[k], wb_bank_of[k - 1]));
+            break;
+          end
+        end
+      end
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++)
+        if (sent[b] != 23)
+          fail($sformatf("bank %0d sent %0d writebacks for 23 splits", b, sent[b]));
+      case_result("writebacks of eight banks in rotation", errors_before,
+                  $sformatf("%0d of %0d writebacks checked", checked, wb_edges.size() - mark));
+      flush_all();
+    end
+
     // All eight banks competing: every sector of every bank is written under
     // scope 1 and then split by a scope 0 write. Memory is slow and acknowledges
     // out of order. The scope 0 bytes are left dirty to keep the run short.
@@ -2346,10 +2872,25 @@ module l2s_slice_tb;
       if (!accept_edge[p].exists(read_index[p]))
         fail("request held through reset was not taken");
     settle();
+    wait_completions();
+    if (release_accept_edge[releases_accepted - 1] <= core_rise_edge + 2)
+      fail($sformatf("release offered during the core reset was taken at edge %0d, rst_core_n rose before edge %0d",
+                     release_accept_edge[releases_accepted - 1], core_rise_edge));
     cycles(10);
     reg_expect(REG_CONTROL, 32'(CONTROL_RESET), 32'hFF, "CONTROL after core reset");
     reg_expect(REG_ERROR, 32'h0, 32'hFF, "ERROR after core reset with writebacks outstanding");
     check_core_registers(1'b0);
+
+    // two reads and an empty release since the reset: nothing else may count
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_expect(REG_SPLITS, 32'h0, '1, "SPLITS after core reset");
+      reg_expect(REG_WALKS, 32'h0, '1, "WALKS after core reset");
+      reg_expect(REG_HOLDS, 32'h0, '1, "HOLDS after core reset");
+      reg_expect(REG_READS, 32'd2, '1, "READS after core reset");
+      reg_expect(REG_RELEASES, 32'd1, '1, "RELEASES after core reset");
+      cycles(100);
+    end
   endtask
 
   task automatic test_reset_core();
@@ -2357,6 +2898,12 @@ module l2s_slice_tb;
     wb_ready_percent = 60;
     ack_delay_min = 10;
     ack_delay_max = 60;
+
+    // the release offered through the power-up reset is taken only after it
+    wait_completions();
+    if (releases_accepted != 1 || release_accept_edge[0] <= core_rise_edge + 2)
+      fail($sformatf("release offered during the power-up reset: %0d taken, first at edge %0d, rst_core_n rose before edge %0d",
+                     releases_accepted, releases_accepted ? release_accept_edge[0] : -1, core_rise_edge));
 
     // data written well before a reset survives it
     void'(write(0, 0, 250, 1'b0, 32'hFFFF_FFFF));
@@ -2423,6 +2970,29 @@ module l2s_slice_tb;
     end
   endtask
 
+  // CONTROL after a write that a fabric reset cut. An address phase sampled at
+  // the first fabric edge after the fall is still taken, and stores the data of
+  // its data phase once or not at all. One sampled at the second edge or later
+  // is dropped, and a write cut in its data phase takes effect once or not at
+  // all.
+  function automatic bit cut_write_outcome(bit cut, int address_edge, logic [7:0] old_value, logic [7:0] new_value,
+                                           logic [7:0] driven, logic [7:0] result, output string expectation);
+    if (!cut) begin
+      expectation = $sformatf("%02x, the write was not cut", new_value);
+      return result === new_value;
+    end
+    if (address_edge == 0) begin
+      expectation = $sformatf("%02x or %02x, cut in the data phase", old_value, new_value);
+      return result === old_value || result === new_value;
+    end
+    if (address_edge == 1) begin
+      expectation = $sformatf("%02x or %02x, address phase at fabric edge 1 after the fall", old_value, driven);
+      return result === old_value || result === driven;
+    end
+    expectation = $sformatf("%02x, address phase at fabric edge %0d after the fall dropped", old_value, address_edge);
+    return result === old_value;
+  endfunction
+
   task automatic test_reset_fabric();
     logic [7:0] current = CONTROL_RESET;
     watchdog_edges = 12000;
@@ -2451,19 +3021,23 @@ module l2s_slice_tb;
       bit error;
       bit cut;
       int waits;
+      bit write_cut;
+      int address_edge;
+      string expectation;
       if (next == 0)
         next = 8'h81;
       fork
-        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, cut);
+        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, write_cut);
         fabric_reset_pulse(delay, 0.55);
       join
+      address_edge = ahb_cut_address_edge;
       // first access right after the reset ends
       ahb_transfer(1'b0, REG_CONTROL, '0, value, error, waits, cut);
       if (error || cut)
         fail($sformatf("first CONTROL read after a fabric reset at phase %0d failed", delay));
-      else if (value[7:0] !== current && value[7:0] !== next)
-        fail($sformatf("fabric reset at phase %0d of a CONTROL write left %02x (old %02x, new %02x)", delay,
-                       value[7:0], current, next));
+      else if (!cut_write_outcome(write_cut, address_edge, current, next, next, value[7:0], expectation))
+        fail($sformatf("fabric reset at phase %0d of a CONTROL write left %02x, expected %s", delay, value[7:0],
+                       expectation));
       else
         current = value[7:0];
       reg_expect(REG_CONTROL, 32'(current), 32'hFF, "CONTROL read again");
@@ -2479,14 +3053,22 @@ module l2s_slice_tb;
       bit error;
       bit cut;
       int waits;
+      bit write_cut;
+      int address_edge;
+      string expectation;
       fork
-        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, cut);
+        ahb_transfer(1'b1, REG_CONTROL, 32'(next), ignored, error, waits, write_cut);
         fabric_reset_pulse(delay, 0.55);
       join
+      address_edge = ahb_cut_address_edge;
       ahb_transfer(1'b0, REG_CONTROL, '0, value, error, waits, cut);
-      if (value[7:0] !== current && value[7:0] !== next)
-        note($sformatf("fabric reset at phase %0d of a CONTROL write, zero data after the cut: CONTROL is %02x (old %02x, new %02x)",
-                       delay, value[7:0], current, next));
+      if (error || cut)
+        fail($sformatf("first CONTROL read after a fabric reset at phase %0d failed", delay));
+      else if (!cut_write_outcome(write_cut, address_edge, current, next, 8'h00, value[7:0], expectation))
+        fail($sformatf("fabric reset at phase %0d of a CONTROL write, zero data after the cut, left %02x, expected %s",
+                       delay, value[7:0], expectation));
+      $display("CASE fabric reset at phase %0d of a CONTROL write, zero data after the cut: CONTROL %02x, expected %s",
+               delay, value[7:0], expectation);
       current = value[7:0];
     end
     ahb_cut_keeps_data = 1'b1;
@@ -2609,6 +3191,76 @@ module l2s_slice_tb;
     check_core_registers();
     flush_all();
     check_core_registers();
+
+    // every event counter, exactly, with idle cycles between the events
+    begin
+      int errors_before = errors;
+      logic [31:0] snapshot [8];
+      int delta [8];
+      counter_snapshot(snapshot);
+      delta = '{default: 0};
+      cycles(300);
+      counter_check(snapshot, delta, "idle");
+
+      /* verilator unroll_disable */
+      for (int k = 0; k < 5; k++)
+        void'(read(k % 2, k, 3, 7));
+      settle();
+      cycles(30);
+      delta[0] = 5;
+      counter_check(snapshot, delta, "five reads");
+
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++)
+        void'(write(k % 2, k, 230, 1'b0, 32'h0000_FFFF, 5));
+      settle();
+      cycles(30);
+      delta[1] = 4;
+      counter_check(snapshot, delta, "four writes");
+
+      /* verilator unroll_disable */
+      for (int k = 0; k < 3; k++)
+        void'(fill(0, 7, 231 + k, 32'hFFFF_FFFF, 6));
+      void'(evict(1, 6, 232, 4));
+      void'(evict(0, 5, 233, 4));
+      settle();
+      cycles(30);
+      delta[2] = 3;
+      delta[3] = 2;
+      counter_check(snapshot, delta, "three fills and two clean evicts");
+
+      void'(evict(0, 0, 230, 3));
+      settle();
+      cycles(30);
+      delta[3] = 3;
+      delta[4] = 1;
+      counter_check(snapshot, delta, "a dirty evict");
+
+      void'(release_scope(1'b0, 5));
+      wait_completions();
+      drain();
+      cycles(30);
+      delta[5] = 3;
+      delta[6] = 1;
+      counter_check(snapshot, delta, "a release of three dirty sectors");
+      cycles(300);
+      counter_check(snapshot, delta, "idle after the events");
+      case_result("event counters exact", errors_before, "idle, reads, writes, fills, evicts, splits, walks and releases");
+    end
+  endtask
+
+  task automatic counter_snapshot(output logic [31:0] values [8]);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      reg_read(REG_READS + 12'(4 * k), values[k]);
+  endtask
+
+  // READS to HOLDS against a snapshot plus the events since
+  task automatic counter_check(input logic [31:0] snapshot [8], input int delta [8], input string label);
+    string names [8] = '{"READS", "WRITES", "FILLS", "EVICTS", "SPLITS", "WALKS", "RELEASES", "HOLDS"};
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      reg_expect(REG_READS + 12'(4 * k), snapshot[k] + 32'(delta[k]), '1, $sformatf("%s after %s", names[k], label));
   endtask
 
   // Generated random case, checked against the Python model's results
