@@ -1,25 +1,33 @@
 Runs
 ====
 
-Every run that decided something, in order. Placement runs are timed at the SS
-corner with scan flops, clock gates, 5% derates and the specification's
-uncertainty, with an ideal clock (so hold is reported before the clock tree
-and is not a result). No run has reached global or detailed routing yet, so
-overflow and DRC are not measured. Figures that rest on the SRAM's
-typical-only timing view are estimates.
+Every run that decided something, in order. Placement runs are timed at the
+SS corner with scan flops, clock gates, 5% derates and the specification's
+uncertainty, with an ideal clock, so hold is reported before the clock tree
+and is not yet a result. No run has reached detailed routing, so DRC is not
+measured, and overflow comes from the global route that ends the top's place
+stage. Figures that rest on the SRAM's typical-only timing view, or on the
+bank's abstract at the top, are estimates.
 
-=================== ========= ========= =========== ======== ========= ========= ======== ===== =============== ==========================
-Run                 Commit    Level     Stage       WNS (ps) TNS (ps)  Hold (ps) Overflow DRC   Die (um2)       Outcome
-=================== ========= ========= =========== ======== ========= ========= ======== ===== =============== ==========================
-bank-depth-sweep    3e2853c   l2s_bank  synthesis   n/a      n/a       n/a       n/a      n/a   n/a             DEPTH kept at 4
-bank-place-1        3e2853c*  l2s_bank  placement   -0.5     -1.5      -58.9     n/a      n/a   12,892          51.7% utilization, missed
-slice-place-1       3e2853c*  l2s_slice placement   -199.2   -188,686  -128.9    n/a      n/a   n/a             scan paths timed in func
-slice-place-2       3e2853c*  l2s_slice placement   -19.0    -47.2     -58.0     n/a      n/a   n/a             within -47 ps
-bank-depth2-bench   51d4f03*  l2s_slice bench       n/a      n/a       n/a       n/a      n/a   n/a             splits run hangs
-bank-floorplan-2    51d4f03   l2s_bank  floorplan   n/a      n/a       n/a       n/a      n/a   n/a             macro row did not fit
-bank-place-3        a6bda6b   l2s_bank  placement   +1.0     0.0       -58.6     n/a      n/a   12,272          55.8% utilization, met
-=================== ========= ========= =========== ======== ========= ========= ======== ===== =============== ==========================
+=================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
+Run                 Commit    Level     Stage       WNS (ps) TNS (ps)  Hold (ps) Overflow  Die (um)    Outcome
+=================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
+bank-depth-sweep    3e2853c   l2s_bank  synthesis   n/a      n/a       n/a       n/a       n/a         DEPTH kept at 4
+slice-place-1       3e2853c-  l2s_slice placement   -199.2   -188,686  -128.9    n/a       n/a         scan paths timed in func
+bank-place-1        3e2853c*  l2s_bank  placement   -0.5     -1.5      -58.9     n/a       135.6x95.0  51.7% utilization, missed
+slice-place-2       3e2853c*  l2s_slice placement   -19.0    -47.2     -58.0     n/a       n/a         within -47 ps
+protocol-models-1   51d4f03   model     model check n/a      n/a       n/a       n/a       n/a         5 counterexamples, 1 in the spec
+bank-depth2-bench   51d4f03*  l2s_slice bench       n/a      n/a       n/a       n/a       n/a         splits run hangs at DEPTH 2
+bank-floorplan-2    51d4f03   l2s_bank  floorplan   n/a      n/a       n/a       n/a       n/a         macro row did not fit
+bank-place-3        a6bda6b   l2s_bank  placement   +1.0     0.0       -58.6     n/a       136.1x90.2  55.8% utilization, met
+slice-mutants-1     3e2853c*  l2s_slice mutants     n/a      n/a       n/a       n/a       n/a         25 of 30, then 29 of 30
+slice-place-3       489a8de   l2s_slice placement   -21.4    -53.9     -58.2     259,481   575.4x256.5 timing met, spine overflows
+bank-mutants-1      9ec0517   l2s_bank  mutants     n/a      n/a       n/a       n/a       n/a         25 of 30, listed as pending
+ci-dry-run-1        9ec0517   both      CI          n/a      n/a       n/a       n/a       n/a         2 of 3 branches passed
+=================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
-A star marks a run made on the working tree before that commit: the RTL of
-the commit with flow scripts that the next commit then recorded. The record
-of each run is in the file of the same name.
+A star marks a run made on the working tree just before that commit, with the
+RTL of the commit and flow scripts that the next commit recorded, and a minus
+a run on the working tree before the commit. The record of each run is in the
+file of the same name. Area figures: the placed bank's standard cells take
+4,245 um2 (31,610 cells), the top's 6,143 um2 (38,739 cells).

@@ -217,9 +217,14 @@ def check_slice(block, results):
             misplaced.append(bterm.getName())
     results.item("pins/sides", not misplaced, f"pins off their interface's edge: {len(misplaced)}" + (f" ({', '.join(misplaced[:5])})" if misplaced else ""))
 
+    # The two reset synchronizers keep their asynchronous-reset flops, which have no scan twin.
     registers = flops(block)
     plain = [inst.getName() for inst in registers if not inst.getMaster().getName().startswith("SDF")]
-    results.item("scan/flops", not plain, f"{len(registers)} top registers, {len(plain)} without scan")
+    synchronizers = [name for name in plain if re.search(r"(^|\.)u_(core|fabric)_reset\.", name)]
+    other = [name for name in plain if name not in synchronizers]
+    results.item("scan/flops", not other and len(synchronizers) <= 4,
+                 f"{len(registers)} top registers, {len(other)} without scan beyond the "
+                 f"{len(synchronizers)} reset synchronizer flops" + (f" ({', '.join(other[:5])})" if other else ""))
     per_chain = len(registers) / TOP_CHAINS_OWN
     results.item("scan/chain_length", per_chain <= CHAIN_FLOPS_MAX,
                  f"{per_chain:.0f} flops a chain over {TOP_CHAINS_OWN} top chains (at most {CHAIN_FLOPS_MAX})")
