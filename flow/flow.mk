@@ -32,7 +32,7 @@ bank-check: $(BANK_DIR)/4_place.odb
 # A stamp's recipe always runs, after the stage before it, and touches the stamp only when the
 # digest of its inputs changed.
 $(BANK_DIR)/1_synth.stamp: BANK_FORCE
-	@$(BANK_STAMP) $@ flow/synth.tcl $(BANK_COMMON) $(BANK_RTL)
+	@$(BANK_STAMP) $@ flow/synth.tcl flow/synth_map.tcl $(BANK_COMMON) $(BANK_RTL)
 
 $(BANK_DIR)/1_synth.v: $(BANK_DIR)/1_synth.stamp
 	OUT_DIR=$(BANK_DIR) RTL_FILES="$(BANK_RTL)" yosys -c flow/synth.tcl $(call bank_log,$(BANK_DIR)/1_synth.log)

@@ -27,7 +27,7 @@ slice-bank-views:
 
 # Stages
 $(SLICE_DIR)/1_synth.stamp: slice-bank-views SLICE_FORCE
-	@$(SLICE_STAMP) $@ flow/slice_synth.tcl $(SLICE_COMMON) $(SLICE_BANK_LIB) $(SLICE_RTL)
+	@$(SLICE_STAMP) $@ flow/slice_synth.tcl flow/synth_map.tcl $(SLICE_COMMON) $(SLICE_BANK_LIB) $(SLICE_RTL)
 
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 	OUT_DIR=$(SLICE_DIR) RTL_FILES="$(SLICE_RTL)" BANK_LIB=$(SLICE_BANK_LIB) \
