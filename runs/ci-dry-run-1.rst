@@ -18,3 +18,11 @@ constrained 19 of 19, exceptions 3 of 3, taps on all 31,610 cells) and on the
 top's synthesized netlist (sdc 21 of 21, constrained 19 of 19, exceptions
 3 of 3). The bank's function branch failed on mutants (record
 bank-mutants-1), which then went into ``signoff/pending``.
+
+With the row in ``signoff/pending`` and the locked limits beside the clone,
+the bank's function branch was run again on the same clone::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 323 s
+   SIGNOFF PARTIAL l2s_bank (not signed off): 3 passed; open: mutants; ...
+   exit 0
