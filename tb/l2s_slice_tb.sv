@@ -2023,6 +2023,110 @@ module l2s_slice_tb;
                 $sformatf("%0d requests a port, %0d writebacks", count, wb_edges.size() - first_writeback));
   endtask
 
+  // Seven splits in bank holder with memory stopped. The writeback link keeps
+  // at most four entries, so the rest stay in the holder's queue and the
+  // entries of every other bank then stay in their own queues.
+  task automatic hold_link(int holder);
+    wb_ready_percent = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 7; s++)
+      void'(write(1, holder, 120 + s, 1'b0, 32'hFFFF_FFFF));
+    /* verilator unroll_disable */
+    for (int s = 0; s < 7; s++)
+      void'(write(1, holder, 120 + s, 1'b1, 32'hFF00_FF00));
+    settle();
+    cycles(20);
+  endtask
+
+  // queue entries left in a bank by splits, the last one by an evict if asked
+  task automatic use_entries(int bank, int used, bit last_evict);
+    /* verilator unroll_disable */
+    for (int k = 0; k < used; k++)
+      void'(write(0, bank, 40 + k, 1'b0, 32'hFFFF_FFFF));
+    settle();
+    /* verilator unroll_disable */
+    for (int k = 0; k < used; k++)
+      if (last_evict && k == used - 1)
+        void'(evict(0, bank, 40 + k));
+      else
+        void'(write(0, bank, 40 + k, 1'b1, 32'h00FF_00FF));
+    settle();
+    cycles(10);
+  endtask
+
+  // Plain writes to clean sectors with gaps of 0 to 4 cycles, so that the
+  // fields of the last write stand idle on the bank's pins in every gap. With
+  // lead_gap set, a split of sector 57 goes first, and lead_gap idle cycles
+  // separate it from the first plain write.
+  task automatic gapped_writes(int bank, int lead_gap, string label);
+    int errors_before = errors;
+    logic [31:0] holds_before;
+    logic [31:0] holds_after;
+    int first;
+    int probe;
+    int late = 0;
+    reg_read(REG_HOLDS, holds_before);
+    if (lead_gap > 0)
+      void'(write(0, bank, 57, 1'b1, 32'hFFFF_0000));
+    first = submitted[0];
+    /* verilator unroll_disable */
+    for (int k = 0; k < 20; k++)
+      void'(write(0, bank, 60 + k, 1'b1, random_be(), (k == 0) ? lead_gap : k % 5));
+    probe = read(0, bank, 60, 3);
+    wait_response(0, probe, 400);
+    /* verilator unroll_disable */
+    for (int k = (lead_gap > 0) ? first : first + 1; k < probe; k++)
+      if (accept_edge[0][k] != accept_edge[0][k - 1] + 1 + ((k == first) ? lead_gap : (k - first) % 5))
+        late++;
+    reg_read(REG_HOLDS, holds_after);
+    if (late != 0)
+      fail($sformatf("%s: %0d writes taken later than sent", label, late));
+    if (latency_of[0][probe] != READ_LATENCY)
+      fail($sformatf("%s: read behind the writes took %0d cycles", label, latency_of[0][probe]));
+    if (holds_after != holds_before)
+      fail($sformatf("%s: HOLDS moved by %0d, so a plain write waited with two entries free", label,
+                     holds_after - holds_before));
+    case_result(label, errors_before, $sformatf("HOLDS %0d before and %0d after", holds_before, holds_after));
+  endtask
+
+  // With some entries used and memory stopped, plain writes must not wait, and
+  // of eight splits at one a cycle exactly DEPTH less the used entries issue,
+  // while two more wait in the ingress buffer.
+  task automatic split_count_case(int bank, int used, bit last_evict, int lead_gap = 0);
+    int errors_before = errors;
+    int first;
+    int taken;
+    string name = $sformatf("bank %0d, %0d of 4 entries used", bank, used);
+    if (last_evict)
+      name = {name, ", the last by an evict"};
+    if (lead_gap > 0)
+      name = {name, $sformatf(", a split then %0d idle cycles", lead_gap)};
+    hold_link(bank ^ 4);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      void'(write(0, bank, 50 + k, 1'b0, 32'hFFFF_FFFF));
+    settle();
+    use_entries(bank, used, last_evict);
+    if (used <= 2) begin
+      gapped_writes(bank, lead_gap, {"gapped plain writes, ", name});
+      stream_without_wait(0, bank, 60, 24, 1'b1, {"plain writes, ", name});
+    end
+    first = submitted[0];
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++)
+      void'(write(0, bank, 50 + k, 1'b1, 32'h0000_FFFF));
+    cycles(60);
+    taken = accepted[0] - first;
+    if (lead_gap > 0)
+      used++;
+    if (taken != 4 - used + 2)
+      fail($sformatf("splits, %s, memory stopped: %0d taken at the port, expected %0d issued and 2 buffered", name,
+                     taken, 4 - used));
+    case_result({"splits before the first wait, ", name}, errors_before, $sformatf("%0d taken at the port", taken));
+    wb_ready_percent = 100;
+    flush_all();
+  endtask
+
   task automatic test_splits();
     logic [31:0] holds_before;
     logic [31:0] holds_after;
@@ -2030,7 +2134,7 @@ module l2s_slice_tb;
     int split_count = 0;
     int first;
     int waited;
-    watchdog_edges = 20000;
+    watchdog_edges = 26000;
     ack_delay_min = 2;
     ack_delay_max = 20;
 
@@ -2143,6 +2247,17 @@ module l2s_slice_tb;
     for (int bank = 0; bank < 4; bank++)
       split_storm(bank, 200);
     flush_all();
+
+    // reservations with memory stopped and a part of the queue used
+    /* verilator unroll_disable */
+    for (int used = 0; used <= 3; used++)
+      split_count_case(2, used, 1'b0);
+    split_count_case(6, 2, 1'b1);
+    split_count_case(6, 1, 1'b1);
+    /* verilator unroll_disable */
+    for (int lead = 1; lead <= 4; lead++)
+      split_count_case(1, 1, 1'b0, lead);
+    split_count_case(5, 0, 1'b0, 2);
   endtask
 
   // Releases: stamps, order and the limit of live epochs
@@ -2500,11 +2615,99 @@ module l2s_slice_tb;
                 $sformatf("release at edge %0d, scope 1 write at %0d", release_accept_edge[r], accept_edge[0][w]));
   endtask
 
+  // Walker alone: sectors 32b to 32b + 31 of bank b dirty under the open
+  // epoch of a scope, then its release. Every sector number is used once, and
+  // nothing else touches these sectors, so only the walker can clean them.
+  task automatic walker_tag_case(logic scope, inout longint slowest);
+    int errors_before = errors;
+    int tag = {scope, 3'(open_epoch(scope))};
+    int mark;
+    int done_before;
+    int waited = 0;
+    int r;
+    /* verilator unroll_disable */
+    for (int s = 0; s < SECTORS; s++)
+      void'(write(s % 2, s / 32, s, scope, random_be()));
+    settle();
+    mark = wb_edges.size();
+    done_before = completions;
+    r = release_scope(scope);
+    while (completions == done_before && waited <= 600) begin
+      @(sampled);
+      waited++;
+    end
+    if (completions == done_before) begin
+      fail($sformatf("walker, %s: no completion within 600 cycles of the release", tag_name(tag)));
+    end else begin
+      longint taken = completion_edge[done_before] - release_accept_edge[r];
+      if (taken > slowest)
+        slowest = taken;
+    end
+    /* verilator unroll_disable */
+    for (int s = 0; s < SECTORS; s++)
+      if (writebacks_of(mark, s / 32, s, tag) != 1)
+        fail($sformatf("walker, %s: %0d writebacks of bank %0d sector %0d under that tag, expected one",
+                       tag_name(tag), writebacks_of(mark, s / 32, s, tag), s / 32, s));
+    if (wb_edges.size() - mark != SECTORS)
+      fail($sformatf("walker, %s: %0d writebacks for %0d dirty sectors", tag_name(tag), wb_edges.size() - mark,
+                     SECTORS));
+    case_result($sformatf("walker alone, %s", tag_name(tag)), errors_before,
+                $sformatf("released at edge %0d, %0d cycles waited", release_accept_edge[r], waited));
+  endtask
+
+  // Drain rate: the listed sectors of an idle bank dirty under one scope 0
+  // epoch, memory always ready. The walker needs a cycle each to search,
+  // decide and claim, which gives one writeback every three cycles.
+  task automatic walker_rate_case(int bank, int first_sector, int count, inout int widest, inout longint longest);
+    int errors_before = errors;
+    int tag = {1'b0, 3'(open_epoch(0))};
+    int mark;
+    int r;
+    int seen = 0;
+    int gap_max = 0;
+    longint taken;
+    longint last = -1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < count; k++)
+      void'(write(k % 2, bank, first_sector + k, 1'b0, random_be()));
+    settle();
+    mark = wb_edges.size();
+    r = release_scope(1'b0);
+    wait_completions(3 * count + 400);
+    taken = completion_edge[completions - 1] - release_accept_edge[r];
+    /* verilator unroll_disable */
+    for (int k = mark; k < wb_edges.size(); k++) begin
+      if (wb_bank_of[k] != bank)
+        continue;
+      if (seen < count && (wb_sector_of[k] != 8'(first_sector + seen) || wb_tag_of[k] != 4'(tag)))
+        fail($sformatf("walker rate, bank %0d: writeback %0d is sector %0d %s, expected sector %0d %s", bank, seen,
+                       wb_sector_of[k], tag_name(wb_tag_of[k]), first_sector + seen, tag_name(tag)));
+      if (last >= 0 && wb_edges[k] - last > gap_max)
+        gap_max = int'(wb_edges[k] - last);
+      last = wb_edges[k];
+      seen++;
+    end
+    if (seen != count)
+      fail($sformatf("walker rate, bank %0d: %0d writebacks for %0d dirty sectors", bank, seen, count));
+    if (gap_max > 3)
+      fail($sformatf("walker rate, bank %0d: %0d cycles between two writebacks, the walker takes one sector every 3",
+                     bank, gap_max));
+    if (taken > 3 * count + 30)
+      fail($sformatf("walker rate, bank %0d: %0d sectors drained in %0d cycles, more than %0d", bank, count, taken,
+                     3 * count + 30));
+    if (gap_max > widest)
+      widest = gap_max;
+    if (taken > longest)
+      longest = taken;
+    case_result($sformatf("walker rate, bank %0d, sectors %0d to %0d", bank, first_sector, first_sector + count - 1),
+                errors_before, $sformatf("release to completion %0d cycles, widest gap %0d", taken, gap_max));
+  endtask
+
   task automatic test_walker();
     logic [31:0] holds;
     longint taken_default;
     longint taken_short;
-    watchdog_edges = 20000;
+    watchdog_edges = 30000;
     ack_delay_min = 1;
     ack_delay_max = 6;
 
@@ -2596,6 +2799,45 @@ module l2s_slice_tb;
     ack_delay_min = 1;
     ack_delay_max = 6;
     reg_write(REG_CONTROL, 32'(CONTROL_RESET));
+    flush_all();
+
+    // every tag drained by the walker alone
+    begin
+      logic [31:0] walks_before;
+      logic [31:0] walks_after;
+      logic [31:0] splits_before;
+      logic [31:0] splits_after;
+      longint slowest = 0;
+      reg_read(REG_WALKS, walks_before);
+      reg_read(REG_SPLITS, splits_before);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 16; n++)
+        walker_tag_case(1'(n % 2), slowest);
+      reg_read(REG_WALKS, walks_after);
+      reg_read(REG_SPLITS, splits_after);
+      if (walks_after - walks_before != 16 * SECTORS || splits_after != splits_before)
+        fail($sformatf("walker alone: WALKS moved by %0d and SPLITS by %0d, expected %0d and 0",
+                       walks_after - walks_before, splits_after - splits_before, 16 * SECTORS));
+      figure("walker_alone_release_cycles", $sformatf("%0d", slowest));
+    end
+
+    // drain rate of the walker on an idle bank
+    begin
+      int widest = 0;
+      longint longest = 0;
+      ack_delay_min = 1;
+      ack_delay_max = 1;
+      /* verilator unroll_disable */
+      for (int b = 0; b < BANKS; b++) begin
+        walker_rate_case(b, 0, 32, widest, longest);
+        walker_rate_case(b, 5, 3, widest, longest);
+      end
+      walker_rate_case(3, 0, SECTORS, widest, longest);
+      figure("walker_drain_cycles_256", $sformatf("%0d", longest));
+      figure("walker_writeback_gap", $sformatf("%0d", widest));
+      ack_delay_min = 1;
+      ack_delay_max = 6;
+    end
     flush_all();
   endtask
 
