@@ -24,6 +24,8 @@ slice-mutants-1     3e2853c*  l2s_slice mutants     n/a      n/a       n/a      
 slice-place-3       489a8de   l2s_slice placement   -21.4    -53.9     -58.2     259,481   575.4x256.5 timing met, spine overflows
 bank-mutants-1      9ec0517   l2s_bank  mutants     n/a      n/a       n/a       n/a       n/a         25 of 30, listed as pending
 ci-dry-run-1        9ec0517   both      CI          n/a      n/a       n/a       n/a       n/a         2 of 3 branches passed
+bank-mutants-2      a5fc5ba*  l2s_bank  mutants     n/a      n/a       n/a       n/a       n/a         27 of 30, 20 of 20
+ci-dry-run-2        a5fc5ba   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

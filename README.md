@@ -25,8 +25,8 @@ commit and the run (see `runs/runs.rst`) that made it.
 |---|---|---|---|
 | Core clock at SS, placed (ideal clock) | 943.4 ps; worst slack no worse than -47 ps at this stage | bank +1.0 ps; slice -21.4 ps (TNS -53.9 ps) | bank-place-3, a6bda6b; slice-place-3, 489a8de |
 | Fabric clock at SS, placed | 2.5 ns | inside the slice's worst slack above; not reported on its own | slice-place-3, 489a8de |
-| Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bench `+test=latency`, ci-dry-run-1, 9ec0517 |
-| Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bench `+test=workload`, ci-dry-run-1, 9ec0517 |
+| Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bench `+test=latency`, ci-dry-run-2, a5fc5ba |
+| Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bench `+test=workload`, ci-dry-run-2, a5fc5ba |
 | Bank utilization | 56% of the area left by macros and halos | 55.8% at placement | bank-place-3, a6bda6b |
 | Bank outline | fixed at RTL freeze | 136.08 x 90.18 um (not frozen) | bank-place-3, a6bda6b |
 | Slice outline | roughly 2:1 | 575.4 x 256.5 um, 2.24:1 | slice-place-3, 489a8de |
@@ -39,10 +39,10 @@ commit and the run (see `runs/runs.rst`) that made it.
 | Hold, every mode and corner | no negative slack | not measured (no clock tree yet) | |
 | Static IR drop | 0.5% bank, 2.5% top | not measured | |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 31,022 after synthesis | bank-depth-sweep, 3e2853c; slice-place-3, 489a8de |
-| Testbench | `BENCH PASS` on every run | 12 of 12 runs pass | ci-dry-run-1, 9ec0517 |
-| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 90%; **bank 83.3%** and 95% (listed in `signoff/pending`) | ci-dry-run-1, bank-mutants-1, 9ec0517 |
+| Testbench | `BENCH PASS` on every run | 12 of 12 runs pass | ci-dry-run-2, a5fc5ba |
+| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 90%; bank 90% and 100% (six survivors listed in runs/) | ci-dry-run-2, a5fc5ba |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Early constraint checks | `signoff run --early` | SIGNOFF PARTIAL at both levels | ci-dry-run-1, 9ec0517 |
+| Early constraint checks | `signoff run --early` | SIGNOFF PARTIAL at both levels | ci-dry-run-2, a5fc5ba |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed database yet | |
 | Flat timing, coverage, gate-level simulation | | not run yet | |
 
