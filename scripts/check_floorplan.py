@@ -151,6 +151,20 @@ def flops(block):
     return [inst for inst in block.getInsts() if re.match(r"^(SDF|DFF|ASYNC_DFF)", inst.getMaster().getName())]
 
 
+def check_scan(block, results, chains):
+    # The two reset synchronizers of the top keep their asynchronous-reset flops, which have no scan twin.
+    registers = flops(block)
+    plain = [inst.getName() for inst in registers if not inst.getMaster().getName().startswith("SDF")]
+    synchronizers = [name for name in plain if re.search(r"(^|\.)u_(core|fabric)_reset\.", name)]
+    other = [name for name in plain if name not in synchronizers]
+    results.item("scan/flops", not other and len(synchronizers) <= 4,
+                 f"{len(registers)} registers, {len(other)} without scan beyond the "
+                 f"{len(synchronizers)} reset synchronizer flops" + (f" ({', '.join(other[:5])})" if other else ""))
+    per_chain = len(registers) / chains
+    results.item("scan/chain_length", per_chain <= CHAIN_FLOPS_MAX,
+                 f"{per_chain:.0f} flops a chain over {chains} chains (at most {CHAIN_FLOPS_MAX})")
+
+
 def check_bank(block, results):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     results.item("macros/count", len(macros) == 9, f"{len(macros)} SRAM macros (9 expected)")
@@ -175,12 +189,7 @@ def check_bank(block, results):
     wrong = [bterm.getName() for bterm in signal_bterms(block) if bterm.getBPins() and pin_side(block, bterm) != {"south"}]
     results.item("pins/sides", not wrong, f"pins off the south (spine) edge: {len(wrong)}" + (f" ({', '.join(wrong[:5])})" if wrong else ""))
 
-    registers = flops(block)
-    plain = [inst.getName() for inst in registers if not inst.getMaster().getName().startswith("SDF")]
-    results.item("scan/flops", not plain, f"{len(registers)} registers, {len(plain)} without scan")
-    per_chain = len(registers) / BANK_CHAINS
-    results.item("scan/chain_length", per_chain <= CHAIN_FLOPS_MAX,
-                 f"{per_chain:.0f} flops a chain over {BANK_CHAINS} chains (at most {CHAIN_FLOPS_MAX})")
+    check_scan(block, results, BANK_CHAINS)
 
 
 def check_slice(block, results):
@@ -217,17 +226,7 @@ def check_slice(block, results):
             misplaced.append(bterm.getName())
     results.item("pins/sides", not misplaced, f"pins off their interface's edge: {len(misplaced)}" + (f" ({', '.join(misplaced[:5])})" if misplaced else ""))
 
-    # The two reset synchronizers keep their asynchronous-reset flops, which have no scan twin.
-    registers = flops(block)
-    plain = [inst.getName() for inst in registers if not inst.getMaster().getName().startswith("SDF")]
-    synchronizers = [name for name in plain if re.search(r"(^|\.)u_(core|fabric)_reset\.", name)]
-    other = [name for name in plain if name not in synchronizers]
-    results.item("scan/flops", not other and len(synchronizers) <= 4,
-                 f"{len(registers)} top registers, {len(other)} without scan beyond the "
-                 f"{len(synchronizers)} reset synchronizer flops" + (f" ({', '.join(other[:5])})" if other else ""))
-    per_chain = len(registers) / TOP_CHAINS_OWN
-    results.item("scan/chain_length", per_chain <= CHAIN_FLOPS_MAX,
-                 f"{per_chain:.0f} flops a chain over {TOP_CHAINS_OWN} top chains (at most {CHAIN_FLOPS_MAX})")
+    check_scan(block, results, TOP_CHAINS_OWN)
 
 
 def main():
