@@ -1,9 +1,10 @@
-"""Faults that every target check must catch, each on its own copy of a database or input (make targets-faults)."""
+"""Faults that every target check must catch, on the final databases and on bench and clock report cases (make targets-faults)."""
 
 import argparse
 import os
 import re
 import sys
+import time
 
 import odb
 
@@ -18,10 +19,19 @@ def load(path, level):
     return block
 
 
+# Database faults
+# Each database is read once. A fault returns the step that takes it back out, or None when it
+# cannot be taken out, and then it must be the last fault on its level. Anything that a step
+# leaves behind changes a row of the next fault on that level, which then counts as missed.
+
 def add_buffers(block):
     master = block.getDataBase().findMaster("BUFx16f_ASAP7_75t_R")
-    for index in range(2000):
-        odb.dbInst_create(block, master, f"fault_buffer_{index}")
+    added = [odb.dbInst_create(block, master, f"fault_buffer_{index}") for index in range(2000)]
+
+    def undo():
+        for inst in added:
+            odb.dbInst_destroy(inst)
+    return undo
 
 
 def flip_to_slvt(block):
@@ -29,27 +39,42 @@ def flip_to_slvt(block):
     cells = targets.logic_cells(block)
     wanted = int(0.4 * len(cells))
     flipped = sum(inst.getMaster().getName().endswith("_SL") for inst in cells)
+    swapped = []
     for inst in cells:
         if flipped >= wanted:
             break
-        name = inst.getMaster().getName()
-        if name.endswith("_SL"):
+        master = inst.getMaster()
+        if master.getName().endswith("_SL"):
             continue
-        twin = database.findMaster(re.sub(r"_(L|R)$", "_SL", name))
+        twin = database.findMaster(re.sub(r"_(L|R)$", "_SL", master.getName()))
         if twin is not None and inst.swapMaster(twin):
+            swapped.append((inst, master))
             flipped += 1
+
+    def undo():
+        for inst, master in swapped:
+            if not inst.swapMaster(master):
+                raise SystemExit(f"FAULTS: {inst.getName()} cannot go back to {master.getName()}")
+    return undo
+
+
+def set_die(block, rect):
+    die = block.getDieArea()
+    block.setDieArea(rect)
+    return lambda: block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax()))
 
 
 def widen_die(block):
     die = block.getDieArea()
-    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
+    return set_die(block, odb.Rect(die.xMin(), die.yMin(), die.xMax() + block.getDbUnitsPerMicron(), die.yMax()))
 
 
 def square_die(block):
     die = block.getDieArea()
-    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + die.dy(), die.yMax()))
+    return set_die(block, odb.Rect(die.xMin(), die.yMin(), die.xMin() + die.dy(), die.yMax()))
 
 
+# The new path replaces the net's own routing, which is not kept, so this fault comes last.
 def wire_on(layer_name):
     def mutate(block):
         layer = block.getDataBase().getTech().findLayer(layer_name)
@@ -62,21 +87,33 @@ def wire_on(layer_name):
         encoder.addPoint(die.xMin() + 1000, die.yMin() + 1000)
         encoder.addPoint(die.xMin() + 5000, die.yMin() + 1000)
         encoder.end()
+        return None
     return mutate
 
 
 # Placed banks are FIRM, which the database will not move.
-def rotate_bank(block):
-    inst = block.findInst("u_bank1")
+def replace_bank(block, name, orient=None, offset_um=0):
+    inst = block.findInst(name)
+    status, old_orient, (x, y) = inst.getPlacementStatus(), inst.getOrient(), inst.getLocation()
     inst.setPlacementStatus("PLACED")
-    inst.setOrient("R90")
+    if orient is not None:
+        inst.setOrient(orient)
+    if offset_um:
+        inst.setLocation(x + offset_um * block.getDbUnitsPerMicron(), y)
+
+    def undo():
+        inst.setOrient(old_orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus(status)
+    return undo
+
+
+def rotate_bank(block):
+    return replace_bank(block, "u_bank1", orient="R90")
 
 
 def move_bank(block):
-    inst = block.findInst("u_bank3")
-    inst.setPlacementStatus("PLACED")
-    x, y = inst.getLocation()
-    inst.setLocation(x + 4 * block.getDbUnitsPerMicron(), y)
+    return replace_bank(block, "u_bank3", offset_um=4)
 
 
 DATABASE_FAULTS = [
@@ -92,8 +129,92 @@ DATABASE_FAULTS = [
 ]
 
 
+# Checks that read a level
+# After a fault on one level only that level's checks run again, and the bank outline, which
+# reads both. The other level's rows are taken from the baseline, so main() makes sure that these
+# groups and the input checks give exactly the rows of run_checks.
+def bank_checks(table, bank, top):
+    targets.check_utilization(table, bank)
+    targets.check_slvt(table, bank, "bank")
+    targets.check_bank_outline(table, bank, top)
+    targets.check_layers(table, bank, "l2s_bank", "bank")
+
+
+def slice_checks(table, bank, top):
+    banks = targets.bank_copies(top)
+    targets.check_bank_outline(table, bank, top)
+    targets.check_slvt(table, top, "slice")
+    targets.check_channels(table, top, banks)
+    targets.check_outline(table, top)
+    targets.check_orientation(table, top, banks)
+    targets.check_layers(table, top, "l2s_slice", "slice")
+
+
+LEVEL_CHECKS = {"bank": bank_checks, "slice": slice_checks}
+LEVEL_ROWS = {
+    "bank": {"bank utilization", "bank SLVT share", "bank outline", "bank routing layers"},
+    "slice": {"bank outline", "slice SLVT share", "channels between partitions", "slice outline",
+              "partition orientation", "slice routing layers"},
+}
+
+
+# Bench logs and clock reports
+# Each case stands in for one input of a good set. The early set is the clock report's first
+# layout, the present set the one flow/clock_report.tcl writes now.
+def corners(row):
+    return [f"{row} at {corner}" for corner in targets.CLOCK_CORNERS]
+
+
+BANK_BRANCH = corners("bank SRAM clock branch")
+BALANCE = corners("bank against top clock")
+INPUT_ROWS = ["read latency", *corners("bank clock"), *corners("slice clock"), *BANK_BRANCH, *BALANCE]
+
+GOOD_INPUTS = {
+    "early": ("good_latency.log", "good_bank_clock.txt", "good_slice_clock.txt"),
+    "present": ("good_latency.log", "good_bank_clock_extracted.txt", "good_slice_clock_extracted.txt"),
+}
+
+# Case, good set, then the row that must fail and every other row that may change
+INPUT_FAULTS = [
+    ("latency_bank5_late.log", "present", "read latency"),
+    ("latency_bank7_missing.log", "present", "read latency"),
+    ("latency_bench_failed.log", "present", "read latency"),
+    ("bank_clock_ff_missing.txt", "early", "bank clock at FF", "bank SRAM clock branch at FF", "bank against top clock at FF"),
+    ("bank_clock_sram_late.txt", "early", "bank SRAM clock branch at SS"),
+    ("bank_clock_stale_stage.txt", "early", *corners("bank clock"), *BANK_BRANCH, *BALANCE),
+    ("bank_clock_unread_line.txt", "early", "bank clock insertion and skew", *corners("bank clock"), *BANK_BRANCH, *BALANCE),
+    ("slice_clock_report_failed.txt", "early", "slice clock at FF", "bank against top clock at FF"),
+    ("slice_clock_unbalanced.txt", "early", "bank against top clock at SS"),
+    ("bank_clock_extracted_sram_late.txt", "present", "bank SRAM clock branch at FF"),
+    ("bank_clock_extracted_no_skew.txt", "present", "bank clock at SS", "bank SRAM clock branch at SS", "bank against top clock at SS"),
+    ("bank_clock_extracted_truncated.txt", "present", "bank clock at FF", "bank SRAM clock branch at FF", "bank against top clock at FF"),
+    ("bank_clock_placed_stage.txt", "present", *corners("bank clock"), *BANK_BRANCH, *BALANCE),
+    ("slice_clock_extracted_unbalanced.txt", "present", "bank against top clock at SS"),
+    ("slice_clock_extracted_no_blocks.txt", "present", "slice clock at SS", "bank against top clock at SS"),
+    ("slice_clock_extracted_no_arrival.txt", "present", "slice clock at FF", "bank against top clock at FF"),
+    ("slice_clock_extracted_ss_missing.txt", "present", "slice clock at SS", "bank against top clock at SS"),
+    ("slice_clock_extracted_unread_line.txt", "present", "slice clock insertion and skew", *corners("slice clock"), *BALANCE),
+]
+
+
+def input_checks(table, latency, bank_clock, slice_clock):
+    targets.check_latency(table, latency)
+    targets.check_clocks(table, bank_clock, slice_clock, "6_final", "6_final")
+
+
 def results(table):
     return {row[0]: (row[3], row[2]) for row in table.rows}
+
+
+def judge(expected, found, rows):
+    """A fault is caught when its first row fails anew and no row outside its list changed."""
+    names = set(found) | set(expected)
+    moved = sorted(row for row in names if found.get(row, ("",))[0] != expected.get(row, ("",))[0])
+    failing = [row for row in names if found.get(row, ("",))[0] == "FAIL" and found.get(row) != expected.get(row)]
+    caught = rows[0] in failing and set(failing) | set(moved) <= set(rows)
+    detail = "; ".join(f"{row}: {expected.get(row, ('none', ''))[0]} -> {found.get(row, ('none', ''))[0]} "
+                       f"({found.get(row, ('', 'no row'))[1]})" for row in sorted(set(failing) | set(moved)))
+    return caught, detail or "no row changed"
 
 
 def main():
@@ -101,60 +222,87 @@ def main():
     parser.add_argument("--bank-db", required=True)
     parser.add_argument("--slice-db", required=True)
     parser.add_argument("--cases", required=True)
-    parser.add_argument("--latency-log", required=True)
-    parser.add_argument("--bank-clock", required=True)
-    parser.add_argument("--slice-clock", required=True)
     arguments = parser.parse_args()
-    inputs = (arguments.latency_log, arguments.bank_clock, arguments.slice_clock)
+    start = time.monotonic()
 
-    baseline = targets.Table()
-    targets.run_checks(baseline, load(arguments.bank_db, "l2s_bank"), "", load(arguments.slice_db, "l2s_slice"), "", *inputs)
-    expected = results(baseline)
+    # Every case in the folder is judged
+    listed = {name for names in GOOD_INPUTS.values() for name in names} | {case[0] for case in INPUT_FAULTS}
+    present = {name for name in os.listdir(arguments.cases) if not re.match(r"^flat_.*\.tsv$", name)}
+    if listed != present:
+        raise SystemExit(f"FAULTS: cases not judged {sorted(present - listed)}, cases missing {sorted(listed - present)}")
 
-    faults = []
-    for name, level, mutate, *rows in DATABASE_FAULTS:
-        bank = load(arguments.bank_db, "l2s_bank")
-        top = load(arguments.slice_db, "l2s_slice")
-        mutate(bank if level == "bank" else top)
-        table = targets.Table()
-        targets.run_checks(table, bank, "", top, "", *inputs)
-        faults.append((name, rows, table))
-
-    # Bench logs and clock reports with a wrong figure
-    bank = load(arguments.bank_db, "l2s_bank")
-    top = load(arguments.slice_db, "l2s_slice")
-    for case in sorted(os.listdir(arguments.cases)):
-        match = re.match(r"^(latency|bank_clock|slice_clock)_.*\.(log|txt)$", case)
-        if not match:
-            continue
-        path = os.path.join(arguments.cases, case)
-        latency, bank_clock, slice_clock = inputs
-        if match.group(1) == "latency":
-            latency = path
-        elif match.group(1) == "bank_clock":
-            bank_clock = path
-        else:
-            slice_clock = path
-        table = targets.Table()
-        targets.run_checks(table, bank, "", top, "", latency, bank_clock, slice_clock)
-        faults.append((case, None, table))
+    def case_path(name):
+        return os.path.join(arguments.cases, name)
 
     missed = 0
-    for name, target, table in faults:
-        found = results(table)
-        rows = set(found) | set(expected)
-        moved = sorted(row for row in rows if found.get(row, ("",))[0] != expected.get(row, ("",))[0])
-        failing = [row for row in rows if found.get(row, ("",))[0] == "FAIL"
-                   and found.get(row) != expected.get(row)]
-        if target is not None:
-            caught = target[0] in failing and set(failing) | set(moved) <= set(target)
-        else:
-            caught = bool(failing)
+    judged = 0
+
+    # Good input sets
+    good = {}
+    for name, files in GOOD_INPUTS.items():
+        table = targets.Table()
+        input_checks(table, *map(case_path, files))
+        good[name] = results(table)
+        bad = sorted(row for row, (result, _) in good[name].items() if result not in ("PASS", "INFO"))
+        unknown = sorted(set(good[name]) ^ set(INPUT_ROWS))
+        passed = not bad and not unknown
+        missed += not passed
+        judged += 1
+        print(f"{'PASSED' if passed else 'MISSED'} good {name} inputs ({', '.join(files)}): "
+              f"{len(good[name]) - len(bad)} rows pass" + (f"; failing {bad}" if bad else "")
+              + (f"; rows not expected {unknown}" if unknown else ""), flush=True)
+
+    # Input faults
+    for case, set_name, *rows in INPUT_FAULTS:
+        inputs = list(map(case_path, GOOD_INPUTS[set_name]))
+        role = re.match(r"^(latency|bank_clock|slice_clock)_", case)
+        if role is None:
+            raise SystemExit(f"FAULTS: {case} names no input")
+        inputs[("latency", "bank_clock", "slice_clock").index(role.group(1))] = case_path(case)
+        table = targets.Table()
+        input_checks(table, *inputs)
+        caught, detail = judge(good[set_name], results(table), rows)
         missed += not caught
-        detail = "; ".join(f"{row}: {expected.get(row, ('none', ''))[0]} -> {found.get(row, ('none', ''))[0]} "
-                           f"({found.get(row, ('', 'no row'))[1]})" for row in sorted(set(failing) | set(moved)))
-        print(f"{'CAUGHT' if caught else 'MISSED'} {name}: {detail or 'no row changed'}", flush=True)
-    print(f"{len(faults) - missed} of {len(faults)} faults caught")
+        judged += 1
+        print(f"{'CAUGHT' if caught else 'MISSED'} {case}: {detail}", flush=True)
+
+    # Baseline on both databases
+    bank = load(arguments.bank_db, "l2s_bank")
+    top = load(arguments.slice_db, "l2s_slice")
+    baseline = targets.Table()
+    targets.run_checks(baseline, bank, "", top, "", *map(case_path, GOOD_INPUTS["present"]))
+    expected = results(baseline)
+    covered = LEVEL_ROWS["bank"] | LEVEL_ROWS["slice"] | set(good["present"])
+    if set(expected) != covered:
+        raise SystemExit(f"FAULTS: run_checks gives rows {sorted(set(expected) - covered)} that no group here "
+                         f"runs again, and the groups name {sorted(covered - set(expected))} that it does not give")
+    print(f"baseline: {len(expected)} rows in {time.monotonic() - start:.0f} s", flush=True)
+
+    # Database faults
+    blocks = {"bank": bank, "slice": top}
+    finished = set()
+    for name, level, mutate, *rows in DATABASE_FAULTS:
+        if level in finished:
+            raise SystemExit(f"FAULTS: {name} follows a {level} fault that cannot be taken out")
+        began = time.monotonic()
+        undo = mutate(blocks[level])
+        table = targets.Table()
+        LEVEL_CHECKS[level](table, bank, top)
+        found = results(table)
+        if set(found) != LEVEL_ROWS[level]:
+            raise SystemExit(f"FAULTS: {level} checks gave rows {sorted(found)}")
+        found.update((row, value) for row, value in expected.items() if row not in LEVEL_ROWS[level])
+        caught, detail = judge(expected, found, rows)
+        missed += not caught
+        judged += 1
+        if undo is None:
+            finished.add(level)
+        else:
+            undo()
+        print(f"{'CAUGHT' if caught else 'MISSED'} {name}: {detail} ({time.monotonic() - began:.0f} s)", flush=True)
+
+    print(f"{judged - missed} of {judged} cases as expected ({len(GOOD_INPUTS)} good input sets, "
+          f"{len(INPUT_FAULTS)} input faults, {len(DATABASE_FAULTS)} database faults) in {time.monotonic() - start:.0f} s")
     return 1 if missed else 0
 
 

@@ -84,15 +84,14 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	$(TARGETS_RUN) openroad -python -exit scripts/check_targets.py $(TARGETS_INPUTS) --out $(TARGETS_OUT)
 
-# Each check against a database or an input with one fault. The bench log and clock reports of
-# the baseline are the good cases beside the faulty ones.
+# Each check against a database or an input with one fault. Both databases are read once, and
+# every fault is taken out again before the next one on its level. The good bench log and clock
+# reports are cases themselves, and each of them must pass.
 TARGETS_CASES := tests/cases/targets
 
 targets-faults: flat-table-faults
 	$(TARGETS_RUN) openroad -python -exit scripts/check_targets_faults.py \
-	  --bank-db $(TARGETS_BANK_DB) --slice-db $(TARGETS_SLICE_DB) --cases $(TARGETS_CASES) \
-	  --latency-log $(TARGETS_CASES)/good_latency.log \
-	  --bank-clock $(TARGETS_CASES)/good_bank_clock.txt --slice-clock $(TARGETS_CASES)/good_slice_clock.txt
+	  --bank-db $(TARGETS_BANK_DB) --slice-db $(TARGETS_SLICE_DB) --cases $(TARGETS_CASES)
 
 # The flat table must pass its good session and fail every other case
 flat-table-faults:
