@@ -24,6 +24,7 @@ set expected_sections [dict create \
 # One session a corner
 if {![info exists ::env(CORNER)]} {
   set failed 0
+  file delete $report_file
   foreach corner {SS FF} {
     file delete $level_dir/clock_report_$corner.txt
     if {[catch {exec env CORNER=$corner OUT_DIR=$level_dir openroad -exit -no_init \
