@@ -1,6 +1,7 @@
 {
   "top": "l2s_bank",
   "files": [
+    "rtl/l2s_check_start.sv",
     "rtl/l2s_clock_gate.sv",
     "rtl/l2s_sram_128x64.sv",
     "rtl/l2s_bank_tags.sv",

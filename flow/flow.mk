@@ -4,8 +4,9 @@
 # inputs changes, so a touched but unchanged file reruns nothing.
 
 BANK_DIR := build/l2s_bank
-BANK_RTL = rtl/l2s_clock_gate.sv rtl/l2s_sram_128x64.sv rtl/l2s_bank_tags.sv rtl/l2s_bank_lookup.sv \
-  rtl/l2s_bank_data.sv rtl/l2s_snapshot_queue.sv rtl/l2s_drain_walker.sv rtl/l2s_epoch_counters.sv rtl/l2s_bank.sv
+BANK_RTL = rtl/l2s_check_start.sv rtl/l2s_clock_gate.sv rtl/l2s_sram_128x64.sv rtl/l2s_bank_tags.sv \
+  rtl/l2s_bank_lookup.sv rtl/l2s_bank_data.sv rtl/l2s_snapshot_queue.sv rtl/l2s_drain_walker.sv \
+  rtl/l2s_epoch_counters.sv rtl/l2s_bank.sv
 BANK_OPENROAD = OUT_DIR=$(BANK_DIR) openroad -exit -no_init -threads 4
 BANK_STAMP = flow/stamp.sh
 BANK_COMMON = $(BANK_DIR)/settings_front.tcl

@@ -168,22 +168,10 @@ module l2s_drain_walker (
   end
 
   // Invariants
-  // Flops start from any value, and the bank's reset comes through three plain flops that can read
-  // released for three edges after power-up, so the checks start once rst_n has been low for four
-  // edges.
 `ifndef SYNTHESIS
-  logic [1:0] low_edges = 2'd0;
-  logic checks_armed = 1'b0;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      low_edges <= 2'd0;
-    end else if (low_edges != 2'd3) begin
-      low_edges <= low_edges + 2'd1;
-    end else begin
-      checks_armed <= 1'b1;
-    end
-  end
+  l2s_check_start #(.LOW_EDGES(4)) check_start (.clk(clk), .rst_n(rst_n), .armed(checks_armed));
 
   always @(posedge clk) begin
     if (rst_n && checks_armed && claim) begin

@@ -153,21 +153,10 @@ module l2s_issue (
   end
 
   // Checks
-  // Flops start from any value, and the reset synchronizer's two plain flops can read released
-  // for two edges after power-up, so the checks start once rst_n has been low for four edges.
 `ifndef SYNTHESIS
-  logic [1:0] low_edges = 2'd0;
-  logic checks_armed = 1'b0;
+  logic checks_armed;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      low_edges <= 2'd0;
-    end else if (low_edges != 2'd3) begin
-      low_edges <= low_edges + 2'd1;
-    end else begin
-      checks_armed <= 1'b1;
-    end
-  end
+  l2s_check_start #(.LOW_EDGES(4)) check_start (.clk(clk), .rst_n(rst_n), .armed(checks_armed));
 
   a_one_port_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (target[0] & target[1]) == 8'd0);
