@@ -16,7 +16,7 @@ SLICE_STAMP = flow/stamp.sh
 SLICE_COMMON = flow/settings.tcl
 SLICE_PLACE_MODE ?= full
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-final slice-gds \
+.PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-gds \
   slice-bank-views SLICE_FORCE
 .DELETE_ON_ERROR:
 
@@ -27,6 +27,7 @@ slice-place: $(SLICE_DIR)/4_place.odb
 slice-cts: $(SLICE_DIR)/5_cts.odb
 slice-grt: $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-eco: $(SLICE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_DIR)/6_final.odb
 slice-gds: $(SLICE_DIR)/6_final.gds
 
@@ -93,6 +94,20 @@ $(SLICE_DIR)/5_2_route.stamp: $(SLICE_DIR)/5_1_grt.odb SLICE_FORCE
 $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ROUTE_END_ITER) \
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_2_route.log flow/slice_route.tcl > /dev/null
+
+# The timing ECO repairs slew, setup and hold on the route's extracted parasitics and routes the
+# changed nets again. SLICE_ECO_END_ITER stops its router early. The final stage still reads the
+# route itself, since the ECO has not yet finished a run.
+SLICE_ECO_END_ITER ?=
+
+$(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
+	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/slice_eco.tcl constraints/l2s_slice.sdc \
+	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
+
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
+	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
+	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null
+	@cat $(SLICE_DIR)/5_3_eco_report.txt
 
 $(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
 	@$(SLICE_STAMP) $@ flow/slice_final.tcl constraints/l2s_slice.sdc $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) \

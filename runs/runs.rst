@@ -47,6 +47,11 @@ ci-dry-run-5        db44001   both      CI          n/a      n/a       n/a      
 slice-signoff-1     db44001   l2s_slice sign-off    -214.5   -140,600  -34.5     0         575.4x256.5 stopped for memory, no verdict
 final-checks-1      bbd8f78*  both      own checks  -214.5   -141,389  -41.5     n/a       n/a         scan, reset pass; flat, targets miss
 ci-dry-run-6        19247c1   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 (record: ci-dry-run-4)
+slice-signoff-2     7f22376   l2s_slice sign-off    -214.5   -140,600  -34.5     0         575.4x256.5 stopped for memory at 43.5 GB; --only ir 3.70%, routing 3,030 markers
+bank-signoff-4      5e992e1   l2s_bank  sign-off    -43.8    -238.4    met       0         136.1x90.2  OPEN, 20 passed (as -3, new RTL)
+slice-eco-1         16de529*  l2s_slice ECO         -8.7     -8.7      +4.3      0         575.4x256.5 estimate before routing; route not finished
+slice-signoff-3     433e948   l2s_slice sign-off    -214.5   -140,600  -34.5     0         575.4x256.5 stopped for memory at 44.7 GB; rest in --only groups
+final-checks-2      433e948   both      own checks  -214.5   -141,389  -41.5     n/a       n/a         flat on sign-off outputs; targets 12/2
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

@@ -1,0 +1,165 @@
+# Slice timing ECO on the routed database
+
+source flow/settings.tcl
+set design l2s_slice
+set sdc_file constraints/l2s_slice.sdc
+set start_time [clock seconds]
+
+read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
+read_db $out_dir/5_2_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# Parasitics
+# Nets that the repair changes are estimated from placement, and every other net keeps the
+# extracted values, so the placement estimate goes first and the SPEF overwrites it.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_eco_route.spef
+foreach timing_corner {SS FF} {
+  read_spef -corner $timing_corner $out_dir/5_3_eco_route.spef
+}
+set report [open $out_dir/5_3_eco_report.txt w]
+foreach timing_corner {SS FF} {
+  puts $report "routed: [slack_line $timing_corner]"
+}
+flush $report
+report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_electrical_before.txt
+
+# Pins of every net and place of every cell before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# The long spine nets kept weak drivers, since repair_design at global route did not finish, so
+# slew is repaired first with a margin and timing after it, and hold last.
+repair_design -slew_margin 20 -cap_margin 10
+foreach timing_corner {SS FF} {
+  puts $report "after repair_design: [slack_line $timing_corner]"
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+foreach timing_corner {SS FF} {
+  puts $report "after repair_timing: [slack_line $timing_corner]"
+}
+flush $report
+
+# Legalization
+# Only new and resized cells may move, so every other cell is locked while the placer runs.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+# A net whose pins changed, or whose cells moved, loses its wire and is routed again. The global
+# router starts its incremental mode only now, since with it open repair_timing stopped on
+# GRT-0703, and a net counts as changed for it once a pin is connected again.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -start_incremental
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr rerouted
+}
+puts $report [format "cells new, resized or moved: %d; nets routed again: %d" [dict size $moved] $rerouted]
+flush $report
+
+# Route
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_3_eco_congestion.rpt
+global_connect
+write_db $out_dir/5_3_eco_placed.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
+set_thread_count $threads
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $out_dir/5_3_eco_drc.rpt {*}$end_iter -verbose 1
+write_db $out_dir/5_3_eco.odb
+
+# Timing on the new route
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_eco.spef
+foreach timing_corner {SS FF} {
+  read_spef -corner $timing_corner $out_dir/5_3_eco.spef
+  puts $report "routed again: [slack_line $timing_corner]"
+}
+puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
+close $report
+report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_electrical.txt
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/5_3_eco_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_3_eco_paths.txt

@@ -16,24 +16,35 @@ abstracts, top cells green, registers and clock gates orange, signal pins red.
 
 ## Status
 
-The RTL is frozen (commit 7d82ab7); since then only the testbench checks
-inside the RTL changed (held off until four reset edges, a gatesim failure),
-and no synthesized logic. Neither level is signed off. The bank's whole
-sign-off run gives SIGNOFF OPEN with 20 checks passed and every miss under a
-pending row (bank-signoff-3). The top's first whole run (slice-signoff-1) was stopped by the kernel for want of memory (37.6 GB resident, with other jobs beside it) after 22 checks, so it gave no verdict; of those, slack, electrical, gatesim, crossings and structure failed, and the last three are fixed and pass in --only runs. The misses stand in
-`signoff/pending`. Every figure names the commit and the run (see
+The RTL is frozen (commit 7d82ab7). Since then only the simulation checks
+inside the RTL changed (held off until four reset edges after a gatesim
+failure, then one start-up module in place of nine copies), and the
+synthesized logic is the same. Neither level is signed off.
+
+The bank's whole sign-off run gives SIGNOFF OPEN with 20 checks passed and
+every miss under a pending row (bank-signoff-4). The top's whole run cannot
+finish on this 48 GB machine: its main process grew past 43 GB and was
+stopped by the kernel in slice-signoff-2 and -3, while each heavy check run
+alone stays under 4 GB. That is a fault of the command at this size, and it
+stands in `signoff/pending` as a `tool:` row. Every check of the top has
+instead run with `--only`, in groups, and each miss is listed. The misses
+stand in `signoff/pending`. Every figure names the commit and the run (see
 `runs/runs.rst`) that made it.
 
 The top of this pass was built on the bank of bank-route-2. The bank flow now
 in the repository (bank-route-3 and -4) has a denser M6 grid and fewer hold
-buffers, and its database has not yet been signed off whole or used by the top.
+buffers, and its database has not yet been signed off whole or used by the
+top. The top's timing ECO (`make slice-eco`, slice-eco-1) repairs the long
+spine nets, setup and hold on the routed database (-8.7 ps setup and +4.3 ps
+hold before its route, an estimate), but its detailed route has not yet
+finished, so the final stage still reads the route of slice-route-2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | **missed**: -43.8 ps, 23 of 16,966 endpoints (signoff, extracted, on the dirty route); current flow -75.2 ps, 15 endpoints (two rounds, --only) | bank-signoff-3, e6a75d3; bank-route-4, f247e3c |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -214.5 ps extracted, 2,327 of 20,523 endpoints, and the writeback outputs -66.8 ps (signoff, on a route of three rounds with 3,299 markers, estimate); -211.9 ps at global route; -70.3 ps after the clock tree | slice-route-2, e6a75d3; slice-cts-2, 85c23c6 |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -214.5 ps extracted, 2,327 of 20,523 endpoints, and the writeback outputs -66.8 ps (signoff, on a route of three rounds with 3,299 markers, estimate); -211.9 ps at global route; -70.3 ps after the clock tree; the ECO reaches -8.7 ps before its route (placement estimate for the changed nets) | slice-signoff-3, 433e948; slice-route-2, e6a75d3; slice-cts-2, 85c23c6; slice-eco-1, 16de529 |
 | Hold, bank | no negative slack at SS and FF | met in signoff's slack check at every mode and corner, 2,358 hold buffers; current flow 973 buffers, +1.3 ps | bank-signoff-3, e6a75d3; bank-route-4 |
-| Hold, top | no negative slack at SS and FF | **missed**: -25.2 ps at SS, 49 endpoints (signoff); flow -14.7 ps (SS) and -29.7 ps (FF) extracted; -37.1 ps (SS) and -57.3 ps (FF) at global route; -2.8 and -2.9 ps after the clock tree, whose register groups are within 26 ps | slice-route-2; slice-cts-2, 85c23c6 |
+| Hold, top | no negative slack at SS and FF | **missed**: -25.2 ps at SS (49 endpoints), -34.5 ps at FF (692, request port inputs) in signoff; flow -14.7 ps (SS) and -29.7 ps (FF) extracted; -2.8 and -2.9 ps after the clock tree; the ECO reaches +4.3 ps before its route (estimate) | slice-signoff-3, 433e948; slice-route-2; slice-cts-2, 85c23c6; slice-eco-1 |
 | SRAM input hold | 50 ps at every corner | SRAM branch 70.6 ps (SS) and 42.8 ps (FF) ahead of the registers' mean in the routed bank; no SRAM input among the hold misses | `make bank-clock-report` at 6_final of bank-route-2, e6a75d3 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-3 (bench), e6a75d3 |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-3 (bench), e6a75d3 |
@@ -47,16 +58,16 @@ buffers, and its database has not yet been signed off whole or used by the top.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-4; slice-route-2 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
-| Static IR drop | 0.5% bank, 2.5% top | **missed** in the signed bank: VDD 1.85%, VSS 1.72%; current flow VDD 0.43%, VSS 0.38% (--only); top not measured (slice-signoff-1 stopped before ir) | bank-signoff-3; bank-route-4, f247e3c |
+| Static IR drop | 0.5% bank, 2.5% top | **missed** in the signed bank: VDD 1.85%, VSS 1.72%; current bank flow VDD 0.43%, VSS 0.38% (--only); top VDD 3.70%, VSS 3.72%, worst over the banks of the signed grid (--only) | bank-signoff-4, 5e992e1; bank-route-4, f247e3c; slice-signoff-2, 7f22376 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.4 mW on the sustained workload, 63.3 mW of it the macros | bank-signoff-3, e6a75d3 |
 | DRC and LVS | no class of error beyond a stock block's | **missed** in the bank: M4.AUX.3 193, M4.S.1 184 and more, 737 shorts (current flow after two rounds: 2,003 checker markers, 86 shorts); top not run (slice-signoff-1 stopped before drc and lvs); router markers 3,299 after three rounds | bank-signoff-3; bank-route-4 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
-| Testbench | `BENCH PASS` on every run | 12 of 12 runs pass, on RTL and on the bank's netlists (gatesim 24 of 24) | bank-signoff-3, e6a75d3 |
-| Coverage | 90% of lines and branches | slice 100% and 100%, bank 100% and 100% | 1ec2499 |
-| Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 90% and 100% (five survivors listed in runs/) | 1ec2499 |
+| Testbench | `BENCH PASS` on every run | bank 15 of 15 and top 16 of 16 items on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-4, 5e992e1; slice-signoff-3, 433e948 |
+| Coverage | 90% of lines and branches | slice 100% and 100% (688 lines, 233 branches), bank 100% and 100% (283, 108) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
+| Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 90% and 100% (five survivors listed in runs/) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top first whole run stopped for want of memory after 22 checks, no verdict; failed slack (-214.5 ps), electrical (slew 0.661 ns), gatesim, crossings and structure (the last three fixed, --only runs pass); lock, size, design, coverage, bench, equiv, placement, rtl, grid, macros, mutants, power, parasitics, corners passed; routing, ir, drc, lvs, clocks not run | bank-signoff-3, e6a75d3; slice-signoff-1, db44001 |
-| Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps (the top's own issue paths), hold -41.5 ps at FF from the top's issue registers into a bank's input registers; shift met for setup, same hold | `make flat-timing` on the flow's netlists and SPEF, final-checks-1, bbd8f78 |
+| Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps (the top's own issue paths), hold -5.3 ps at SS and -41.5 ps at FF (from the top's issue registers into a bank's input registers); shift met for setup, same hold | `make flat-timing` on the netlists and SPEF of bank-signoff-4 and slice-signoff-3, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
@@ -71,6 +82,7 @@ typical-only view, and at the top on the bank's views, so they are estimates.
 | `make model` | The two Murphi models (outside CI, about 4 minutes) |
 | `make bank-place`, `make slice-place` | Each level through placement, into `build/` |
 | `make bank-gds bank-views`, `make slice-gds` | Each level through clock tree, routing and stream-out; the bank's views for the top, one session a corner |
+| `make slice-eco` | The top's timing ECO on its routed database (slew, setup and hold repair, then the changed nets routed again); not yet in the chain to `slice-final` |
 | `make signoff` | Both levels from their sources to GDS, `signoff run` on each (bank, then top), then the scripts below; only SIGNOFF PASS counts |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make targets` | Flat timing across both levels from the sign-off runs' netlists and SPEF, and the layout, latency and clock targets |
