@@ -23,12 +23,14 @@ synthesized logic is the same. Neither level is signed off.
 
 The bank's whole sign-off run gives SIGNOFF OPEN with 20 checks passed and
 every miss under a pending row (bank-signoff-4). The top's whole run cannot
-finish on this 48 GB machine: its main process grew past 43 GB and was
-stopped by the kernel in slice-signoff-2 and -3, while each heavy check run
-alone stays under 4 GB. That is a fault of the command at this size, and it
-stands in `signoff/pending` as a `tool:` row. Every check of the top has
-instead run with `--only`, in groups, and each miss is listed. The misses
-stand in `signoff/pending`. Every figure names the commit and the run (see
+finish on this 48 GB machine. Its lvs and clocks checks grow the command's
+main process past 37 to 47 GB, and the kernel stopped it in both whole runs
+(slice-signoff-2 and -3) and in every group that held either check, while
+each other check finishes under 4 GB. Those are faults of the command at this
+size and stand in `signoff/pending` as `tool:` rows. The routing check's trace
+(0 opens, 267 shorts) stands in for lvs, and the clock reports of
+`make targets` for clocks. Every other check of the top has run with
+`--only`, in groups, and each miss is listed in `signoff/pending`. Every figure names the commit and the run (see
 `runs/runs.rst`) that made it.
 
 The top of this pass was built on the bank of bank-route-2. The bank flow now
@@ -60,13 +62,13 @@ finished, so the final stage still reads the route of slice-route-2.
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
 | Static IR drop | 0.5% bank, 2.5% top | **missed** in the signed bank: VDD 1.85%, VSS 1.72%; current bank flow VDD 0.43%, VSS 0.38% (--only); top VDD 3.70%, VSS 3.72%, worst over the banks of the signed grid (--only) | bank-signoff-4, 5e992e1; bank-route-4, f247e3c; slice-signoff-2, 7f22376 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.4 mW on the sustained workload, 63.3 mW of it the macros | bank-signoff-3, e6a75d3 |
-| DRC and LVS | no class of error beyond a stock block's | **missed** in the bank: M4.AUX.3 193, M4.S.1 184 and more, 737 shorts (current flow after two rounds: 2,003 checker markers, 86 shorts); top not run (slice-signoff-1 stopped before drc and lvs); router markers 3,299 after three rounds | bank-signoff-3; bank-route-4 |
+| DRC and LVS | no class of error beyond a stock block's | **missed**: bank M4.AUX.3 193, M4.S.1 184 and more, 737 shorts (current bank flow after two rounds: 2,003 checker markers, 86 shorts); top 16 rules beyond a stock block's on 302 of 1,508 windows (M4.AUX.3 391, M4.S.1 316 and more), 3,030 router markers and 267 shorts, 0 opens; the top's lvs cannot run on this machine (`tool:` row) | bank-signoff-4, 5e992e1; bank-route-4; slice-signoff-2, 7f22376; slice-signoff-3, 433e948 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | bank 15 of 15 and top 16 of 16 items on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-4, 5e992e1; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | slice 100% and 100% (688 lines, 233 branches), bank 100% and 100% (283, 108) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
 | Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 90% and 100% (five survivors listed in runs/) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top first whole run stopped for want of memory after 22 checks, no verdict; failed slack (-214.5 ps), electrical (slew 0.661 ns), gatesim, crossings and structure (the last three fixed, --only runs pass); lock, size, design, coverage, bench, equiv, placement, rtl, grid, macros, mutants, power, parasitics, corners passed; routing, ir, drc, lvs, clocks not run | bank-signoff-3, e6a75d3; slice-signoff-1, db44001 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top: no whole-run verdict, since lvs and clocks outgrow the 48 GB machine (`tool:` rows); in --only groups lock, size, design, structure, coverage, bench, equiv, crossings, placement, gatesim, rtl, mutants, power, parasitics, corners, grid and macros pass, and slack, electrical, routing, ir and drc fail under pending rows | bank-signoff-4, 5e992e1; slice-signoff-2, 7f22376; slice-signoff-3, 433e948 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps (the top's own issue paths), hold -5.3 ps at SS and -41.5 ps at FF (from the top's issue registers into a bank's input registers); shift met for setup, same hold | `make flat-timing` on the netlists and SPEF of bank-signoff-4 and slice-signoff-3, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
