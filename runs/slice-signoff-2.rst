@@ -29,9 +29,8 @@ clocks              over 1 hour  0.7 GB                   stopped unfinished
 =================== ============ ======================== ==========================================
 
 None of these needs more than 4 GB in the main process, so the growth of the
-whole run is not one check's. It was not found in this pass. The next whole
-run (slice-signoff-3) ran with nothing beside it but the ECO route, which was
-marked to be stopped first.
+whole run is not one of theirs. The lvs check, which none of these groups
+held, turned out to be the one (slice-signoff-3).
 
 The routing check passes opens and the layer limits and fails the router's
 own rules on the unfinished route::

@@ -15,31 +15,34 @@ By then lock, size, design, structure, coverage, bench, equiv, crossings,
 placement, gatesim (24 of 24), rtl, mutants, power, parasitics and corners
 had passed, and slack and electrical had failed under their pending rows.
 
-The remaining checks then ran with ``--only`` in groups. Two groups grew past
-the machine in the same way, each with its main process at least ten times
-the size of any other group's:
+The remaining checks then ran with ``--only`` in groups:
 
-================================================ ========== ============ =========================================
-Group (``--only``)                               Cores      Largest      Result
-================================================ ========== ============ =========================================
-drc                                              10         3.8 GB       FAIL, 3 of 19 (4,121 s)
-grid, macros (with the next four)                4          small        PASS, PASS
-lvs, clocks, sdc, constrained, exceptions ...    4          39.1 GB      stopped by the kernel in clocks
-lvs, clocks, levels                              4          37.5 GB      stopped by the kernel in clocks
-lvs, levels                                      2          46.6 GB      stopped by the kernel in lvs
-sdc, constrained, exceptions                     2          see below
-================================================ ========== ============ =========================================
+=================================================== ====== ======== ==========================================
+Group (``--only``)                                  Cores  Largest  Result
+=================================================== ====== ======== ==========================================
+drc                                                 10     3.8 GB   FAIL, 3 of 19 (4,121 s)
+grid, macros, lvs, clocks, sdc, constrained, ...    4      39.1 GB  grid and macros PASS, then stopped by the kernel
+lvs, clocks, levels                                 4      37.5 GB  stopped by the kernel
+lvs, levels                                         2      46.6 GB  stopped by the kernel
+sdc, constrained, exceptions                        2      1.0 GB   PASS, PASS, PASS (2,545 s)
+levels                                              2      small    OPEN: the bank's run says OPEN
+clocks                                              3              started at the end of the session
+=================================================== ====== ======== ==========================================
 
-Both times the clocks check stopped while its audit session wrote one line
-for each of the top's 26,696 data pins. The lvs check grew by about 1 GB a
-minute from its start and was stopped at 46.6 GB, after the DRC group had
-finished, with only the 0.6 GB group of sdc, constrained and exceptions
-beside it. So the command cannot run lvs and
-clocks on the top on this 48 GB machine, and its whole run cannot finish.
-That stands in ``signoff/pending`` as ``tool:`` rows. The routing check's
-trace (0 opens in 52,808 signal nets, 267 shorts, slice-signoff-2) stands in
-for lvs, and the clock reports of ``make targets`` stand in for clocks
-(final-checks-2).
+Every group that held lvs was stopped by the kernel, and no other group grew
+past 4 GB. Alone, lvs grew the main process by about 1 GB a minute from its
+start, while it traced the layout's shapes (``routing/shapes.tsv``), until it
+was stopped at 46.6 GB, after the DRC group had finished and with only the
+1 GB group of sdc, constrained and exceptions beside it. So the command
+cannot run lvs on the top on this 48 GB machine, and its whole run cannot
+finish. That stands in ``signoff/pending`` as ``tool:`` rows. The routing
+check's trace (0 opens in 52,808 signal nets, 267 shorts, slice-signoff-2)
+stands in for lvs.
+
+The clocks check is slow rather than large. With slack and electrical it ran
+58 minutes at 0.7 GB without finishing before we stopped it (it writes an
+audit line for each of the top's 26,696 data pins, as the sdc group does in
+20 minutes at 1 GB), and in the other groups it went down with lvs.
 
 DRC ran on 302 of the die's 1,508 windows. Most markers lie in rules that
 stock blocks break too (169,239 in 14 rules, the supply vias narrower than

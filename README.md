@@ -23,14 +23,16 @@ synthesized logic is the same. Neither level is signed off.
 
 The bank's whole sign-off run gives SIGNOFF OPEN with 20 checks passed and
 every miss under a pending row (bank-signoff-4). The top's whole run cannot
-finish on this 48 GB machine. Its lvs and clocks checks grow the command's
-main process past 37 to 47 GB, and the kernel stopped it in both whole runs
-(slice-signoff-2 and -3) and in every group that held either check, while
-each other check finishes under 4 GB. Those are faults of the command at this
-size and stand in `signoff/pending` as `tool:` rows. The routing check's trace
-(0 opens, 267 shorts) stands in for lvs, and the clock reports of
-`make targets` for clocks. Every other check of the top has run with
-`--only`, in groups, and each miss is listed in `signoff/pending`. Every figure names the commit and the run (see
+finish on this 48 GB machine. Its lvs check grows the command's main process
+by about 1 GB a minute, and the kernel stopped it in both whole runs
+(slice-signoff-2 and -3) and in every group that held lvs (at 37.5 to
+46.6 GB), while each other check finishes under 4 GB. That is a fault of the
+command at this size and stands in `signoff/pending` as `tool:` rows. The
+routing check's trace (0 opens, 267 shorts) stands in for lvs. The clocks
+check has not finished on the top either (it went down with lvs, and alone it
+ran for an hour), so the clock reports of `make targets` stand in for it.
+Every other check of the top has run with `--only`, in groups, and each miss
+is listed in `signoff/pending`. Every figure names the commit and the run (see
 `runs/runs.rst`) that made it.
 
 The top of this pass was built on the bank of bank-route-2. The bank flow now
@@ -68,7 +70,7 @@ finished, so the final stage still reads the route of slice-route-2.
 | Coverage | 90% of lines and branches | slice 100% and 100% (688 lines, 233 branches), bank 100% and 100% (283, 108) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
 | Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 90% and 100% (five survivors listed in runs/) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top: no whole-run verdict, since lvs and clocks outgrow the 48 GB machine (`tool:` rows); in --only groups lock, size, design, structure, coverage, bench, equiv, crossings, placement, gatesim, rtl, mutants, power, parasitics, corners, grid and macros pass, and slack, electrical, routing, ir and drc fail under pending rows | bank-signoff-4, 5e992e1; slice-signoff-2, 7f22376; slice-signoff-3, 433e948 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top: no whole-run verdict, since lvs outgrows the 48 GB machine (`tool:` rows) and clocks has not finished; in --only groups lock, size, design, structure, coverage, bench, equiv, crossings, placement, gatesim, rtl, mutants, power, parasitics, corners, grid, macros, sdc, constrained and exceptions pass, levels is OPEN because the bank is, and slack, electrical, routing, ir and drc fail under pending rows | bank-signoff-4, 5e992e1; slice-signoff-2, 7f22376; slice-signoff-3, 433e948 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps (the top's own issue paths), hold -5.3 ps at SS and -41.5 ps at FF (from the top's issue registers into a bank's input registers); shift met for setup, same hold | `make flat-timing` on the netlists and SPEF of bank-signoff-4 and slice-signoff-3, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
