@@ -41,10 +41,22 @@ The detailed route did not finish. The first attempt ended after about 65
 minutes with no message in its log (which was still buffered) and no kernel
 record of a kill. A second attempt from ``5_3_eco_placed.odb`` was stopped by
 the kernel for want of memory after four minutes, when the top's whole
-sign-off run (slice-signoff-3) grew past 44 GB beside it. So no routed
-figure of the ECO exists yet, and the final stage still reads the route of
-slice-route-2. ``make slice-eco`` builds the stage alone; it joins the chain
-once it has finished a run.
+sign-off run (slice-signoff-3) grew past 44 GB beside it. A third attempt
+from the same database, on twelve threads with its log line-buffered, showed
+why the route is slow. Track assignment took every net's guides (443,453
+wire pieces, the whole design), and the first round counted far more
+violations than the first route did at the same point::
+
+   slice-route-2, round 0:   Completing 40% with 9176 violations.
+   this ECO, round 0:        Completing 40% with 1781609 violations.
+
+It looks as if the router routes every net again over the wires it has, instead
+of only the nets whose wires the stage removed. It was stopped at 40%,
+before the end of the session. The next attempt should keep the guides of
+the changed nets only (or remove every wire and route from the guides), and
+be judged on its first round. So no routed figure of the ECO exists yet, and
+the final stage still reads the route of slice-route-2. ``make slice-eco``
+builds the stage alone; it joins the chain once it has finished a run.
 
 ==================== ================= =================================
 Figure               slice-route-2     after the ECO's repairs (estimate)
