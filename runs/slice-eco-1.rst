@@ -42,20 +42,29 @@ minutes with no message in its log (which was still buffered) and no kernel
 record of a kill. A second attempt from ``5_3_eco_placed.odb`` was stopped by
 the kernel for want of memory after four minutes, when the top's whole
 sign-off run (slice-signoff-3) grew past 44 GB beside it. A third attempt
-from the same database, on twelve threads with its log line-buffered, showed
-why the route is slow. Track assignment took every net's guides (443,453
+from the same database, on twelve threads with its log line-buffered, was
+slow from its start. Track assignment took every net's guides (443,453
 wire pieces, the whole design), and the first round counted far more
 violations than the first route did at the same point::
 
    slice-route-2, round 0:   Completing 40% with 9176 violations.
    this ECO, round 0:        Completing 40% with 1781609 violations.
 
-It looks as if the router routes every net again over the wires it has, instead
-of only the nets whose wires the stage removed. It was stopped at 40%,
-before the end of the session. The next attempt should keep the guides of
-the changed nets only (or remove every wire and route from the guides), and
-be judged on its first round. So no routed figure of the ECO exists yet, and
-the final stage still reads the route of slice-route-2. ``make slice-eco``
+A fourth attempt, by hand from the same database, cleared the guides of the 47,135 nets that still had their
+wires, so that only the 9,311 changed or new nets had guides. Track assignment
+then took 59,945 pieces instead of 443,453, but the first round counted the
+same violations at 20% as the third attempt (670,963 against 670,352). So
+the violations come from the wires already in the database, not from routing
+every net again. They may be the kept wires against the new and resized
+cells, or the router's view of wires whose guides are gone; we have not found
+which. Both attempts were stopped before the end of the session. The next
+step is to read the router's markers after a first round (``-output_drc``)
+and see which nets and layers they name, and failing that to remove every
+wire and route the whole top again from the guides (about 2.2 hours for three
+rounds, as slice-route-2).
+
+So no routed figure of the ECO exists yet, and the final stage still reads
+the route of slice-route-2. ``make slice-eco``
 builds the stage alone; it joins the chain once it has finished a run.
 
 ==================== ================= =================================
