@@ -41,7 +41,9 @@ buffers, and its database has not yet been signed off whole or used by the
 top. The top's timing ECO (`make slice-eco`, slice-eco-1) repairs the long
 spine nets, setup and hold on the routed database (-8.7 ps setup and +4.3 ps
 hold before its route, an estimate), but its detailed route has not yet
-finished, so the final stage still reads the route of slice-route-2.
+finished (its first round counts hundreds of thousands of violations against
+the wires it keeps), so the final stage still reads the route of
+slice-route-2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
