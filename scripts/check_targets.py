@@ -440,23 +440,36 @@ def run_checks(table, bank, bank_problem, top, top_problem, latency_log, bank_cl
         for target in ("bank utilization", "bank SLVT share", "bank outline", "bank routing layers"):
             table.missing(target, SPECIFICATION[target], bank_problem)
     else:
-        check_utilization(table, bank)
-        check_slvt(table, bank, "bank")
-        check_bank_outline(table, bank, top)
-        check_layers(table, bank, "l2s_bank", "bank")
+        bank_checks(table, bank, top)
 
     if top is None:
         for target in ("slice SLVT share", "channels between partitions", "slice outline",
                        "partition orientation", "slice routing layers"):
             table.missing(target, SPECIFICATION[target], top_problem)
     else:
-        banks = bank_copies(top)
-        check_slvt(table, top, "slice")
-        check_channels(table, top, banks)
-        check_outline(table, top)
-        check_orientation(table, top, banks)
-        check_layers(table, top, "l2s_slice", "slice")
+        slice_checks(table, top)
 
+    input_checks(table, latency_log, bank_clock, slice_clock, bank_stage, slice_stage)
+
+
+# Checks by input, also run one group at a time by check_targets_faults.py
+def bank_checks(table, bank, top):
+    check_utilization(table, bank)
+    check_slvt(table, bank, "bank")
+    check_bank_outline(table, bank, top)
+    check_layers(table, bank, "l2s_bank", "bank")
+
+
+def slice_checks(table, top):
+    banks = bank_copies(top)
+    check_slvt(table, top, "slice")
+    check_channels(table, top, banks)
+    check_outline(table, top)
+    check_orientation(table, top, banks)
+    check_layers(table, top, "l2s_slice", "slice")
+
+
+def input_checks(table, latency_log, bank_clock, slice_clock, bank_stage="6_final", slice_stage="6_final"):
     check_latency(table, latency_log)
     check_clocks(table, bank_clock, slice_clock, bank_stage, slice_stage)
 

@@ -133,24 +133,12 @@ DATABASE_FAULTS = [
 # After a fault on one level only that level's checks run again, and the bank outline, which
 # reads both. The other level's rows are taken from the baseline, so main() makes sure that these
 # groups and the input checks give exactly the rows of run_checks.
-def bank_checks(table, bank, top):
-    targets.check_utilization(table, bank)
-    targets.check_slvt(table, bank, "bank")
+def slice_and_outline_checks(table, bank, top):
     targets.check_bank_outline(table, bank, top)
-    targets.check_layers(table, bank, "l2s_bank", "bank")
+    targets.slice_checks(table, top)
 
 
-def slice_checks(table, bank, top):
-    banks = targets.bank_copies(top)
-    targets.check_bank_outline(table, bank, top)
-    targets.check_slvt(table, top, "slice")
-    targets.check_channels(table, top, banks)
-    targets.check_outline(table, top)
-    targets.check_orientation(table, top, banks)
-    targets.check_layers(table, top, "l2s_slice", "slice")
-
-
-LEVEL_CHECKS = {"bank": bank_checks, "slice": slice_checks}
+LEVEL_CHECKS = {"bank": targets.bank_checks, "slice": slice_and_outline_checks}
 LEVEL_ROWS = {
     "bank": {"bank utilization", "bank SLVT share", "bank outline", "bank routing layers"},
     "slice": {"bank outline", "slice SLVT share", "channels between partitions", "slice outline",
@@ -197,11 +185,6 @@ INPUT_FAULTS = [
 ]
 
 
-def input_checks(table, latency, bank_clock, slice_clock):
-    targets.check_latency(table, latency)
-    targets.check_clocks(table, bank_clock, slice_clock, "6_final", "6_final")
-
-
 def results(table):
     return {row[0]: (row[3], row[2]) for row in table.rows}
 
@@ -241,7 +224,7 @@ def main():
     good = {}
     for name, files in GOOD_INPUTS.items():
         table = targets.Table()
-        input_checks(table, *map(case_path, files))
+        targets.input_checks(table, *map(case_path, files))
         good[name] = results(table)
         bad = sorted(row for row, (result, _) in good[name].items() if result not in ("PASS", "INFO"))
         unknown = sorted(set(good[name]) ^ set(INPUT_ROWS))
@@ -260,7 +243,7 @@ def main():
             raise SystemExit(f"FAULTS: {case} names no input")
         inputs[("latency", "bank_clock", "slice_clock").index(role.group(1))] = case_path(case)
         table = targets.Table()
-        input_checks(table, *inputs)
+        targets.input_checks(table, *inputs)
         caught, detail = judge(good[set_name], results(table), rows)
         missed += not caught
         judged += 1
