@@ -300,7 +300,7 @@ Acknowledge and a split of its tag at one edge     Both count, when both reach t
                                                    acknowledge of the new one.
 Two writebacks of one sector outstanding           Sent in creation order. Memory applies them
                                                    in port order, and may acknowledge in any.
-AHB access to a core register during core reset   ERROR response, nothing written.
+AHB access to a core register during core reset    ERROR response, nothing written.
 AHB access to a core register as core reset ends   ERROR, nothing written, when its address
                                                    phase is sampled at one of the first two
                                                    edges of ``clk_fabric`` after the core
