@@ -185,9 +185,11 @@ proc is_clear {left bottom right top} {
 
 # Nearest free place across a strap pair, on the given row or the next ones above and below.
 # The pin channels are narrow, so where an end cap sits over part of a pair the buffer may
-# cover only one of its two straps.
+# cover only one of its two straps. A pair that already feeds a branch buffer costs 4 um more,
+# because two leaves on one pair's single-cut rail stacks set the worst drop of the bank.
+set used_pairs {}
 proc on_strap_pair {master x y} {
-  global vdd_straps block taken
+  global vdd_straps block taken used_pairs
   set width [$master getWidth]
   set height [$master getHeight]
   foreach offset {0 1 -1 2 -2 3 -3 4 -4} {
@@ -202,8 +204,9 @@ proc on_strap_pair {master x y} {
         continue
       }
       set first [expr {int(ceil(($pair_left - $width) / 54.0)) * 54 + 54}]
+      set penalty [expr {[lsearch -exact $used_pairs $strap_left] >= 0 ? 4000 : 0}]
       for {set left $first} {$left < $strap_right} {incr left 54} {
-        set cost [expr {abs($left - $centred) + abs($centred - $x)}]
+        set cost [expr {abs($left - $centred) + abs($centred - $x) + $penalty}]
         if {$best ne "" && $cost >= [lindex $best 3]} {
           continue
         }
@@ -213,7 +216,7 @@ proc on_strap_pair {master x y} {
         foreach row [$block getRows] {
           set box [$row getBBox]
           if {[$box yMin] == $row_y && [$box xMin] <= $left && $left + $width <= [$box xMax]} {
-            set best [list $left $row_y [$row getOrient] $cost]
+            set best [list $left $row_y [$row getOrient] $cost $strap_left]
             break
           }
         }
@@ -222,6 +225,7 @@ proc on_strap_pair {master x y} {
     if {$best ne ""} {
       lassign $best left row_y
       lappend taken [list $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]
+      lappend used_pairs [lindex $best 4]
       return [lrange $best 0 2]
     }
   }

@@ -94,7 +94,9 @@ if {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) ne ""} {
   set place_mode $::env(PLACE_MODE)
 }
 set place_density 0.65
-set setup_margin 0
+# The acc_sector paths into wr_hold and the walker lost 24 ps from global route to extraction
+# and 12 ps more from placement (bank-route-6, bank-signoff-5), so repair aims above zero.
+set setup_margin 25
 
 # Input delay cells
 # Inputs have a minimum delay of zero from the registers' mean clock arrival, so an input that
@@ -178,8 +180,9 @@ set routing_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
 # Slews came out up to 8% over the specification's limit at sign-off, on the scan enable's
 # long nets after detours, so repair at global route keeps a margin.
 set route_slew_margin 15
-# Setup read about 20 ps worse after the reroute than the repair at global route had left it.
-set route_setup_margin 20
+# Setup read about 12 ps worse after the reroute than the repair at global route had left it,
+# and 24 ps worse again once extracted at sign-off.
+set route_setup_margin 40
 set route_threads 6
 if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
   set route_threads $::env(ROUTE_THREADS)
