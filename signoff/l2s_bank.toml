@@ -1,4 +1,4 @@
-# Bank partition, tested where it stands by the slice testbench
+# Bank partition, tested by the slice testbench where it stands and by its own at its ports
 include = "signoff/l2s_bank.limits.toml"
 design = "designs/l2s_bank.json"
 
@@ -46,3 +46,27 @@ input_ns = [0.0, 0.15]
 output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The bank at its own ports, for what no slice port shows (response registers between responses)
+[[extra_bench]]
+top = "l2s_bank_tb"
+files = [
+  "rtl/l2s_check_start.sv",
+  "rtl/l2s_clock_gate.sv",
+  "rtl/l2s_sram_128x64.sv",
+  "rtl/l2s_bank_tags.sv",
+  "rtl/l2s_bank_lookup.sv",
+  "rtl/l2s_bank_data.sv",
+  "rtl/l2s_snapshot_queue.sv",
+  "rtl/l2s_drain_walker.sv",
+  "rtl/l2s_epoch_counters.sv",
+  "rtl/l2s_bank.sv",
+  "tb/l2s_bank_tb.sv"
+]
+plusargs = [
+  "+test=traffic +seed=1",
+  "+test=traffic +seed=2",
+  "+test=walker +seed=3",
+  "+test=starve +seed=4",
+  "+test=pressure +seed=5"
+]
