@@ -59,6 +59,7 @@ bank-route-6        376106e   l2s_bank  det. route  +8.6     0.0       +6.9     
 slice-route-4       376106e   l2s_slice global rte  -110.1   -22,102   -33.2     92        575.4x256.5 -38.0 ps before hold repair; early bank views
 ci-dry-run-8        bdff2b4   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 15 min (record: ci-dry-run-4)
 bank-signoff-5      376106e   l2s_bank  sign-off    -15.8    -79.9     +4.1      0         136.1x90.2  FAIL only on pending rows and record; open slack, drc, ir
+bank-mutants-4      67c0805   l2s_bank  mutants     n/a      n/a       n/a       n/a       n/a         28 of 30, 20 of 20; 0, 23 survive
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

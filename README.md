@@ -82,7 +82,7 @@ slice-route-2.
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | bank 15 of 15 and top 16 of 16 items on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-4, 5e992e1; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | slice 100% and 100% (688 lines, 233 branches), bank 100% and 100% (283, 108) | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1 |
-| Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 90% and 100%; survivors slice 92 and 96, bank 0, 8 and 23, each explained in its record | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1; slice-mutants-2 and bank-mutants-3, d980f37 |
+| Mutants | 85% of 30, 70% of 20 | slice 100% and 90%, bank 93% and 100% with its own testbench (90% by the slice testbench alone, which is what binds at a release); survivors slice 92 and 96, bank 0 and 23 (8 too at a release), each explained in its record | slice-signoff-3, 433e948; bank-signoff-4, 5e992e1; slice-mutants-2, d980f37; bank-mutants-4, 67c0805 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL in bank-signoff-5 (376106e) only through four pending rows that no longer cover a failure (removed since) and the record, with slack, drc and ir open; routing, lvs, clocks and electrical pass; before that bank SIGNOFF OPEN, 20 passed, open routing, ir, drc, lvs, slack, clocks, electrical; top: no whole-run verdict, since lvs outgrows the 48 GB machine (`tool:` rows) and clocks has not finished; in --only groups lock, size, design, structure, coverage, bench, equiv, crossings, placement, gatesim, rtl, mutants, power, parasitics, corners, grid, macros, sdc, constrained and exceptions pass, levels is OPEN because the bank is, and slack, electrical, routing, ir and drc fail under pending rows | bank-signoff-4, 5e992e1; slice-signoff-2, 7f22376; slice-signoff-3, 433e948 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps (the top's own issue paths), hold -5.3 ps at SS and -41.5 ps at FF (from the top's issue registers into a bank's input registers); shift met for setup, same hold | `make flat-timing` on the netlists and SPEF of bank-signoff-4 and slice-signoff-3, 433e948 |
