@@ -299,6 +299,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Top scan chains by clock leaf
+# The place stage stitches chains 32 to 39 in bands by location, across gated groups, and in
+# slice-route-4 the worst hold miss left was such a link, from a group balanced at SS but 94 ps
+# early at FF. The chains through the banks hold no top register.
+source flow/stage_report.tcl
+source flow/scan_restitch.tcl
+set links_later [restitch_chains {32 33 34 35 36 37 38 39} 500]
+source flow/unloaded_cells.tcl
+estimate_parasitics -placement
+puts [format "top scan chains restitched by clock leaf: %d links into a later leaf; hold WNS SS %.1f ps, FF %.1f ps" \
+  $links_later [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]
+
 # Repair
 # The first full pass found about 5,000 hold misses of up to 98 ps, most of them on scan inputs
 # between registers of different branches, which filled the repair's buffer limit (RSZ-0060).
