@@ -21,24 +21,56 @@ views, whose LEF and Liberty describe ``l2s_slice`` as a block for the chip.
 The bank's views are there because the slice's netlist, SPEF and flat timing
 refer to them.
 
-=============================== ===========================================================
-File                            Contents
-=============================== ===========================================================
-``LEVEL.gds``                   the layout; the slice's has the banks merged in
-``LEVEL.lef``                   outline, signal and supply pins, routing blockages
-``LEVEL_SS.lib``,               timing models of the ports, one session a corner, written
-``LEVEL_TT.lib``,               from a copy of the SDC without the clock port's driving
-``LEVEL_FF.lib``                cell (the model would otherwise count that cell into every arc)
-``LEVEL.v``                     netlist without physical cells; the slice's holds the banks
-                                as instances
-``LEVEL_physical.v``            netlist with fillers, taps and the other physical cells, for
-                                LVS
-``LEVEL_SS.spef``,              extracted parasitics at each corner (ASAP7 has one set of
-``LEVEL_TT.spef``,              extraction rules, so the three hold the same parasitics, as
-``LEVEL_FF.spef``               the bank's views of bank-route-2 do)
-``LEVEL_func.sdc``,             the constraints of the ``func`` and ``shift`` modes
-``LEVEL_shift.sdc``
-=============================== ===========================================================
+The hand-off targets only copy files that the level's own targets write in
+its build folder, ``build/l2s_bank/`` or ``build/l2s_slice/``, and they make
+those targets first. The GDS comes from ``make bank-gds`` or ``make
+slice-gds``. Every other file comes from ``make bank-views`` or ``make
+slice-views``, which run ``flow/abstract.tcl`` on the final database once for
+each corner and once more for the ``shift`` constraints, and write into the
+level's ``views/`` folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - File
+     - Written by, in the build folder
+     - Contents
+   * - ``LEVEL.gds``
+     - ``make bank-gds``, ``make slice-gds`` as ``6_final.gds``
+     - the layout, and in the slice's the banks merged in
+   * - ``LEVEL.lef``
+     - the views target, SS session
+     - outline, signal and supply pins, routing blockages
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the views target, one session a corner
+     - timing models of the ports, written from a copy of the SDC without
+       its ``set_driving_cell`` line, because the model would otherwise
+       count the clock port's driving cell into every arc
+   * - ``LEVEL.v``
+     - the views target, SS session
+     - netlist without fillers and taps, in the slice's with the banks as
+       instances
+   * - ``LEVEL_physical.v``
+     - the views target, SS session
+     - netlist with every cell and the supply pins, for LVS
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the views target, one session a corner
+     - extracted parasitics at each corner (ASAP7 has one set of extraction
+       rules, so the three hold the same parasitics, as the bank's views of
+       bank-route-2 do)
+   * - ``LEVEL_func.sdc``
+     - the views target, SS session
+     - the constraints of the ``func`` mode
+   * - ``LEVEL_shift.sdc``
+     - the views target, shift session
+     - the constraints of the ``shift`` mode
+
+The views step also writes ``LEVEL_clock_SS.txt``, ``LEVEL_clock_TT.txt``
+and ``LEVEL_clock_FF.txt`` beside the Liberty models, each with the mean
+register clock arrival of ``clk_core`` at its corner (see Clocks). The
+hand-off targets do not copy them. No run in ``runs/`` has made the hand-off
+folders or the slice's views yet.
 
 The SRAM macros (``fakeregfile_128x64``) are empty in the GDS, as the kit
 ships them, and the stream-out allows that for them alone. Paths through the
