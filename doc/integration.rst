@@ -244,12 +244,13 @@ slice's registers, the chip's clock tree must balance the neighbours'
 registers against the slice's registers, that is against its clock pin plus
 the insertion below.
 
-The insertion delays below are those of the clock reports
-(``flow/clock_report.tcl``: extracted parasitics, nominal delays, no
-derates) on the routed bank of bank-route-2 and the routed top of
-slice-route-2, as ``make targets`` read them in final-checks-1 and
-final-checks-2. No report exists at TT. ``make bank-clock-report`` writes
-them again (``CLOCK_LEVEL=l2s_slice`` for the top).
+The insertion delays below come from the clock reports on the routed bank of
+bank-route-2 and the routed top of slice-route-2, as ``make targets`` read
+them in final-checks-1 and final-checks-2. The reports use extracted
+parasitics and nominal delays without derates, and no report exists at TT.
+``make bank-clock-report`` writes them again into
+``build/l2s_bank/clock_report.txt``, and with ``CLOCK_LEVEL=l2s_slice`` into
+``build/l2s_slice/clock_report.txt``.
 
 =============================== =============== ======================== ========================
 Clock pin, to                   Sinks           SS min / mean / max (ps) FF min / mean / max (ps)
@@ -268,8 +269,22 @@ against the 30 ps that the targets allow (pending row ``clock_balance``), and
 25.2 ps ahead at FF. The bank's Liberty views of bank-route-2 give its clock
 pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise) of 182.6 and
 308.2 ps at SS, 135.3 and 227.5 ps at TT and 108.5 and 183.8 ps at FF, with
-derates. The slice's own Liberty has not been written yet, so the insertion
-that it will give the chip has no figure.
+derates.
+
+The views step of each level also writes the mean register arrival of
+``clk_core`` at each corner beside the Liberty models, in
+``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The top's
+clock stage reads the SS file and balances its own registers against the
+banks' clock pins plus that figure (Specification, Clocking). The early
+views of the clock-tree database of bank-route-6 give 275.4 ps at SS and
+164.6 ps at FF (slice-route-4).
+
+Since the slice's own views have not been written, the insertion that the
+slice gives the chip has no figure. ``make slice-views`` writes it in the
+same two forms, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``l2s_slice_<corner>.lib`` and as the mean register arrival in
+``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. The arrival files
+and the clock report cover ``clk_core`` only.
 
 Resets
 ------
@@ -287,9 +302,10 @@ Reset                        Effect
                              registers are cleared, the SRAM data is not. Dirty data and
                              unsent writebacks are lost. ``req{p}_ready``, ``rel_ready``,
                              ``wb_valid``, ``rsp{p}_valid`` and ``rel_done_valid`` stay
-                             low, and ``req{p}_ready`` and ``rel_ready`` rise at most
-                             eight edges after the rise. The AHB side keeps running and
-                             answers a core-register access with ERROR.
+                             low. ``req{p}_ready`` and ``rel_ready`` rise at most eight
+                             edges after the rise, ``rel_ready`` one edge after
+                             ``req{p}_ready``. The AHB side keeps running and answers a
+                             core-register access with ERROR.
 ``rst_fabric_n`` alone       Only the AHB-Lite side is cleared, and the core keeps
                              running with its registers. The fabric logic leaves reset
                              four ``clk_fabric`` edges after the rise (five when the
@@ -313,10 +329,12 @@ Scan
 ----
 
 The design is full scan, with one ``scan_en`` (high in shift, low in
-functional operation) and 40 chains, all with their ends at the west edge.
-The lengths are those of the final netlists of bank-route-2 and
-slice-route-2, which ``make scan-shift`` shifted through at their lengths
-and polarities (final-checks-1).
+functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
+``scan_out[c]``, and every scan pin is on M4 at the west edge, chains 0 to
+38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (Pins). In
+``shift`` both clocks run at 10 ns. The lengths are those of the final
+netlists of bank-route-2 and slice-route-2, which ``make scan-shift``
+shifted through at their lengths and polarities (final-checks-1).
 
 =============== ========================== ============== =========================
 Chains          Through                    Clock          Flops
@@ -399,27 +417,38 @@ Rebuilding each level
 Make ``build`` a link to a folder outside the checkout first. Each stage is
 stamped on the content of its inputs, so make reruns only what changed.
 
-=========================================== ================================================
-Command                                     What it builds
-=========================================== ================================================
-``make bank-gds bank-views``                the bank from its RTL through synthesis,
-                                            floorplan, grid, placement, clock tree, routing,
-                                            finishing and GDS, then the views that the top
-                                            reads (``build/l2s_bank/views/``); long stages
-                                            on ``BANK_CORES`` with ``BANK_THREADS``
-``make bank-handoff``                       the bank's hand-off views
-``make slice-gds``                          the top on the bank's views, through the same
-                                            stages and GDS with the bank merged in; sessions
-                                            on ``SLICE_CORES`` with ``SLICE_THREADS``, whose
-                                            results repeat only at one thread count
-``make slice-handoff``                      the slice's hand-off views
-``make handoff``                            both levels' hand-off views
-``make signoff``                            both levels from their sources, ``signoff run``
-                                            on each, then scan shift, reset simulation,
-                                            flat timing and the targets
-=========================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it builds
+   * - ``make bank-gds bank-views``
+     - The bank from its RTL through synthesis, floorplan, grid, placement,
+       clock tree, routing, finishing and GDS, then the views that the top
+       reads (``build/l2s_bank/views/``). Long stages run on ``BANK_CORES``
+       with ``BANK_THREADS``.
+   * - ``make bank-handoff``
+     - The bank's hand-off views.
+   * - ``make slice-gds``
+     - The top on the bank's views, through the same stages, and its GDS
+       with the bank merged in. Sessions run on ``SLICE_CORES`` with
+       ``SLICE_THREADS``, and their results repeat only at one thread count.
+   * - ``make slice-views``
+     - The slice's views for the chip (``build/l2s_slice/views/``).
+   * - ``make slice-handoff``
+     - The slice's hand-off views.
+   * - ``make handoff``
+     - Both levels' hand-off views.
+   * - ``make signoff``
+     - Both levels from their sources, ``signoff run`` on each, then scan
+       shift, reset simulation, flat timing and the targets.
 
 The top reads the bank's views, so a changed bank reruns the top from
-synthesis. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the detailed
-router after a number of rounds, as the runs so far have done (README,
-Status).
+synthesis once its views are written again. The top's own targets make the
+bank's views only when they are missing, so after a change to the bank run
+``make bank-gds bank-views`` before them. The final stage of the top reads
+the detailed route, not the timing ECO (``make slice-eco``), which is not yet
+in the chain. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the
+detailed router after a number of rounds, as the runs so far have done
+(README, Status).
