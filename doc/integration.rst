@@ -353,17 +353,24 @@ of the chains, and no chain ends on the first stage of a synchronizer.
 Power
 -----
 
-=============== ========================================= ===================================
-Level           Supply pins                               Grid
-=============== ========================================= ===================================
-``l2s_bank``    VDD and VSS on M6: the horizontal M6      M1 rails, M5 straps, M6 straps; the
-                straps across the bank (5.4 um pitch in   macros' M4 stripes meet the M5
-                bank-route-2, 2.7 um in the current flow) straps over them
-``l2s_slice``   VDD and VSS on M9: vertical straps over   M1 and M2 rails and M5 and M6 straps
-                the whole height, 1.6 um wide at 10.8 um  in the spine; M7 straps over the
-                pitch (53 each in slice-route-2)          whole die, landing on the banks' M6
-                                                          pins; M8 and M9 mesh
-=============== ========================================= ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Level
+     - Supply pins
+     - Grid
+   * - ``l2s_bank``
+     - VDD and VSS on M6, the horizontal M6 straps across the bank (5.4 um
+       pitch in bank-route-2, 2.7 um in the current flow)
+     - M1 rails, M5 straps and M6 straps, with the macros' M4 stripes
+       meeting the M5 straps over them
+   * - ``l2s_slice``
+     - VDD and VSS on M9, vertical straps over the whole height, 1.6 um wide
+       at 10.8 um pitch in slice-route-2 (53 each) and at 5.4 um in the
+       current flow (slice-route-4)
+     - M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over the
+       whole die that land on the banks' M6 pins, and the M8 and M9 mesh
 
 The block has one supply pair. The chip feeds it at M9, at the bump
 positions over the block. The static drop is limited to 3% of the supply per
@@ -372,13 +379,18 @@ rail, flat from the M9 pins to the cells, shared as 0.5% inside each bank
 pins down to the banks' M6 pins). Drop in the package and bumps, ahead of the
 mesh, is outside this share and belongs to the chip's own budget.
 
-==================================== ===== ===== ==================================
-Level and grid                       VDD   VSS   Run
-==================================== ===== ===== ==================================
-bank, grid of bank-route-2 (signed)  1.85% 1.72% bank-signoff-4
-bank, current flow (M6 at 2.7 um)    0.43% 0.38% bank-route-4 (``--only``)
-slice, on the bank of bank-route-2   3.70% 3.72% slice-signoff-2 (``--only``)
-==================================== ===== ===== ==================================
+======================================= ===== ===== ==================================
+Level and grid                          VDD   VSS   Run
+======================================= ===== ===== ==================================
+bank, grid of bank-route-2 (signed)     1.85% 1.72% bank-signoff-4
+bank, M6 at 2.7 um, stock rail stacks   0.43% 0.38% bank-route-4 (``--only``)
+bank, one-cut rail stacks               0.63% 0.85% bank-signoff-5
+slice, on the bank of bank-route-2      3.70% 3.72% slice-signoff-2 (``--only``)
+======================================= ===== ===== ==================================
+
+The current bank flow adds strap pairs in the pin channels, whose top rows
+set the bank's worst drop, and that grid has not yet been checked at
+sign-off.
 
 The top's worst points lie inside banks (``u_bank2`` and ``u_bank1``), and
 its run record reads most of the 3.7% as the old bank grid, so the top's
