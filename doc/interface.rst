@@ -155,7 +155,7 @@ evict   If the sector is dirty, its bytes and mask leave as a writeback of its
 ======= ========================================================================
 
 A fill's ``be`` must cover only bytes that the tag pipeline holds invalid. The
-bank's dirty check is a guard, not the rule: after a split, an evict or a
+bank's dirty check is only a guard, because after a split, an evict or a
 walker writeback the newest bytes are clean, and a fill from memory may be
 older than them.
 
@@ -310,32 +310,52 @@ AHB access to a core register as core reset ends   ERROR, nothing written, when 
 AHB access during fabric reset                     Not taken.
 ================================================== ==========================================
 
-The slice testbench checks each row. The list names its runs by their
-``+test=`` argument, and in quotes the cases that a run prints by name:
+The slice testbench checks each row. The table below names its runs by
+their ``+test=`` argument, and in quotes the cases that a run prints by name.
 
-* both ports to one bank: ``latency``; to one sector: ``hazards``, case "both
-  ports on one sector at one edge, every pair of operations";
-* read after write and back-to-back writes: ``hazards``, ``splits``;
-* writes around a release: ``release``, writes at offsets -1 to 3 from the
-  release and counterexamples 1 and 2; a release with its counts at zero:
-  ``release``, cases "release with its counts at zero" (alone, behind an older
-  release that memory holds up, and with writes of its scope from two edges
-  after it);
-* writes of both scopes to one sector: ``splits`` (counterexample 3, split
-  storms), ``hazards``;
-* fills: ``hazards``;
-* the walker and a write: ``walker`` (writes stamped with the just-closed
-  epoch, counterexample 4); and a split: ``walker``, counterexample 5; and an
-  evict: ``walker``, cases "walker and an evict of one sector" (the evict from
-  one edge before the release to nine after, so that both orders occur);
-* evicts of clean sectors: ``hazards``, ``splits`` ("clean evict ahead of
-  plain writes");
-* acknowledges: ``wblink`` (stray acknowledges), and cases "acknowledge in the
-  cycle of a split of its sector and tag" (the acknowledge from two edges
-  before to four after the split's);
-* two writebacks of one sector: ``splits``;
-* AHB accesses and core resets: ``reset_core``, and case "AHB access in the
-  cycle a core reset ends"; fabric resets: ``reset_fabric``.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Runs and named cases
+   * - Both ports to one bank
+     - ``latency``
+   * - Both ports to one sector
+     - ``hazards``, case "both ports on one sector at one edge, every pair of
+       operations"
+   * - Read after write, back-to-back writes
+     - ``hazards``, ``splits``
+   * - Writes around a release
+     - ``release``, writes at offsets -1 to 3 from the release and
+       counterexamples 1 and 2
+   * - Release with its counts at zero
+     - ``release``, cases "release with its counts at zero" (alone, behind an
+       older release that memory holds up, and with writes of its scope from
+       two edges after it)
+   * - Writes of both scopes to one sector
+     - ``splits`` (counterexample 3, split storms), ``hazards``
+   * - Fills
+     - ``hazards``
+   * - Walker and a write
+     - ``walker`` (writes stamped with the just-closed epoch, counterexample 4)
+   * - Walker and a split
+     - ``walker``, counterexample 5
+   * - Walker and an evict
+     - ``walker``, cases "walker and an evict of one sector" (the evict from
+       one edge before the release to nine after, so that both orders occur)
+   * - Evicts of clean sectors
+     - ``hazards``, ``splits`` ("clean evict ahead of plain writes")
+   * - Acknowledges
+     - ``wblink`` (stray acknowledges), and cases "acknowledge in the cycle of
+       a split of its sector and tag" (the acknowledge from two edges before
+       to four after the split's)
+   * - Two writebacks of one sector
+     - ``splits``
+   * - AHB accesses and core resets
+     - ``reset_core``, and case "AHB access in the cycle a core reset ends"
+   * - Fabric resets
+     - ``reset_fabric``
 
 Registers
 ---------
