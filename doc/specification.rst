@@ -21,6 +21,7 @@ are given in Interface, and this document does not repeat them.
 Sizes below are derived from the estimates of the requirements (22,000 cells
 for a bank and 18,000 for the top), and each floorplan section ends with the
 figures of the built design.
+
 The kit's SRAM model has one typical corner only (0.7 V, 25 C, a flat 218 ps
 read and 50 ps setup and hold), so every figure that rests on SRAM timing is
 an estimate.
@@ -600,6 +601,7 @@ each Liberty model (272.4 ps at SS for the bank of bank-route-2). The model's
 own ``max_clock_tree_path`` is the latest flop, 77 ps past the mean at SS, and
 balancing against it left the banks 47 ps ahead of the top's registers
 (final-checks-1).
+
 The pin drives one strong buffer, which feeds the banks' trunk and a second
 buffer for the top's own tree, so that delay added on one side does not move
 the other. The tree builder makes the top's tree, and it balances the free
@@ -611,11 +613,12 @@ early group until every group is within about half a buffer of the latest.
 In slice-cts-2 that took 209 buffers and narrowed the groups' means from 426
 to 531 ps down to 518 to 545 ps at SS. Then the earlier side, banks or top,
 gets buffers ahead of its branch until the top's registers are clocked within
-15 ps of the banks' flops (five buffers ahead of the top in slice-cts-2). Inside the
-bank, the macros get an early branch about 50 ps ahead of the flops that drive
-them. The flops' clock-to-output alone then covers the 50 ps SRAM input hold,
-which would otherwise take buffers on some 1,300 macro inputs, and the SRAM's
-read data starts earlier into the critical path. Setup into the macros loses
+15 ps of the banks' flops (five buffers ahead of the top in slice-cts-2).
+
+Inside the bank, the macros get an early branch about 50 ps ahead of the flops
+that drive them. The flops' clock-to-output alone then covers the 50 ps SRAM
+input hold, which would otherwise take buffers on some 1,300 macro inputs, and
+the SRAM's read data starts earlier into the critical path. Setup into the macros loses
 the 50 ps and has room for it.
 
 ``clk_fabric`` clocks only the AHB side at the west end and is asynchronous to
