@@ -99,9 +99,9 @@ typical-only view, and at the top on the bank's views, so they are estimates.
 | `make cases` | Regenerates `tests/cases/` from the Python reference model |
 | `make model` | The two Murphi models (outside CI, about 4 minutes) |
 | `make bank-place`, `make slice-place` | Each level through placement, into `build/` |
-| `make bank-gds bank-views`, `make slice-gds` | Each level through clock tree, routing and stream-out; the bank's views for the top, one session a corner |
-| `make slice-eco` | The top's timing ECO on its routed database (slew, setup and hold repair, then the changed nets routed again); not yet in the chain to `slice-final` |
-| `make signoff` | Both levels from their sources to GDS, `signoff run` on each (bank, then top), then the scripts below; only SIGNOFF PASS counts |
+| `make bank-gds bank-views`, `make slice-gds` | Each level through clock tree, routing and stream-out, and the bank's views for the top, one session a corner |
+| `make slice-eco` | The top's timing ECO on its routed database (slew, setup and hold repair, then the changed nets routed again), not yet in the chain to `slice-final` |
+| `make signoff` | Both levels from their sources to GDS, `signoff run` on each (bank, then top), then the scripts below, and only SIGNOFF PASS counts |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make targets` | Flat timing across both levels from the sign-off runs' netlists and SPEF, and the layout, latency and clock targets |
 | `make pictures` | The layout pictures in `runs/` |
