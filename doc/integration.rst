@@ -96,9 +96,8 @@ west         at the end of the spine, release, core clock,    M4     179
 ============ ================================================ ====== ========
 
 The positions of every pin of both levels are in the Pin order tables, which
-``make pin-tables`` writes, and in the LEF. The
-north and south pins reach the spine over a bank row, which leaves only M7
-free for them.
+``make pin-tables`` writes, and in the LEF. The north and south pins reach
+the spine over a bank row, which leaves only M7 free for them.
 
 Port budgets of the slice
 -------------------------
@@ -211,7 +210,7 @@ from its DEF.
      - 150 ps
      - 765 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the slice's west pins, no register; timed in ``shift`` at 10 ns
+     - the slice's west pins with no register, timed in ``shift`` at 10 ns
      - (613 um, pin to pin)
      - both
      - 150 ps
