@@ -1,8 +1,4 @@
-# Views of the routed bank for the top at one corner (CORNER) a session
-#
-# With several corners loaded, every timing model would get the slow clock-to-output, so each
-# corner has a session of its own. VIEW_STAGE=5_2_grt gives early views of the globally routed
-# bank, with parasitics estimated from placement and no SPEF.
+# Views of a routed level at one corner
 
 source flow/settings.tcl
 set view_corner $::env(CORNER)
@@ -21,6 +17,9 @@ if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "l2s_slice"} {
   set block_models [list [string map [list _SS.lib _$view_corner.lib] $::env(BANK_LIB)]]
 }
 
+# One corner
+# With several corners loaded, every timing model would get the slow clock-to-output, so each
+# corner has a session of its own.
 define_corners $view_corner
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [corner_libs $view_corner] {
@@ -29,6 +28,8 @@ foreach lib [corner_libs $view_corner] {
 foreach model $block_models {
   read_liberty -corner $view_corner $model
 }
+# VIEW_STAGE=5_2_grt gives early views of the globally routed bank, with parasitics estimated
+# from placement and no SPEF.
 set view_stage 6_final
 if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
   set view_stage $::env(VIEW_STAGE)

@@ -1,8 +1,4 @@
-# Clock insertion and skew of a level at SS and FF into build/<level>/clock_report.txt
-#
-# CLOCK_LEVEL names the level (l2s_bank by default, or l2s_slice) and CLOCK_STAGE the database
-# (6_final by default). Run without CORNER, the script starts one session for each corner, because
-# a session with both corners loaded mixes their latencies, and then merges the two sections.
+# Clock insertion and skew of one level at SS and FF
 
 set level l2s_bank
 if {[info exists ::env(CLOCK_LEVEL)] && $::env(CLOCK_LEVEL) ne ""} {
@@ -22,6 +18,8 @@ set expected_sections [dict create \
   l2s_slice {registers blocks}]
 
 # One session a corner
+# A session with both corners loaded mixes their latencies, so without CORNER the script starts
+# itself once for each corner and then merges the two sections.
 if {![info exists ::env(CORNER)]} {
   set failed 0
   file delete $report_file

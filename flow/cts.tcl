@@ -1,4 +1,4 @@
-# Bank clock tree: register tree, early SRAM branch, timing repair at SS and FF, legalization
+# Bank clock tree
 
 source flow/settings.tcl
 source flow/stage_report.tcl

@@ -1,4 +1,4 @@
-# Bank finishing: fillers, supplies, database, DEF and netlist, then extracted timing at SS and FF
+# Bank finishing
 
 source flow/settings.tcl
 source flow/stage_report.tcl

@@ -1,4 +1,4 @@
-# Bank floorplan: die, macro row, taps and interface pins
+# Bank floorplan
 
 source flow/settings.tcl
 

@@ -1,4 +1,4 @@
-# Bank global route on M2 to M6, with a repair round at SS and FF on the routed estimate
+# Bank global route
 
 source flow/settings.tcl
 source flow/stage_report.tcl

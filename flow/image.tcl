@@ -1,4 +1,4 @@
-# Layout picture of a placed level: DATABASE and IMAGE from the environment
+# Layout picture of a placed level
 
 read_db $::env(DATABASE)
 gui::set_display_controls "*" visible false

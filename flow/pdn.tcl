@@ -1,4 +1,4 @@
-# Bank power grid: M1 rails, M5 and M6 straps, supply pins on M6
+# Bank power grid
 
 source flow/settings.tcl
 

@@ -1,4 +1,4 @@
-# Bank placement at SS: scan swap, global placement, chains, repair, detailed placement
+# Bank placement at SS
 
 source flow/settings.tcl
 set start_time [clock seconds]

@@ -1,13 +1,13 @@
-# Scan chain stitching in placement order, sourced by the place stage after global placement
-#
-# The flops are split into as many vertical strips as there are chains, west to east, and each
-# chain snakes north through bands of its strip from its scan_in pin on the south edge.
+# Scan chains in placement order, sourced by the place stage after global placement
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 set band_height [expr {int(2.7 * $dbu)}]
 
+# Strips
+# The flops are split into as many vertical strips as there are chains, west to east, and each
+# chain snakes north through bands of its strip from its scan_in pin on the south edge.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,9 +1,5 @@
-# Scan chains by clock leaf
-# Stitching by location crosses clock leaves at random, and where the capture flop's clock comes
-# later than the launch flop's at FF, every such link needs hold buffers. Each chain is stitched
-# again through one leaf's flops at a time, taking next the leaf nearest the last flop and, where
-# it can be, one no later in arrival. The first and last flop of each chain stay in place.
-# Needs clock_arrival from flow/stage_report.tcl and propagated clocks.
+# Scan chains stitched again by clock leaf (needs clock_arrival of flow/stage_report.tcl and
+# propagated clocks)
 
 # Scan inputs that a net reaches, through buffers and delay cells
 proc scan_successor {net} {
@@ -44,8 +40,12 @@ proc iterm_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Restitches the given chains. lateness_weight is the nm of scan wire that one ps of later
-# arrival at FF costs. Returns the number of links into a later leaf.
+# Stitching by location crosses clock leaves at random, and where the capture flop's clock comes
+# later than the launch flop's at FF, every such link needs hold buffers. Each chain is stitched
+# again through one leaf's flops at a time, taking next the leaf nearest the last flop and, where
+# it can be, one no later in arrival. The first and last flop of each chain stay in place.
+# lateness_weight is the nm of scan wire that one ps of later arrival at FF costs. Returns the
+# number of links into a later leaf.
 proc restitch_chains {chains lateness_weight} {
   set block [ord::get_db_block]
   set links_later 0

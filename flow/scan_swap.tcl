@@ -1,14 +1,13 @@
 # Scan flops in place of plain ones, sourced by the place stage
-#
-# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same QN output, so the
-# logic needs no inverter. SE goes to scan_en. SI stays open until the chains are stitched in
-# placement order.
 
 set block [ord::get_db_block]
 set tech_db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Flops
+# Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same QN output, so the
+# logic needs no inverter. SE goes to scan_en. SI stays open until the chains are stitched in
+# placement order.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

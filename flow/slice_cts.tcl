@@ -1,4 +1,4 @@
-# Slice clock trees: stock tree, the banks' own branch, measured group balancing, repair at SS and FF
+# Slice clock trees
 
 source flow/settings.tcl
 set design l2s_slice

@@ -1,4 +1,4 @@
-# Slice finishing: fill, final database, netlist and DEF, and timing on extracted parasitics at SS and FF
+# Slice finishing
 
 source flow/settings.tcl
 set design l2s_slice

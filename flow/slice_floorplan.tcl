@@ -1,4 +1,4 @@
-# Slice floorplan: openroad -exit flow/slice_floorplan.tcl, with OUT_DIR, BANK_LEF and BANK_LIB set by flow/slice.mk
+# Slice floorplan
 
 source flow/settings.tcl
 set design l2s_slice

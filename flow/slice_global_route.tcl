@@ -1,4 +1,4 @@
-# Slice global route, hold repair on its parasitics at SS and FF, and the route again
+# Slice global route
 
 source flow/settings.tcl
 set design l2s_slice

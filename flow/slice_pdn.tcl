@@ -1,4 +1,4 @@
-# Slice power grid: openroad -exit flow/slice_pdn.tcl, with OUT_DIR set by flow/slice.mk
+# Slice power grid
 
 source flow/settings.tcl
 read_db $out_dir/2_floorplan.odb

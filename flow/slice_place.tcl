@@ -1,4 +1,4 @@
-# Slice placement at SS: scan swap, global placement, top chains, repair, detailed placement
+# Slice placement at SS
 
 source flow/settings.tcl
 set design l2s_slice

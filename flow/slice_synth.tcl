@@ -1,4 +1,4 @@
-# Slice synthesis: yosys -c flow/slice_synth.tcl, with OUT_DIR, RTL_FILES and BANK_LIB set by flow/slice.mk
+# Slice synthesis
 
 yosys -import
 source flow/settings.tcl

@@ -1,4 +1,4 @@
-# Bank synthesis: yosys -c flow/synth.tcl, with OUT_DIR and RTL_FILES set by flow/flow.mk
+# Bank synthesis
 
 yosys -import
 source flow/settings.tcl

@@ -1,4 +1,4 @@
-# Buffers and tie cells whose output reaches nothing, removed with their nets; sourced with $block set
+# Buffers and tie cells that drive nothing, removed with their nets (needs $block)
 
 set removed 1
 while {$removed} {
