@@ -54,7 +54,7 @@ set out_dir $level_dir
 source flow/settings.tcl
 set corner $::env(CORNER)
 
-# Rising-edge arrival of one clock (or of any, with *) at a pin, late, in ps; empty when none
+# Rising-edge arrival of one clock (or of any, with *) at a pin, late, in ps, or empty when none
 proc clock_arrival {pin corner clock} {
   sta::worst_slack_cmd max
   set found ""
@@ -145,7 +145,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A sink counts only behind a built tree: its clock path must pass a buffer or an inverter.
+# A sink counts only behind a built tree, that is with a buffer or an inverter on its clock path.
 proc behind_tree {pin corner} {
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
   if {$path eq "NULL"} {

@@ -86,7 +86,7 @@ foreach channel $channels {
   }
   set model [lindex $pairs 0]
   set width [expr {[lindex $model 1] - [lindex $model 0]}]
-  # Widest reach first: an edge gap counts whole, a gap between pairs by half.
+  # Widest reach first. An edge gap counts whole and a gap between pairs by half.
   for {set round 0} {$round < 3} {incr round} {
     set pairs [lsort -integer -index 0 $pairs]
     set worst 0

@@ -74,7 +74,7 @@ set site asap7sc7p5t
 set utilization 0.56
 set repair_growth 1.02
 # The macro row, with five pin channels that each hold an M5 strap pair, needs about 134 um of
-# core width, so the bank is a little wider than the plan's 124 x 86 um.
+# core width, so the bank is a little wider than the estimated 124 x 86 um.
 set aspect_ratio 1.52
 set macro_halo 2.0
 set core_margin 1.08

@@ -216,7 +216,7 @@ foreach pin $top_pins {
 
 # Group balancing
 # The stock tree balances the free registers among themselves and the clock gates' pins among
-# themselves, but not the registers behind a gate against the free ones: in slice-cts-1 the
+# themselves, but not the registers behind a gate against the free ones. In slice-cts-1 the
 # groups' mean arrivals spread from 653 to 774 ps at SS, and hold repair ran out of buffers.
 # Every group gets delay buffers ahead of its root until its mean arrival is within half a buffer
 # of the latest group's at the start. The first pass assumes 30 ps a buffer and rounds down, and

@@ -10,8 +10,7 @@ read_db $out_dir/5_2_route.odb
 set block [ord::get_db_block]
 
 # Fill
-# Filler cells carry only rails, so they go in after routing. Decap cells are left out, since
-# after routing they can break spacing to wires.
+# Decap cells are left out, since after routing they can break spacing to wires.
 # Rows mix three Vt implants, so every flavour of the fillers is offered (DPL-0050 otherwise).
 set fillers {}
 foreach flavour {L R SL} {

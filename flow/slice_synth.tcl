@@ -30,9 +30,8 @@ foreach {match name} [regexp -all -inline {parameter \\(\S+)} $bank_cells] {
 hierarchy -check -top $design
 
 # Generic synthesis
-# The RTL's assertions are for simulation only. The spine's merge stages keep their own
-# module through mapping, so that each stays one AND-OR gate a bit that the placer can put
-# beside its bank, and are flattened after it.
+# The spine's merge stages keep their own module through mapping, so that each stays one
+# AND-OR gate a bit that the placer can put beside its bank, and are flattened after it.
 chformal -remove
 setattr -mod -set keep_hierarchy 1 l2s_spine_merge*
 synth -top $design -flatten -noabc

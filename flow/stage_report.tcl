@@ -60,7 +60,7 @@ proc stage_report {stage corners start_time} {
 }
 
 # Clock arrival of the rising clock edge at a pin, in ps, at one corner (early with min, late
-# with max); empty when the clock does not reach the pin
+# with max), or empty when the clock does not reach the pin
 proc clock_arrival {pin corner side} {
   sta::worst_slack_cmd max
   set found ""
