@@ -21,24 +21,56 @@ views, whose LEF and Liberty describe ``l2s_slice`` as a block for the chip.
 The bank's views are there because the slice's netlist, SPEF and flat timing
 refer to them.
 
-=============================== ===========================================================
-File                            Contents
-=============================== ===========================================================
-``LEVEL.gds``                   the layout; the slice's has the banks merged in
-``LEVEL.lef``                   outline, signal and supply pins, routing blockages
-``LEVEL_SS.lib``,               timing models of the ports, one session a corner, written
-``LEVEL_TT.lib``,               from a copy of the SDC without the clock port's driving
-``LEVEL_FF.lib``                cell (the model would otherwise count that cell into every arc)
-``LEVEL.v``                     netlist without physical cells; the slice's holds the banks
-                                as instances
-``LEVEL_physical.v``            netlist with fillers, taps and the other physical cells, for
-                                LVS
-``LEVEL_SS.spef``,              extracted parasitics at each corner (ASAP7 has one set of
-``LEVEL_TT.spef``,              extraction rules, so the three hold the same parasitics, as
-``LEVEL_FF.spef``               the bank's views of bank-route-2 do)
-``LEVEL_func.sdc``,             the constraints of the ``func`` and ``shift`` modes
-``LEVEL_shift.sdc``
-=============================== ===========================================================
+The hand-off targets only copy files that the level's own targets write in
+its build folder, ``build/l2s_bank/`` or ``build/l2s_slice/``, and they make
+those targets first. The GDS comes from ``make bank-gds`` or ``make
+slice-gds``. Every other file comes from ``make bank-views`` or ``make
+slice-views``, which run ``flow/abstract.tcl`` on the final database once for
+each corner and once more for the ``shift`` constraints, and write into the
+level's ``views/`` folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - File
+     - Written by, in the build folder
+     - Contents
+   * - ``LEVEL.gds``
+     - ``make bank-gds``, ``make slice-gds`` as ``6_final.gds``
+     - the layout, and in the slice's the banks merged in
+   * - ``LEVEL.lef``
+     - the views target, SS session
+     - outline, signal and supply pins, routing blockages
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the views target, one session a corner
+     - timing models of the ports, written from a copy of the SDC without
+       its ``set_driving_cell`` line, because the model would otherwise
+       count the clock port's driving cell into every arc
+   * - ``LEVEL.v``
+     - the views target, SS session
+     - netlist without fillers and taps, in the slice's with the banks as
+       instances
+   * - ``LEVEL_physical.v``
+     - the views target, SS session
+     - netlist with every cell and the supply pins, for LVS
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the views target, one session a corner
+     - extracted parasitics at each corner (ASAP7 has one set of extraction
+       rules, so the three hold the same parasitics, as the bank's views of
+       bank-route-2 do)
+   * - ``LEVEL_func.sdc``
+     - the views target, SS session
+     - the constraints of the ``func`` mode
+   * - ``LEVEL_shift.sdc``
+     - the views target, shift session
+     - the constraints of the ``shift`` mode
+
+The views step also writes ``LEVEL_clock_SS.txt``, ``LEVEL_clock_TT.txt``
+and ``LEVEL_clock_FF.txt`` beside the Liberty models, each with the mean
+register clock arrival of ``clk_core`` at its corner (see Clocks). The
+hand-off targets do not copy them. No run in ``runs/`` has made the hand-off
+folders or the slice's views yet.
 
 The SRAM macros (``fakeregfile_128x64``) are empty in the GDS, as the kit
 ships them, and the stream-out allows that for them alone. Paths through the
@@ -64,9 +96,8 @@ west         at the end of the spine, release, core clock,    M4     179
 ============ ================================================ ====== ========
 
 The positions of every pin of both levels are in the Pin order tables, which
-``make pin-tables`` writes, and in the LEF. The
-north and south pins reach the spine over a bank row, which leaves only M7
-free for them.
+``make pin-tables`` writes, and in the LEF. The north and south pins reach
+the spine over a bank row, which leaves only M7 free for them.
 
 Port budgets of the slice
 -------------------------
@@ -179,7 +210,7 @@ from its DEF.
      - 150 ps
      - 765 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the slice's west pins, no register; timed in ``shift`` at 10 ns
+     - the slice's west pins with no register, timed in ``shift`` at 10 ns
      - (613 um, pin to pin)
      - both
      - 150 ps
@@ -212,12 +243,13 @@ slice's registers, the chip's clock tree must balance the neighbours'
 registers against the slice's registers, that is against its clock pin plus
 the insertion below.
 
-The insertion delays below are those of the clock reports
-(``flow/clock_report.tcl``: extracted parasitics, nominal delays, no
-derates) on the routed bank of bank-route-2 and the routed top of
-slice-route-2, as ``make targets`` read them in final-checks-1 and
-final-checks-2. No report exists at TT. ``make bank-clock-report`` writes
-them again (``CLOCK_LEVEL=l2s_slice`` for the top).
+The insertion delays below come from the clock reports on the routed bank of
+bank-route-2 and the routed top of slice-route-2, as ``make targets`` read
+them in final-checks-1 and final-checks-2. The reports use extracted
+parasitics and nominal delays without derates, and no report exists at TT.
+``make bank-clock-report`` writes them again into
+``build/l2s_bank/clock_report.txt``, and with ``CLOCK_LEVEL=l2s_slice`` into
+``build/l2s_slice/clock_report.txt``.
 
 =============================== =============== ======================== ========================
 Clock pin, to                   Sinks           SS min / mean / max (ps) FF min / mean / max (ps)
@@ -236,8 +268,22 @@ against the 30 ps that the targets allow (pending row ``clock_balance``), and
 25.2 ps ahead at FF. The bank's Liberty views of bank-route-2 give its clock
 pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise) of 182.6 and
 308.2 ps at SS, 135.3 and 227.5 ps at TT and 108.5 and 183.8 ps at FF, with
-derates. The slice's own Liberty has not been written yet, so the insertion
-that it will give the chip has no figure.
+derates.
+
+The views step of each level also writes the mean register arrival of
+``clk_core`` at each corner beside the Liberty models, in
+``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The top's
+clock stage reads the SS file and balances its own registers against the
+banks' clock pins plus that figure (Specification, Clocking). The early
+views of the clock-tree database of bank-route-6 give 275.4 ps at SS and
+164.6 ps at FF (slice-route-4).
+
+Since the slice's own views have not been written, the insertion that the
+slice gives the chip has no figure. ``make slice-views`` writes it in the
+same two forms, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``l2s_slice_<corner>.lib`` and as the mean register arrival in
+``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. The arrival files
+and the clock report cover ``clk_core`` only.
 
 Resets
 ------
@@ -255,9 +301,10 @@ Reset                        Effect
                              registers are cleared, the SRAM data is not. Dirty data and
                              unsent writebacks are lost. ``req{p}_ready``, ``rel_ready``,
                              ``wb_valid``, ``rsp{p}_valid`` and ``rel_done_valid`` stay
-                             low, and ``req{p}_ready`` and ``rel_ready`` rise at most
-                             eight edges after the rise. The AHB side keeps running and
-                             answers a core-register access with ERROR.
+                             low. ``req{p}_ready`` and ``rel_ready`` rise at most eight
+                             edges after the rise, ``rel_ready`` one edge after
+                             ``req{p}_ready``. The AHB side keeps running and answers a
+                             core-register access with ERROR.
 ``rst_fabric_n`` alone       Only the AHB-Lite side is cleared, and the core keeps
                              running with its registers. The fabric logic leaves reset
                              four ``clk_fabric`` edges after the rise (five when the
@@ -281,10 +328,12 @@ Scan
 ----
 
 The design is full scan, with one ``scan_en`` (high in shift, low in
-functional operation) and 40 chains, all with their ends at the west edge.
-The lengths are those of the final netlists of bank-route-2 and
-slice-route-2, which ``make scan-shift`` shifted through at their lengths
-and polarities (final-checks-1).
+functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
+``scan_out[c]``, and every scan pin is on M4 at the west edge, chains 0 to
+38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (Pins). In
+``shift`` both clocks run at 10 ns. The lengths are those of the final
+netlists of bank-route-2 and slice-route-2, which ``make scan-shift``
+shifted through at their lengths and polarities (final-checks-1).
 
 =============== ========================== ============== =========================
 Chains          Through                    Clock          Flops
@@ -303,17 +352,24 @@ of the chains, and no chain ends on the first stage of a synchronizer.
 Power
 -----
 
-=============== ========================================= ===================================
-Level           Supply pins                               Grid
-=============== ========================================= ===================================
-``l2s_bank``    VDD and VSS on M6: the horizontal M6      M1 rails, M5 straps, M6 straps; the
-                straps across the bank (5.4 um pitch in   macros' M4 stripes meet the M5
-                bank-route-2, 2.7 um in the current flow) straps over them
-``l2s_slice``   VDD and VSS on M9: vertical straps over   M1 and M2 rails and M5 and M6 straps
-                the whole height, 1.6 um wide at 10.8 um  in the spine; M7 straps over the
-                pitch (53 each in slice-route-2)          whole die, landing on the banks' M6
-                                                          pins; M8 and M9 mesh
-=============== ========================================= ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Level
+     - Supply pins
+     - Grid
+   * - ``l2s_bank``
+     - VDD and VSS on M6, the horizontal M6 straps across the bank (5.4 um
+       pitch in bank-route-2, 2.7 um in the current flow)
+     - M1 rails, M5 straps and M6 straps, with the macros' M4 stripes
+       meeting the M5 straps over them
+   * - ``l2s_slice``
+     - VDD and VSS on M9, vertical straps over the whole height, 1.6 um wide
+       at 10.8 um pitch in slice-route-2 (53 each) and at 5.4 um in the
+       current flow (slice-route-4)
+     - M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over the
+       whole die that land on the banks' M6 pins, and the M8 and M9 mesh
 
 The block has one supply pair. The chip feeds it at M9, at the bump
 positions over the block. The static drop is limited to 3% of the supply per
@@ -322,13 +378,18 @@ rail, flat from the M9 pins to the cells, shared as 0.5% inside each bank
 pins down to the banks' M6 pins). Drop in the package and bumps, ahead of the
 mesh, is outside this share and belongs to the chip's own budget.
 
-==================================== ===== ===== ==================================
-Level and grid                       VDD   VSS   Run
-==================================== ===== ===== ==================================
-bank, grid of bank-route-2 (signed)  1.85% 1.72% bank-signoff-4
-bank, current flow (M6 at 2.7 um)    0.43% 0.38% bank-route-4 (``--only``)
-slice, on the bank of bank-route-2   3.70% 3.72% slice-signoff-2 (``--only``)
-==================================== ===== ===== ==================================
+======================================= ===== ===== ==================================
+Level and grid                          VDD   VSS   Run
+======================================= ===== ===== ==================================
+bank, grid of bank-route-2 (signed)     1.85% 1.72% bank-signoff-4
+bank, M6 at 2.7 um, stock rail stacks   0.43% 0.38% bank-route-4 (``--only``)
+bank, one-cut rail stacks               0.63% 0.85% bank-signoff-5
+slice, on the bank of bank-route-2      3.70% 3.72% slice-signoff-2 (``--only``)
+======================================= ===== ===== ==================================
+
+The current bank flow adds strap pairs in the pin channels, whose top rows
+set the bank's worst drop, and that grid has not yet been checked at
+sign-off.
 
 The top's worst points lie inside banks (``u_bank2`` and ``u_bank1``), and
 its run record reads most of the 3.7% as the old bank grid, so the top's
@@ -367,27 +428,38 @@ Rebuilding each level
 Make ``build`` a link to a folder outside the checkout first. Each stage is
 stamped on the content of its inputs, so make reruns only what changed.
 
-=========================================== ================================================
-Command                                     What it builds
-=========================================== ================================================
-``make bank-gds bank-views``                the bank from its RTL through synthesis,
-                                            floorplan, grid, placement, clock tree, routing,
-                                            finishing and GDS, then the views that the top
-                                            reads (``build/l2s_bank/views/``); long stages
-                                            on ``BANK_CORES`` with ``BANK_THREADS``
-``make bank-handoff``                       the bank's hand-off views
-``make slice-gds``                          the top on the bank's views, through the same
-                                            stages and GDS with the bank merged in; sessions
-                                            on ``SLICE_CORES`` with ``SLICE_THREADS``, whose
-                                            results repeat only at one thread count
-``make slice-handoff``                      the slice's hand-off views
-``make handoff``                            both levels' hand-off views
-``make signoff``                            both levels from their sources, ``signoff run``
-                                            on each, then scan shift, reset simulation,
-                                            flat timing and the targets
-=========================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it builds
+   * - ``make bank-gds bank-views``
+     - The bank from its RTL through synthesis, floorplan, grid, placement,
+       clock tree, routing, finishing and GDS, then the views that the top
+       reads (``build/l2s_bank/views/``). Long stages run on ``BANK_CORES``
+       with ``BANK_THREADS``.
+   * - ``make bank-handoff``
+     - The bank's hand-off views.
+   * - ``make slice-gds``
+     - The top on the bank's views, through the same stages, and its GDS
+       with the bank merged in. Sessions run on ``SLICE_CORES`` with
+       ``SLICE_THREADS``, and their results repeat only at one thread count.
+   * - ``make slice-views``
+     - The slice's views for the chip (``build/l2s_slice/views/``).
+   * - ``make slice-handoff``
+     - The slice's hand-off views.
+   * - ``make handoff``
+     - Both levels' hand-off views.
+   * - ``make signoff``
+     - Both levels from their sources, ``signoff run`` on each, then scan
+       shift, reset simulation, flat timing and the targets.
 
 The top reads the bank's views, so a changed bank reruns the top from
-synthesis. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the detailed
-router after a number of rounds, as the runs so far have done (README,
-Status).
+synthesis once its views are written again. The top's own targets make the
+bank's views only when they are missing, so after a change to the bank run
+``make bank-gds bank-views`` before them. The final stage of the top reads
+the detailed route, not the timing ECO (``make slice-eco``), which is not yet
+in the chain. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the
+detailed router after a number of rounds, as the runs so far have done
+(README, Status).
