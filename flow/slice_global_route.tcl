@@ -36,28 +36,7 @@ puts "at global route: [slack_line SS]"
 puts "at global route: [slack_line FF]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_1_grt_electrical.txt
 
-# Hold repair on the global route
-# repair_design on this route's parasitics ran 40 minutes without finishing its first pass, so the
-# top repairs only hold here, capped as in the clock stage, and then routes again from scratch,
-# since incremental routing stopped with GRT-0232 in slice-route-1.
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 10} message]} {
-  puts "hold repair stopped: $message"
-}
-detailed_placement
-global_route -congestion_report_file $out_dir/5_1_congestion_repair.rpt -congestion_iterations 8 -allow_congestion \
-  -verbose -critical_nets_percentage 10 -resistance_aware
-estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 
-write_db $out_dir/5_1_grt.odb
-
-# Report
-set report [open $out_dir/5_1_grt_report.txt w]
-foreach timing_corner {SS FF} {
-  puts $report [slack_line $timing_corner]
-}
-puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
-close $report
-report_checks -path_delay max -group_path_count 10 -format end > $out_dir/5_1_grt_paths.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_1_grt_paths.txt
+write_db $out_dir/5_1_grt_first.odb
