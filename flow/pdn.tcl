@@ -20,11 +20,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
-# One cut a level in the rail stacks. The stock three-cut arrays left a 90 nm M3 bar over three
+# Two cuts a level in the rail stacks. The stock three-cut arrays left a 90 nm M3 bar over three
 # tracks at every other row of each strap, and the router's first round put most of its markers
-# beside them. The single cuts add about 40 ohm a stack, which counts only where few stacks
-# feed many cells, in the pin channels below.
-add_pdn_connect -grid core -layers {M1 M5} -max_rows 1 -max_columns 1
+# beside them (bank-route-4). With one cut the bank routed clean, but the clock buffers, which
+# draw half the logic's power, then set a drop of 0.59% on VSS through their stacks
+# (bank-signoff-6).
+add_pdn_connect -grid core -layers {M1 M5} -max_rows 1 -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid

@@ -14,7 +14,38 @@ set route_args {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
 }
+
+# Clock gate pin ends
+# The router put V1 on the top track of the clock gates' ENA and SE pins, 1 nm from the pin's
+# end, which the technology LEF allows and the deck's V1.M1.EN.1 does not (57 markers in
+# bank-signoff-6, every one on an ICG). An M2 blockage over that end, for the route alone, leaves
+# the lower tracks of the pin.
+set block [ord::get_db_block]
+set m2 [[ord::get_db_tech] findLayer M2]
+set gate_blockages {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+  foreach pin {ENA SE} {
+    set box [[$inst findITerm $pin] getBBox]
+    if {$flipped} {
+      set bottom [expr {[$box yMin] - 8}]
+      set top [expr {[$box yMin] + 18}]
+    } else {
+      set bottom [expr {[$box yMax] - 18}]
+      set top [expr {[$box yMax] + 8}]
+    }
+    lappend gate_blockages [odb::dbObstruction_create $block $m2 [$box xMin] $bottom [$box xMax] $top]
+  }
+}
+puts "clock gate pin ends blocked on M2: [llength $gate_blockages]"
+
 detailed_route -output_drc $out_dir/5_3_route_drc.rpt -verbose 1 {*}$route_args
+foreach blockage $gate_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 write_db $out_dir/5_3_route.odb
 
 # Markers left by the router
