@@ -11,7 +11,7 @@ help:
 	@echo "make bench     the slice testbench, every run"
 	@echo "make model     the Murphi protocol models (outside CI)"
 	@echo "make place     both levels through placement"
-	@echo "make pictures  layout pictures of the placed levels into runs/"
+	@echo "make pictures  layout pictures of the placed and routed levels into runs/"
 	@echo "make handoff   hand-off views of both levels into build/handoff/"
 	@echo "make pin-tables  pin order tables of both levels into doc/pin_order.rst, after the floorplans"
 	@echo "make signoff   both levels from their sources to GDS, signoff run on each, bank then top,"
@@ -26,8 +26,11 @@ include flow/slice.mk
 
 place: bank-place slice-place
 
-# Layout pictures, drawn from the placed databases
-pictures: runs/l2s_bank_place.png runs/l2s_slice_place.png
+# Layout pictures, drawn from the placed databases and the routed GDS of each level
+pictures: runs/l2s_bank_place.png runs/l2s_slice_place.png runs/l2s_bank_route.png runs/l2s_slice_route.png
+
+runs/%_route.png: build/%/6_final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 640
 
 runs/%_place.png: build/%/4_place.odb scripts/placement_boxes.py scripts/placement_picture.py
 	openroad -python -exit scripts/placement_boxes.py $< build/$*/place_boxes.json > build/$*/picture.log 2>&1

@@ -60,6 +60,9 @@ slice-route-4       376106e   l2s_slice global rte  -110.1   -22,102   -33.2    
 ci-dry-run-8        bdff2b4   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 15 min (record: ci-dry-run-4)
 bank-signoff-5      376106e   l2s_bank  sign-off    -15.8    -79.9     +4.1      0         136.1x90.2  FAIL only on pending rows and record; open slack, drc, ir
 bank-mutants-4      67c0805   l2s_bank  mutants     n/a      n/a       n/a       n/a       n/a         28 of 30, 20 of 20; 0, 23 survive
+bank-route-7        583266e   l2s_bank  det. route  +15.6    0.0       +0.4      0         136.1x90.2  clean in 8 rounds, 85 min
+bank-signoff-6      583266e   l2s_bank  sign-off    +11.3    0.0       +0.4      0         136.1x90.2  setup passes; IR 0.50/0.59%, V1.M1.EN.1 57
+slice-route-5       7e68cc8   l2s_slice global rte  -65.2    -1,855    -31.7     425       575.4x256.5 scan restitched; hold repair test
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
