@@ -274,9 +274,9 @@ The views step of each level also writes the mean register arrival of
 ``clk_core`` at each corner beside the Liberty models, in
 ``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The top's
 clock stage reads the SS file and balances its own registers against the
-banks' clock pins plus that figure (Specification, Clocking). The early
-views of the clock-tree database of bank-route-6 give 275.4 ps at SS and
-164.6 ps at FF (slice-route-4).
+banks' clock pins plus that figure (Specification, Clocking). The views of
+the routed bank of bank-route-7 give 274.8 ps at SS, 204.9 ps at TT and
+165.0 ps at FF.
 
 Since the slice's own views have not been written, the insertion that the
 slice gives the chip has no figure. ``make slice-views`` writes it in the
