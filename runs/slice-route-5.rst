@@ -66,3 +66,25 @@ So the stage is now two sessions (f7a9ad3): ``flow/slice_global_route.tcl``
 routes and writes ``5_1_grt_first.odb``, and ``flow/slice_grt_repair.tcl``
 repairs hold, legalizes only the new cells and routes only the changed nets
 again. That flow has not yet run as a stage, only as the test above.
+
+Detailed route
+--------------
+
+``make slice-route SLICE_ROUTE_END_ITER=3`` on the global route above (eight
+threads, cores 6 to 13), so four rounds and a database within the session::
+
+   round 0   27,002 markers   25 minutes
+   round 1    4,102 markers   31 minutes
+   round 2      164 markers   15 minutes
+   round 3                     9 minutes
+   [INFO DRT-0267] cpu time = 09:52:24, elapsed time = 01:19:39, memory = 17445.98 (MB), peak = 21336.14 (MB)
+
+The report after the last round holds 164 markers: 58 end-of-line keep-outs,
+47 shorts, 18 to recheck, 17 metal spacing, 15 end-of-line spacing and 9 cut
+markers. slice-route-2 had 3,299 after three rounds of 40 minutes each, so the
+markers now fall by an order of magnitude a round, and the route was started
+again without a round limit. The capped route was finished by hand in a
+separate folder (``flow/slice_final.tcl`` and ``scripts/stream_gds.py``, as
+the make targets run them) for a first look at its timing and drop: setup
+-110.3 ps at SS and hold -30.6 ps (SS) and -33.9 ps (FF), extracted, on the
+early bank views.
