@@ -76,14 +76,15 @@ $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/5_cts.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/5_cts.log flow/slice_cts.tcl > /dev/null
 	@cat $(SLICE_DIR)/5_cts_report.txt
 
-# The hold repair on the global route runs in a session of its own (flow/slice_grt_repair.tcl).
+# Slew and setup repair, then hold repair, each in a session of its own (flow/slice_grt_repair.tcl).
 $(SLICE_DIR)/5_1_grt.stamp: $(SLICE_DIR)/5_cts.odb SLICE_FORCE
 	@$(SLICE_STAMP) $@ flow/slice_global_route.tcl flow/slice_grt_repair.tcl constraints/l2s_slice.sdc \
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
 $(SLICE_DIR)/5_1_grt.odb: $(SLICE_DIR)/5_1_grt.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/5_1_grt.log flow/slice_global_route.tcl > /dev/null
-	$(SLICE_OPENROAD) -log $(SLICE_DIR)/5_1_grt_repair.log flow/slice_grt_repair.tcl > /dev/null
+	REPAIR_STEP=setup $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_1_grt_setup.log flow/slice_grt_repair.tcl > /dev/null
+	REPAIR_STEP=hold $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_1_grt_hold.log flow/slice_grt_repair.tcl > /dev/null
 	@cat $(SLICE_DIR)/5_1_grt_report.txt
 
 # SLICE_ROUTE_END_ITER stops the detailed router early and counts in the stage's stamp.

@@ -307,6 +307,10 @@ source flow/stage_report.tcl
 source flow/scan_restitch.tcl
 set links_later [restitch_chains {32 33 34 35 36 37 38 39} 500]
 source flow/unloaded_cells.tcl
+# Links between leaves can be long, and 152 pins broke the slew limit at the first global route
+# of slice-route-5, scan inputs the worst of them.
+estimate_parasitics -placement
+repair_design
 estimate_parasitics -placement
 puts [format "top scan chains restitched by clock leaf: %d links into a later leaf; hold WNS SS %.1f ps, FF %.1f ps" \
   $links_later [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]

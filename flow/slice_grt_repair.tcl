@@ -1,12 +1,15 @@
-# Slice hold repair on the global route
+# Slice repair on the global route, one step a session (REPAIR_STEP=setup or hold)
 
 source flow/settings.tcl
 set design l2s_slice
 set sdc_file constraints/l2s_slice.sdc
 set start_time [clock seconds]
+set step $::env(REPAIR_STEP)
+set input [dict get {setup 5_1_grt_first hold 5_1_grt_setup} $step]
+set output [dict get {setup 5_1_grt_setup hold 5_1_grt} $step]
 
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
-read_db $out_dir/5_1_grt_first.odb
+read_db $out_dir/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -14,9 +17,9 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -global_routing
-set report [open $out_dir/5_1_grt_report.txt w]
+set report [open $out_dir/5_1_grt_report.txt [expr {$step eq "setup" ? "w" : "a"}]]
 foreach timing_corner {SS FF} {
-  puts $report "first route: [slack_line $timing_corner]"
+  puts $report "before $step repair: [slack_line $timing_corner]"
 }
 
 # Pins of every net and place of every cell before the repair
@@ -42,22 +45,30 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Hold repair
-# Repair in the session of the first route inserted 3 buffers for 452 endpoints and reported
-# them met (slice-route-5), while a session that reads the routed database inserts some 700
-# and meets them, so the repair has a session of its own. A second route from scratch then
-# undid most of it (hold -20.7 ps at FF, setup -65.2 to -88.2 ps), so only the changed nets
-# are routed again.
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
-foreach timing_corner {SS FF} {
-  puts $report "after hold repair: [slack_line $timing_corner]"
+# Repair
+# Each step is the first repair of its session. After the global route or another repair in the
+# same session, repair_timing -hold inserted 3 or 4 buffers for some 450 endpoints and reported
+# them met, while as the first repair of a session it inserted 709 and met them (slice-route-5).
+# At the first route, 152 pins broke the slew limit (up to 0.66 ns), and the worst setup paths
+# ran through weak drivers of long spine nets.
+if {$step eq "setup"} {
+  repair_design -slew_margin $route_slew_margin
+  repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
+} else {
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 10
 }
+foreach timing_corner {SS FF} {
+  puts $report "after $step repair: [slack_line $timing_corner]"
+}
+flush $report
 
-# Legalization of the new cells alone
+# Legalization
+# Only new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -69,18 +80,37 @@ foreach inst $locked {
 check_placement -verbose
 
 # Changed nets routed again
+# A route from scratch after the hold repair gave -88.2 ps setup and -20.7 ps hold at FF,
+# against -65.2 and -10.4 ps when only the changed nets were routed again.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} {
     continue
   }
   set iterm [lindex [$net getITerms] 0]
@@ -90,18 +120,20 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_1_congestion_$step.rpt
 estimate_parasitics -global_routing
 global_connect
 
-write_db $out_dir/5_1_grt.odb
+write_db $out_dir/$output.odb
 
 # Report
 foreach timing_corner {SS FF} {
   puts $report "after the changed nets' route: [slack_line $timing_corner]"
 }
-puts $report "nets routed again: $rerouted"
-puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
+puts $report [format "%s step: cells new, resized or moved %d, nets routed again %d, run time %d s" $step \
+  [dict size $moved] $rerouted [expr {[clock seconds] - $start_time}]]
 close $report
-report_checks -path_delay max -group_path_count 10 -format end > $out_dir/5_1_grt_paths.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_1_grt_paths.txt
+if {$step eq "hold"} {
+  report_checks -path_delay max -group_path_count 10 -format end > $out_dir/5_1_grt_paths.txt
+  report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_1_grt_paths.txt
+}
