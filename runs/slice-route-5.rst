@@ -62,10 +62,23 @@ then routed again from scratch                 -88.2 ps     -5.9 ps      -20.7 p
 then only the 1,412 changed nets routed again  -65.2 ps     +0.9 ps      -10.4 ps
 ============================================== ============ ============ ============
 
-So the stage is now two sessions (f7a9ad3): ``flow/slice_global_route.tcl``
-routes and writes ``5_1_grt_first.odb``, and ``flow/slice_grt_repair.tcl``
-repairs hold, legalizes only the new cells and routes only the changed nets
-again. That flow has not yet run as a stage, only as the test above.
+So the stage became two sessions (f7a9ad3). The first route also left 152
+pins over the slew limit (up to 0.66 ns, mostly scan links and weak drivers of
+long spine nets), and a slew and setup repair in the same fresh session took
+setup from -65.2 to -43.4 ps, after which the hold repair again inserted only
+4 buffers. Each repair therefore runs as the first of its own session
+(19afd90), tested on the same database with one thread:
+
+================================================= ============ ============ ============
+Step of ``flow/slice_grt_repair.tcl``             setup SS     hold SS      hold FF
+================================================= ============ ============ ============
+first route                                       -65.2 ps     -29.1 ps     -31.7 ps
+``REPAIR_STEP=setup``, changed nets routed again  -44.1 ps     -29.1 ps     -31.7 ps
+``REPAIR_STEP=hold``, changed nets routed again   -44.1 ps     +0.9 ps      -10.4 ps
+================================================= ============ ============ ============
+
+The setup step took 5.5 minutes and the hold step 1.7. The stage has not yet
+run through make with them.
 
 Detailed route
 --------------
