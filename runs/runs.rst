@@ -64,6 +64,8 @@ bank-route-7        583266e   l2s_bank  det. route  +15.6    0.0       +0.4     
 bank-signoff-6      583266e   l2s_bank  sign-off    +11.3    0.0       +0.4      0         136.1x90.2  setup passes; IR 0.50/0.59%, V1.M1.EN.1 57
 slice-route-5       7e68cc8   l2s_slice global rte  -65.2    -1,855    -31.7     425       575.4x256.5 scan restitched; hold repair test
 slice-signoff-4     7e68cc8   l2s_slice sign-off    n/a      n/a       n/a       n/a       575.4x256.5 --only ir: 1.96%/2.05%, passes
+bank-route-8        4819966   l2s_bank  det. route  +2.4     0.0       +3.7      0         136.1x90.2  clean in 12 rounds, 108 min
+bank-signoff-7      4819966   l2s_bank  sign-off    -5.8     -6.3      +3.7      0         136.1x90.2  VDD passes; VSS 0.502%, V1.S.3 47
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
