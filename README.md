@@ -22,50 +22,56 @@ placed top level is in `runs/l2s_slice_place.png`.
 Neither level is signed off. The RTL is frozen (commit 7d82ab7), and since
 then only simulation checks inside the RTL changed.
 
-The bank routes clean (0 markers in eight rounds, 85 minutes, bank-route-7)
-and its whole sign-off run (bank-signoff-6) passes setup, hold, routing, lvs,
-clocks, electrical, gatesim, coverage and mutants. Two checks stay open: the
-static drop is 0.50% on VDD and 0.59% on VSS against the bank's 0.5% share,
-worst at clock buffers on single-cut rail stacks, and the DRC deck finds 57
-V1 enclosure markers, all at the ends of clock gate pins. Commit 4819966
-answers both (two-cut rail stacks, M2 blockages over those pin ends while the
-router runs); its run is bank-route-8.
+The bank routes clean with the flow of commit 4819966 (0 markers in twelve
+rounds, 108 minutes, bank-route-8). Its whole sign-off run (bank-signoff-7)
+passes 26 checks, among them hold, routing, lvs, clocks, electrical, gatesim,
+coverage, mutants and the record, and misses three by small margins: setup
+-5.8 ps on two `acc_sector` paths into `wr_hold`, static drop 0.502% on VSS
+(VDD within the 0.5% share) at one clock buffer, and the DRC class V1.S.3
+(47 markers in the deck's sampled windows, not yet traced). The flow before it
+(583266e, bank-route-7 and bank-signoff-6) passed setup at +11.3 ps but
+dropped 0.50%/0.59% and left 57 V1 enclosure markers on clock gate pins,
+which the later flow removed.
 
-The top has been built to global route on early bank views (slice-route-5,
-an estimate): setup -65.2 ps and hold -31.7 ps at FF, and its detailed route
-is running. Its whole sign-off run has never finished on this 48 GB machine,
-because the command's lvs check outgrew the memory (`tool:` rows in
-`signoff/pending`), and its other checks last ran on an older route. Every
-miss stands in `signoff/pending` with its figure and run.
+The top has been built on early bank views (slice-route-5, estimates): its
+first detailed route of the current flow reached 164 markers in four rounds
+(81 minutes), and its static drop now passes (VDD 1.96%, VSS 2.05% against
+2.5%, slice-signoff-4). Its extracted timing misses setup by 110 ps and hold
+by 34 ps at FF, through weak drivers of long spine nets and interface hold
+that the global-route repair left; commit 19afd90 repairs both there
+(-44.1 ps and -10.4 ps in a test). Its whole sign-off run has never finished
+on this 48 GB machine, because the command's lvs check outgrew the memory
+(`tool:` rows in `signoff/pending`). Every miss stands in `signoff/pending`
+with its figure and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack | met: +11.3 ps, extracted, every mode and corner | bank-signoff-6, 583266e |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -214.5 ps extracted on the route of slice-route-2; current flow -65.2 ps at global route (estimate) | slice-signoff-3, 433e948; slice-route-5, 7e68cc8 |
-| Hold, bank | no negative slack at SS and FF | met: +0.4 ps at FF, 951 hold buffers | bank-signoff-6, 583266e |
-| Hold, top | no negative slack at SS and FF | **missed**: -34.5 ps at FF (692 request port endpoints) in sign-off; current flow -31.7 ps at FF at global route, +0.9 ps (SS) and -10.4 ps (FF) with the hold repair of f7a9ad3 in a test (estimates) | slice-signoff-3, 433e948; slice-route-5, 7e68cc8 |
-| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-6, 583266e |
+| Core clock at SS, bank | 943.4 ps, no negative slack | **missed**: -5.8 ps on 2 of 16,966 endpoints, extracted (+11.3 ps with the one-cut grid of bank-signoff-6) | bank-signoff-7, 4819966; bank-signoff-6, 583266e |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -110.3 ps extracted on the four-round route of the current flow, -65.2 ps at its global route; -44.1 ps at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
+| Hold, bank | no negative slack at SS and FF | met: +3.7 ps at FF, 927 hold buffers | bank-signoff-7, 4819966 |
+| Hold, top | no negative slack at SS and FF | **missed**: -33.9 ps at FF extracted on the four-round route (request inputs and bank responses into the top's registers); +0.9 ps (SS) and -10.4 ps (FF) at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
+| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-7, 4819966 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
-| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.5% routed, with the clock tree and 951 hold buffers | bank-route-7, 583266e |
+| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.5% routed, with the clock tree and 927 hold buffers | bank-route-8, 4819966 |
 | Bank outline | fixed at RTL freeze | 136.080 x 90.180 um, 12,271.7 um2 (frozen) | bank-place-3, a6bda6b |
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
 | Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
 | Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-place-5, 85c23c6 |
 | SLVT share | at most 35% of cells | bank 10.0%, top 6.0%, at placement | bank-route-7, 583266e; slice-route-5, 7e68cc8 |
 | Spine routing | no overflow (design review row 9) | none in the spine; 425 in the north pin band at global route | slice-route-5, 7e68cc8 |
-| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-7; slice-route-2 |
+| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-8; slice-route-5 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
-| Static IR drop | 0.5% bank, 2.5% top | **missed**: bank VDD 0.50%, VSS 0.59%; top VDD 3.70%, VSS 3.72% on an older grid of both levels | bank-signoff-6, 583266e; slice-signoff-2, 7f22376 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros | bank-signoff-6, 583266e |
-| DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.M1.EN.1 57 markers on clock gate pins; top 16 rules beyond a stock block's on its unfinished route, 267 shorts, and its lvs cannot run on this machine (`tool:` row) | bank-signoff-6, 583266e; slice-signoff-3, 433e948 |
+| Static IR drop | 0.5% bank, 2.5% top | **missed** in the bank by 0.002%: VSS 0.502%, VDD within 0.5%; top met: VDD 1.96%, VSS 2.05% | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
+| DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.S.3 47 markers in the sampled windows; top 164 router markers on its four-round route, deck and lvs not run on it (lvs is a `tool:` row) | bank-signoff-7, 4819966; slice-route-5, 7e68cc8 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
-| Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-6, 583266e; slice-signoff-3, 433e948 |
-| Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-6, 583266e; slice-signoff-3, 433e948 |
-| Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice 30 of 30 and 18 of 20, survivors 92 and 96; each survivor explained in its record | bank-signoff-6, 583266e; bank-mutants-4, 67c0805; slice-mutants-2, d980f37 |
+| Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
+| Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
+| Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL only through a stale pending row and the record (both mended since), with ir and drc open; top: no whole-run verdict, since lvs outgrows the 48 GB machine (`tool:` rows) | bank-signoff-6, 583266e; slice-signoff-3, 433e948 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL on setup (-5.8 ps), with ir and drc open; top: no whole-run verdict, since lvs outgrows the 48 GB machine (`tool:` rows) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
