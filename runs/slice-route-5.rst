@@ -101,3 +101,28 @@ separate folder (``flow/slice_final.tcl`` and ``scripts/stream_gds.py``, as
 the make targets run them) for a first look at its timing and drop: setup
 -110.3 ps at SS and hold -30.6 ps (SS) and -33.9 ps (FF), extracted, on the
 early bank views.
+
+The route without a round limit
+-------------------------------
+
+``make slice-route`` with ``SLICE_ROUTE_END_ITER`` empty, on the same global
+route, eight threads. The first rounds went otherwise than in the capped run
+(the router's schedule depends on the last round), and it stopped after 53
+rounds and 100 minutes (01:39:31 elapsed in the router)::
+
+   27,002  5,564  4,102  164  54  46  46  19  19  19  19  16 ... 14
+
+All 14 markers left are shorts on M6, where request data nets
+(``req0_wdata[71]``, ``req1_wdata[50]``, ``req1_wdata[70]`` and others) run
+over the north banks next to the channel between banks 1 and 2, across the
+bank's M6 supply straps, which are the bank's pins there::
+
+   srcs: net:req1_wdata[50] inst:u_bank2
+   bbox = (292.6800, 232.8960) - (293.6110, 232.9280) on Layer M6
+   srcs: net:req1_wdata[50] net:VDD
+
+The top keeps obstructions on M1 to M5 over each bank, but M6 is left to the
+router between the bank's straps, and in these 14 places it found no way out.
+An M6 blockage over each bank outline, leaving the top's buses to M7 there,
+is the next step. The final stage and sign-off checks of this route are in
+slice-signoff-5.
