@@ -9,13 +9,14 @@ scope has reached memory. The top level `l2s_slice` is a spine between two
 rows of four banks. The RTL is SystemVerilog, and the flow is our own Yosys
 and OpenROAD Tcl, one script per stage, driven by make.
 
-![Routed bank](runs/l2s_bank_route.png)
+![Routed slice](runs/l2s_slice_route.png)
 
-The picture is the routed bank partition (run bank-route-7, commit 583266e),
-drawn from its GDS by `scripts/layout_picture.py` with M2 to M5 shown: the
-nine SRAM macros (empty in the kit's GDS) are the open row at the top, with
-their pin channels between them, and the logic fills the lower half. The
-placed top level is in `runs/l2s_slice_place.png`.
+The picture is the routed top level with the banks' GDS merged in (run
+slice-route-5, commit 7e68cc8, on early bank views), drawn from its GDS by
+`scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs across
+the middle between the two rows of four banks, and the request, response and
+writeback buses cross the middle banks on M7 (teal) to the north and south
+pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 
 ## Status
 
