@@ -67,6 +67,7 @@ slice-signoff-4     7e68cc8   l2s_slice sign-off    n/a      n/a       n/a      
 bank-route-8        4819966   l2s_bank  det. route  +2.4     0.0       +3.7      0         136.1x90.2  clean in 12 rounds, 108 min
 bank-signoff-7      4819966   l2s_bank  sign-off    -5.8     -6.3      +3.7      0         136.1x90.2  VDD passes; VSS 0.502%, V1.S.3 47
 ci-dry-run-9        80aef84   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 24 min on two cores; slice survivor 96 only (record: ci-dry-run-4)
+slice-signoff-5     7e68cc8   l2s_slice sign-off    -110.3   -7,533    -33.9     425       575.4x256.5 lvs finishes (10.3 GB); 18 M6 shorts
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
