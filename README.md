@@ -40,10 +40,11 @@ first detailed route of the current flow reached 164 markers in four rounds
 2.5%, slice-signoff-4). Its extracted timing misses setup by 110 ps and hold
 by 34 ps at FF, through weak drivers of long spine nets and interface hold
 that the global-route repair left; commit 19afd90 repairs both there
-(-44.1 ps and -10.4 ps in a test). Its whole sign-off run has never finished
-on this 48 GB machine, because the command's lvs check outgrew the memory
-(`tool:` rows in `signoff/pending`). Every miss stands in `signoff/pending`
-with its figure and run.
+(-44.1 ps and -10.4 ps in a test). Its lvs check, which outgrew this 48 GB
+machine on older routes, now finishes in 7 minutes at 10.3 GB and finds one
+short from 14 M6 router shorts over the north banks (slice-signoff-5). No
+whole sign-off run of the top has been made on this route yet. Every miss
+stands in `signoff/pending` with its figure and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -66,13 +67,13 @@ with its figure and run.
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
 | Static IR drop | 0.5% bank, 2.5% top | **missed** in the bank by 0.002%: VSS 0.502%, VDD within 0.5%; top met: VDD 1.96%, VSS 2.05% | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
-| DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.S.3 47 markers in the sampled windows; top 164 router markers on its four-round route, deck and lvs not run on it (lvs is a `tool:` row) | bank-signoff-7, 4819966; slice-route-5, 7e68cc8 |
+| DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.S.3 47 markers in the sampled windows; top 18 M6 shorts with the bank straps over the north banks, lvs one short, no opens, deck not run on this route | bank-signoff-7, 4819966; slice-signoff-5, 7e68cc8 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL on setup (-5.8 ps), with ir and drc open; top: no whole-run verdict, since lvs outgrows the 48 GB machine (`tool:` rows) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL on setup (-5.8 ps), with ir and drc open; top: no whole-run verdict yet; its lvs now runs in 7 minutes | bank-signoff-7, 4819966; slice-signoff-5, 7e68cc8 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
