@@ -44,6 +44,38 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# M6 over the banks
+# The router ran request data on M6 between a bank's supply straps, which are the bank's pins
+# there, and left 14 shorts with them after 53 rounds (slice-route-5). M6 is blocked over each
+# bank outside its signal pin band, after the grid so that the M6 to M7 vias stay, and the
+# buses cross the banks on M7 alone.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set M6 [$tech findLayer M6]
+set margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set pin_low [$outline yMax]
+  set pin_high [$outline yMin]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_low [expr {min($pin_low, [$box yMin])}]
+    set pin_high [expr {max($pin_high, [$box yMax])}]
+  }
+  if {$pin_low - $margin > [$outline yMin]} {
+    odb::dbObstruction_create $block $M6 [$outline xMin] [$outline yMin] [$outline xMax] [expr {$pin_low - $margin}]
+  }
+  if {$pin_high + $margin < [$outline yMax]} {
+    odb::dbObstruction_create $block $M6 [$outline xMin] [expr {$pin_high + $margin}] [$outline xMax] [$outline yMax]
+  }
+}
+
 # M8 and M9 have no resistance in the platform, which stops the power analysis (PSM-0021).
 # They get the values of the kit's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
