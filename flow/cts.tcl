@@ -185,9 +185,20 @@ proc is_clear {left bottom right top} {
 
 # Nearest free place across a strap pair, on the given row or the next ones above and below.
 # The pin channels are narrow, so where an end cap sits over part of a pair the buffer may
-# cover only one of its two straps. A pair that already feeds a branch buffer costs 4 um more,
-# because two leaves on one pair's single-cut rail stacks set the worst drop of the bank.
+# cover only one of its two straps. A pair that already feeds a buffer within 5 um up or down
+# costs 4 um more, because two leaves on one pair's single-cut rail stacks set the worst drop
+# of the bank.
 set used_pairs {}
+proc pair_penalty {strap_left y} {
+  global used_pairs
+  foreach used $used_pairs {
+    lassign $used used_left used_y
+    if {$used_left == $strap_left && abs($used_y - $y) < 5000} {
+      return 4000
+    }
+  }
+  return 0
+}
 proc on_strap_pair {master x y} {
   global vdd_straps block taken used_pairs
   set width [$master getWidth]
@@ -204,7 +215,7 @@ proc on_strap_pair {master x y} {
         continue
       }
       set first [expr {int(ceil(($pair_left - $width) / 54.0)) * 54 + 54}]
-      set penalty [expr {[lsearch -exact $used_pairs $strap_left] >= 0 ? 4000 : 0}]
+      set penalty [pair_penalty $strap_left $row_y]
       for {set left $first} {$left < $strap_right} {incr left 54} {
         set cost [expr {abs($left - $centred) + abs($centred - $x) + $penalty}]
         if {$best ne "" && $cost >= [lindex $best 3]} {
@@ -225,12 +236,32 @@ proc on_strap_pair {master x y} {
     if {$best ne ""} {
       lassign $best left row_y
       lappend taken [list $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]
-      lappend used_pairs [lindex $best 4]
+      lappend used_pairs [list [lindex $best 4] $row_y]
       return [lrange $best 0 2]
     }
   }
   error "no free strap pair for [$master getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
+
+# Ungated tree buffers on strap pairs
+# The tree builder sets sibling BUFx12s, and the delay buffers of a chain, side by side on one
+# rail, and such a pair drew the bank's worst VSS drop through one rail stack (0.502% at
+# clkbuf_4_2_0_clk_core_regs, bank-signoff-7). Every buffer of the ungated trees above their
+# leaves therefore goes across a strap pair, away from its siblings. Buffers behind a clock
+# gate toggle less and stay where the tree builder put them.
+set strapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_\d+_.*|clkbuf_regs_\d+_|delaybuf_\d+_)clk_core(_regs)?$} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [on_strap_pair [$inst getMaster] $x $y] new_x new_y new_orient
+  $inst setOrient $new_orient
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus FIRM
+  incr strapped
+}
+puts "ungated clock tree buffers placed across strap pairs: $strapped"
 
 # SRAM branch
 # One trunk buffer below the row's middle feeds a leaf buffer in each pin channel. They are

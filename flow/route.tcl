@@ -42,8 +42,50 @@ foreach inst [$block getInsts] {
 }
 puts "clock gate pin ends blocked on M2: [llength $gate_blockages]"
 
+# Rail stack cuts
+# The technology LEF asks 18 nm between V1 cuts, but the deck wants 30 nm corner to corner where
+# neither cut has an M2 end cap. The router set pin vias 3 nm across and 27 nm up from the outer
+# cut of the two-cut rail stacks (V1.S.3, 47 markers in bank-signoff-7). A V1 blockage 30 nm
+# around each stack's cuts, for the route alone, keeps pin vias to the next track.
+set v1 [[ord::get_db_tech] findLayer V1]
+set keep_out 30
+set rail_blockages {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      set cuts {}
+      foreach cut [$via getBoxes] {
+        if {[[$cut getTechLayer] getName] eq "V1"} {
+          lappend cuts [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]]
+        }
+      }
+      if {![llength $cuts]} {
+        continue
+      }
+      set left [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+      set bottom [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]]
+      set right [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]]
+      set top [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]
+      lappend rail_blockages [odb::dbObstruction_create $block $v1 [expr {$x + $left - $keep_out}] \
+        [expr {$y + $bottom - $keep_out}] [expr {$x + $right + $keep_out}] [expr {$y + $top + $keep_out}]]
+    }
+  }
+}
+if {![llength $rail_blockages]} {
+  error "no V1 cut found in the rail stacks"
+}
+puts "rail stack cuts blocked on V1: [llength $rail_blockages]"
+
 detailed_route -output_drc $out_dir/5_3_route_drc.rpt -verbose 1 {*}$route_args
-foreach blockage $gate_blockages {
+foreach blockage [concat $gate_blockages $rail_blockages] {
   odb::dbObstruction_destroy $blockage
 }
 write_db $out_dir/5_3_route.odb
