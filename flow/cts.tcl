@@ -249,19 +249,27 @@ proc on_strap_pair {master x y} {
 # clkbuf_4_2_0_clk_core_regs, bank-signoff-7). Every buffer of the ungated trees above their
 # leaves therefore goes across a strap pair, away from its siblings. Buffers behind a clock
 # gate toggle less and stay where the tree builder put them.
+# Near the macro row's halo a buffer can find no free pair within four rows, and stays put.
 set strapped 0
+set unmoved {}
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf_\d+_.*|clkbuf_regs_\d+_|delaybuf_\d+_)clk_core(_regs)?$} [$inst getName]]} {
     continue
   }
+  # The tree builder leaves its buffers off the row grid until legalization.
   lassign [$inst getLocation] x y
-  lassign [on_strap_pair [$inst getMaster] $x $y] new_x new_y new_orient
+  set y [expr {($y + 135) / 270 * 270}]
+  if {[catch {on_strap_pair [$inst getMaster] $x $y} place]} {
+    lappend unmoved [$inst getName]
+    continue
+  }
+  lassign $place new_x new_y new_orient
   $inst setOrient $new_orient
   $inst setLocation $new_x $new_y
   $inst setPlacementStatus FIRM
   incr strapped
 }
-puts "ungated clock tree buffers placed across strap pairs: $strapped"
+puts "ungated clock tree buffers placed across strap pairs: $strapped; left in place: [llength $unmoved] $unmoved"
 
 # SRAM branch
 # One trunk buffer below the row's middle feeds a leaf buffer in each pin channel. They are
