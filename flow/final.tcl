@@ -6,7 +6,7 @@ set start_time [clock seconds]
 
 set corners {SS FF}
 read_corners $corners $macro_lib
-read_db $out_dir/5_3_route.odb
+read_db $out_dir/5_4_eco.odb
 set block [ord::get_db_block]
 
 # A bank stitched before flow/scan_chains.tcl removed them still holds the scan_out tie buffers

@@ -16,7 +16,7 @@ BANK_PLACE_MODE ?= full
 # A tool's output goes to its log, whose end is shown when it fails.
 bank_log = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
-.PHONY: bank-synth bank-floorplan bank-pdn bank-place bank-check bank-ci bank-abstract BANK_FORCE \
+.PHONY: bank-synth bank-eco bank-floorplan bank-pdn bank-place bank-check bank-ci bank-abstract BANK_FORCE \
   bank-cts bank-grt bank-route bank-final bank-gds bank-views bank-clock-report
 .DELETE_ON_ERROR:
 
@@ -27,6 +27,7 @@ bank-place: $(BANK_DIR)/4_place.odb
 bank-cts: $(BANK_DIR)/5_1_cts.odb
 bank-grt: $(BANK_DIR)/5_2_grt.odb
 bank-route: $(BANK_DIR)/5_3_route.odb
+bank-eco: $(BANK_DIR)/5_4_eco.odb
 bank-final: $(BANK_DIR)/6_final.odb
 bank-gds: $(BANK_DIR)/6_final.gds
 bank-views: $(BANK_DIR)/views/l2s_bank.lef
@@ -102,7 +103,16 @@ $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_3_route.stamp
 	$(BANK_BACKEND) flow/route.tcl $(call bank_log,$(BANK_DIR)/5_3_route.log)
 	@tail -2 $(BANK_DIR)/5_3_route.log
 
-$(BANK_DIR)/6_final.stamp: $(BANK_DIR)/5_3_route.odb BANK_FORCE
+# Timing ECO on the routed database: sizing for setup, buffers for hold, the changed nets routed again
+$(BANK_DIR)/5_4_eco.stamp: $(BANK_DIR)/5_3_route.odb BANK_FORCE
+	@$(BANK_STAMP) $@ flow/eco.tcl flow/eco_procs.tcl flow/route_blockages.tcl flow/stage_report.tcl \
+	  constraints/l2s_bank.sdc $(BANK_BACK_COMMON) $<
+
+$(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_4_eco.stamp
+	$(BANK_BACKEND) flow/eco.tcl $(call bank_log,$(BANK_DIR)/5_4_eco.log)
+	@cat $(BANK_DIR)/5_4_eco_summary.txt
+
+$(BANK_DIR)/6_final.stamp: $(BANK_DIR)/5_4_eco.odb BANK_FORCE
 	@$(BANK_STAMP) $@ flow/final.tcl flow/unloaded_cells.tcl flow/stage_report.tcl constraints/l2s_bank.sdc \
 	  $(BANK_BACK_COMMON) $<
 

@@ -99,12 +99,11 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_2_route.log flow/slice_route.tcl > /dev/null
 
 # The timing ECO repairs slew, setup and hold on the route's extracted parasitics and routes the
-# changed nets again. SLICE_ECO_END_ITER stops its router early. The final stage still reads the
-# route itself, since the ECO has not yet finished a run.
+# changed nets again. SLICE_ECO_END_ITER stops its router early.
 SLICE_ECO_END_ITER ?=
 
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
-	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/slice_eco.tcl constraints/l2s_slice.sdc \
+	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/slice_eco.tcl flow/eco_procs.tcl constraints/l2s_slice.sdc \
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
@@ -112,7 +111,7 @@ $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null
 	@cat $(SLICE_DIR)/5_3_eco_report.txt
 
-$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
+$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_3_eco.odb SLICE_FORCE
 	@$(SLICE_STAMP) $@ flow/slice_final.tcl constraints/l2s_slice.sdc $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) \
 	  $(SLICE_COMMON) $<
 

@@ -1,6 +1,7 @@
 # Slice timing ECO on the routed database
 
 source flow/settings.tcl
+source flow/eco_procs.tcl
 set design l2s_slice
 set sdc_file constraints/l2s_slice.sdc
 set start_time [clock seconds]
@@ -32,108 +33,34 @@ foreach timing_corner {SS FF} {
 flush $report
 report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_electrical_before.txt
 
-# Pins of every net and place of every cell before the repair
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 # Repair
 # The long spine nets kept weak drivers, since repair_design at global route did not finish, so
-# slew is repaired first with a margin and timing after it, and hold last.
-repair_design -slew_margin 20 -cap_margin 10
-foreach timing_corner {SS FF} {
-  puts $report "after repair_design: [slack_line $timing_corner]"
-}
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-foreach timing_corner {SS FF} {
-  puts $report "after repair_timing: [slack_line $timing_corner]"
-}
-flush $report
-
-# Legalization
-# Only new and resized cells may move, so every other cell is locked while the placer runs.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of changed nets
-# A net whose pins changed, or whose cells moved, loses its wire and is routed again. The global
-# router starts its incremental mode only now, since with it open repair_timing stopped on
-# GRT-0703, and a net counts as changed for it once a pin is connected again.
+# slew is repaired first with a margin and timing after it, and hold last. The global router's
+# incremental mode is open from here on, because the resizer reports each changed net to it,
+# and without it repair_timing stopped with a segmentation fault (GlobalRouter::addDirtyNet) in
+# the bank's ECO. Buffer removal estimates its nets on a global route that a routed database
+# does not hold, so it is left out.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-      [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set moved $name 1
-  }
+record_design
+repair_design -slew_margin 20 -cap_margin 10
+foreach timing_corner {SS FF} {
+  puts $report "after repair_design: [slack_line $timing_corner]"
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {!$changed} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr rerouted
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+foreach timing_corner {SS FF} {
+  puts $report "after repair_timing: [slack_line $timing_corner]"
 }
-puts $report [format "cells new, resized or moved: %d; nets routed again: %d" [dict size $moved] $rerouted]
+flush $report
+legalize_changed
+
+# Changed nets lose their wires and are routed again
+lassign [reroute_changed 1] changed_cells changed_nets
+puts $report "cells new, resized or moved: $changed_cells; nets routed again: $changed_nets"
 flush $report
 
 # Route

@@ -6,7 +6,7 @@ set sdc_file constraints/l2s_slice.sdc
 set start_time [clock seconds]
 
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill

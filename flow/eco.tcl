@@ -1,0 +1,97 @@
+# Bank timing ECO on the routed database
+
+source flow/settings.tcl
+source flow/stage_report.tcl
+source flow/eco_procs.tcl
+source flow/route_blockages.tcl
+set start_time [clock seconds]
+
+set corners {SS FF}
+read_corners $corners $macro_lib
+read_db $out_dir/5_3_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M2 M3}
+set_dont_use $dont_use
+unset_dont_use $hold_delay_cells
+
+# Parasitics
+# Nets that the repair adds or changes are estimated from placement, and every other net keeps
+# its extracted values, so the estimate goes first and the SPEF overwrites it.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/5_4_eco_route.spef
+foreach timing_corner $corners {
+  read_spef -corner $timing_corner $out_dir/5_4_eco_route.spef
+}
+set report [open $out_dir/5_4_eco_summary.txt w]
+foreach timing_corner $corners {
+  puts $report "routed: [slack_line $timing_corner]"
+}
+flush $report
+
+# Repair
+# Sign-off read the acc_sector paths 4 to 8 ps worse than this extraction (bank-signoff-6 and -7),
+# and flat timing reads hold inside a bank 4 to 6 ps worse than the bank alone, so both
+# repairs keep a margin.
+# The global router follows every change from here on, because the resizer reports changed nets
+# to it. Without its incremental mode open, repair_timing stopped with a segmentation fault in
+# GlobalRouter::addDirtyNet on the first pin swap. Setup is mended by sizing and swaps alone, so
+# that few nets change.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+record_design
+repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+foreach timing_corner $corners {
+  puts $report "repaired: [slack_line $timing_corner]"
+}
+flush $report
+legalize_changed
+
+# Changed nets routed again
+lassign [reroute_changed 1] changed_cells changed_nets
+puts $report "cells new, resized or moved: $changed_cells; nets routed again: $changed_nets"
+flush $report
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_4_eco_congestion.rpt
+global_connect
+
+set_thread_count $route_threads
+set blockages [concat [block_gate_pin_ends] [block_rail_cuts]]
+detailed_route -output_drc $out_dir/5_4_eco_drc.rpt -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+write_db $out_dir/5_4_eco.odb
+
+# Markers left by the router
+set markers 0
+if {[file exists $out_dir/5_4_eco_drc.rpt]} {
+  set drc [open $out_dir/5_4_eco_drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+}
+puts $report "router markers: $markers"
+
+# Timing on the new route
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out_dir/5_4_eco.spef
+foreach timing_corner $corners {
+  read_spef -corner $timing_corner $out_dir/5_4_eco.spef
+  puts $report "routed again: [slack_line $timing_corner]"
+}
+puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
+close $report
+stage_report 5_4_eco $corners $start_time
