@@ -21,11 +21,9 @@ unset_dont_use $hold_delay_cells
 
 # Parasitics
 # Nets that the repair adds or changes are estimated from placement, and every other net keeps
-# its extracted values, so the estimate goes first and the SPEF overwrites it.
+# the values that flow/extract.tcl wrote in a session before this one, so the estimate goes
+# first and the SPEF overwrites it.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out_dir/5_4_eco_route.spef
 foreach timing_corner $corners {
   read_spef -corner $timing_corner $out_dir/5_4_eco_route.spef
 }
@@ -86,6 +84,7 @@ if {[file exists $out_dir/5_4_eco_drc.rpt]} {
 puts $report "router markers: $markers"
 
 # Timing on the new route
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/5_4_eco.spef
 foreach timing_corner $corners {

@@ -105,10 +105,12 @@ $(BANK_DIR)/5_3_route.odb: $(BANK_DIR)/5_3_route.stamp
 
 # Timing ECO on the routed database: sizing for setup, buffers for hold, the changed nets routed again
 $(BANK_DIR)/5_4_eco.stamp: $(BANK_DIR)/5_3_route.odb BANK_FORCE
-	@$(BANK_STAMP) $@ flow/eco.tcl flow/eco_procs.tcl flow/route_blockages.tcl flow/stage_report.tcl \
-	  constraints/l2s_bank.sdc $(BANK_BACK_COMMON) $<
+	@$(BANK_STAMP) $@ flow/extract.tcl flow/eco.tcl flow/eco_procs.tcl flow/route_blockages.tcl \
+	  flow/stage_report.tcl constraints/l2s_bank.sdc $(BANK_BACK_COMMON) $<
 
 $(BANK_DIR)/5_4_eco.odb: $(BANK_DIR)/5_4_eco.stamp
+	EXTRACT_DB=$(BANK_DIR)/5_3_route.odb EXTRACT_SPEF=$(BANK_DIR)/5_4_eco_route.spef \
+	  $(BANK_BACKEND) flow/extract.tcl $(call bank_log,$(BANK_DIR)/5_4_eco_extract.log)
 	$(BANK_BACKEND) flow/eco.tcl $(call bank_log,$(BANK_DIR)/5_4_eco.log)
 	@cat $(BANK_DIR)/5_4_eco_summary.txt
 

@@ -103,10 +103,12 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 SLICE_ECO_END_ITER ?=
 
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
-	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/slice_eco.tcl flow/eco_procs.tcl constraints/l2s_slice.sdc \
+	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/extract.tcl flow/slice_eco.tcl flow/eco_procs.tcl constraints/l2s_slice.sdc \
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
+	EXTRACT_DB=$(SLICE_DIR)/5_2_route.odb EXTRACT_SPEF=$(SLICE_DIR)/5_3_eco_route.spef \
+	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco_extract.log flow/extract.tcl > /dev/null
 	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null
 	@cat $(SLICE_DIR)/5_3_eco_report.txt

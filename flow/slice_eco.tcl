@@ -16,13 +16,11 @@ set_dont_use $dont_use
 
 # Parasitics
 # Nets that the repair changes are estimated from placement, and every other net keeps the
-# extracted values, so the placement estimate goes first and the SPEF overwrites it.
+# values that flow/extract.tcl wrote in a session before this one, since extraction drops the
+# router's patches, so the placement estimate goes first and the SPEF overwrites it.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco_route.spef
 foreach timing_corner {SS FF} {
   read_spef -corner $timing_corner $out_dir/5_3_eco_route.spef
 }
@@ -79,6 +77,7 @@ detailed_route -output_drc $out_dir/5_3_eco_drc.rpt {*}$end_iter -verbose 1
 write_db $out_dir/5_3_eco.odb
 
 # Timing on the new route
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/5_3_eco.spef
 foreach timing_corner {SS FF} {
