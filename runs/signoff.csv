@@ -24,15 +24,15 @@ l2s_bank,bench_wb_burst_cycles_for_6,6
 l2s_bank,bench_wb_rate_eight_banks,0.91
 l2s_bank,bench_wb_rate_one_bank,0.53
 l2s_bank,bench_wb_unacked_peak,256
-l2s_bank,cell_area_um2,4674.26052
-l2s_bank,core_area_um2,11787.6384
-l2s_bank,die_area_um2,12271.6944
+l2s_bank,cell_area_um2,4674.26
+l2s_bank,core_area_um2,11787.6
+l2s_bank,die_area_um2,12271.7
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,1
-l2s_bank,hold_slack_ns,0.003651
+l2s_bank,hold_slack_ns,-0.002207
 l2s_bank,period_ns,0.9434
-l2s_bank,power_mw,70.458308
-l2s_bank,setup_slack_ns,-0.00577
+l2s_bank,power_mw,70.4583
+l2s_bank,setup_slack_ns,0.013439
 l2s_bank,synth_cells,31158
 l2s_bank,timed_endpoints,29810
-l2s_bank,wire_length_um,275444.656
+l2s_bank,wire_length_um,275445
