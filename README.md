@@ -23,39 +23,38 @@ pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 Neither level is signed off. The RTL is frozen (commit 7d82ab7), and since
 then only simulation checks inside the RTL changed.
 
-The bank routes clean with the flow of commit 4819966 (0 markers in twelve
-rounds, 108 minutes, bank-route-8). Its whole sign-off run (bank-signoff-7)
-passes 26 checks, among them hold, routing, lvs, clocks, electrical, gatesim,
-coverage, mutants and the record, and misses three by small margins: setup
--5.8 ps on two `acc_sector` paths into `wr_hold`, static drop 0.502% on VSS
-(VDD within the 0.5% share) at one clock buffer, and the DRC class V1.S.3
-(47 markers in the deck's sampled windows, not yet traced). The flow before it
-(583266e, bank-route-7 and bank-signoff-6) passed setup at +11.3 ps but
-dropped 0.50%/0.59% and left 57 V1 enclosure markers on clock gate pins,
-which the later flow removed.
+The bank of commit b35fd5f routes clean (twelve rounds, 115 minutes,
+bank-route-9). Its whole sign-off run (bank-signoff-8) passes 25 checks, among
+them setup (+13.4 ps), routing, lvs, DRC (no judged marker in the deck's
+sampled windows), static drop (0.387% on VDD and 0.372% on VSS against the
+0.5% share), clocks, electrical, gatesim, coverage and mutants. The one miss
+left is hold at FF by 2.2 ps on one scan link. The bank's ECO stage meets it
+before its route (+8.1 ps), but its router left 853 markers after three
+rounds, and we have not yet traced them, so that run finished on the route
+without the ECO (bank-route-9).
 
-The top has been built on early bank views (slice-route-5, estimates): its
-first detailed route of the current flow reached 164 markers in four rounds
-(81 minutes), and its static drop now passes (VDD 1.96%, VSS 2.05% against
-2.5%, slice-signoff-4). Its extracted timing misses setup by 110 ps and hold
-by 34 ps at FF, through weak drivers of long spine nets and interface hold
-that the global-route repair left; commit 19afd90 repairs both there
-(-44.1 ps and -10.4 ps in a test). Its lvs check, which outgrew this 48 GB
-machine on older routes, now finishes in 7 minutes at 10.3 GB and finds one
-short from 14 M6 router shorts over the north banks (slice-signoff-5). No
-whole sign-off run of the top has been made on this route yet. Every miss
+The top has been built on the views of the bank of bank-route-8 (estimates).
+With its global-route repair in two sessions it reaches -74.9 ps setup, all in
+the writeback arbiter, and meets hold at SS and FF there (slice-route-6). Its
+detailed route ends at 32 M6 shorts on seven request and response nets over
+banks 1 and 2, where those nets need a horizontal step over a bank that M6
+(now blocked for the top) and M8 (power) do not give; the pin and strap
+placement beside the middle channel is the next change. Its static drop passed
+on the previous route (VDD 1.96%, VSS 2.05% against 2.5%, slice-signoff-4),
+and its lvs check now finishes in 7 minutes at 10.3 GB (slice-signoff-5). No
+whole sign-off run of the top has been made on the current flow. Every miss
 stands in `signoff/pending` with its figure and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack | **missed**: -5.8 ps on 2 of 16,966 endpoints, extracted (+11.3 ps with the one-cut grid of bank-signoff-6) | bank-signoff-7, 4819966; bank-signoff-6, 583266e |
+| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.4 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-8, b35fd5f |
 | Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -110.3 ps extracted on the four-round route of the current flow, -65.2 ps at its global route; -44.1 ps at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
-| Hold, bank | no negative slack at SS and FF | met: +3.7 ps at FF, 927 hold buffers | bank-signoff-7, 4819966 |
+| Hold, bank | no negative slack at SS and FF | **missed**: -2.2 ps at FF on 1 of 16,966 endpoints (a scan link), 951 hold buffers; the ECO stage's repair reaches +8.1 ps before its route, which has not finished | bank-signoff-8, b35fd5f; bank-route-9 |
 | Hold, top | no negative slack at SS and FF | **missed**: -33.9 ps at FF extracted on the four-round route (request inputs and bank responses into the top's registers); +0.9 ps (SS) and -10.4 ps (FF) at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-7, 4819966 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
-| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.5% routed, with the clock tree and 927 hold buffers | bank-route-8, 4819966 |
+| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.5% routed, with the clock tree and 951 hold buffers | bank-route-9, b35fd5f |
 | Bank outline | fixed at RTL freeze | 136.080 x 90.180 um, 12,271.7 um2 (frozen) | bank-place-3, a6bda6b |
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
 | Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
@@ -65,8 +64,8 @@ stands in `signoff/pending` with its figure and run.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-8; slice-route-5 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
-| Static IR drop | 0.5% bank, 2.5% top | **missed** in the bank by 0.002%: VSS 0.502%, VDD within 0.5%; top met: VDD 1.96%, VSS 2.05% | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-7, 4819966; slice-signoff-4, 7e68cc8 |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
 | DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.S.3 47 markers in the sampled windows; top 18 M6 shorts with the bank straps over the north banks, lvs one short, no opens, deck not run on this route | bank-signoff-7, 4819966; slice-signoff-5, 7e68cc8 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
