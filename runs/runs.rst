@@ -68,6 +68,11 @@ bank-route-8        4819966   l2s_bank  det. route  +2.4     0.0       +3.7     
 bank-signoff-7      4819966   l2s_bank  sign-off    -5.8     -6.3      +3.7      0         136.1x90.2  VDD passes; VSS 0.502%, V1.S.3 47
 ci-dry-run-9        80aef84   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 24 min on two cores; slice survivor 96 only (record: ci-dry-run-4)
 slice-signoff-5     7e68cc8   l2s_slice sign-off    -110.3   -7,533    -33.9     425       575.4x256.5 lvs finishes (10.3 GB); 18 M6 shorts
+slice-route-6       a556492   l2s_slice det. route  -207.7   -1,373    -39.9     394       575.4x256.5 32 M6 shorts over banks 1 and 2
+bank-eco-1          1173970-  l2s_bank  ECO         +15.4    0.0       +8.1      n/a       136.1x90.2  extraction dropped router patches
+bank-route-9        b35fd5f   l2s_bank  det. route  +21.6    0.0       -2.2      0         136.1x90.2  clean in 12 rounds, 115 min
+bank-signoff-8      948fc46   l2s_bank  sign-off    +13.4    0.0       -2.2      0         136.1x90.2  drop 0.39/0.37%, DRC 0; hold open
+slice-eco-2         948fc46   l2s_slice ECO         -93.8    -481      +8.0      n/a       575.4x256.5 before its route; route unfinished
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

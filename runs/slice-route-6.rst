@@ -84,4 +84,9 @@ south pins on M7 tracks that no strap covers, and request and response nets
 kept off the strap columns beside the channel, so that no net needs a step
 over a bank.
 
-The ECO and final stages of this route are in slice-eco-2.
+Extracted in the ECO stage's first session (``flow/extract.tcl``), the route
+reads -207.7 ps setup at SS (TNS -1,373 ps) and -39.9 ps hold at FF (TNS
+-2,585 ps), against -74.9 and -1.2 ps at the global route. So the detailed
+route lost 133 ps of setup and 39 ps of hold at FF. The ECO's repair_design
+alone took setup back to -101.3 ps, which points at slews on the rerouted
+long nets. The ECO and final stages of this route are in slice-eco-2.
