@@ -48,9 +48,9 @@ stands in `signoff/pending` with its figure and run.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.4 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-8, b35fd5f |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -110.3 ps extracted on the four-round route of the current flow, -65.2 ps at its global route; -44.1 ps at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -207.7 ps extracted on the route, -93.8 ps after the ECO's repair before its route, -74.9 ps at global route, all in the writeback arbiter from the banks' `wbq_count` (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
 | Hold, bank | no negative slack at SS and FF | **missed**: -2.2 ps at FF on 1 of 16,966 endpoints (a scan link), 951 hold buffers; the ECO stage's repair reaches +8.1 ps before its route, which has not finished | bank-signoff-8, b35fd5f; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | **missed**: -33.9 ps at FF extracted on the four-round route (request inputs and bank responses into the top's registers); +0.9 ps (SS) and -10.4 ps (FF) at global route with the repair of 19afd90 in a test (estimates) | slice-route-5, 7e68cc8 |
+| Hold, top | no negative slack at SS and FF | **missed**: -39.9 ps at FF extracted on the route; +10.1 ps (SS) and +8.0 ps (FF) after the ECO's repair before its route, +0.8 and -1.2 ps at global route (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-7, 4819966 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
@@ -59,20 +59,20 @@ stands in `signoff/pending` with its figure and run.
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
 | Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
 | Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-place-5, 85c23c6 |
-| SLVT share | at most 35% of cells | bank 10.0%, top 6.0%, at placement | bank-route-7, 583266e; slice-route-5, 7e68cc8 |
-| Spine routing | no overflow (design review row 9) | none in the spine; 425 in the north pin band at global route | slice-route-5, 7e68cc8 |
-| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-8; slice-route-5 |
+| SLVT share | at most 35% of cells | bank 10.0%, top 6.3%, at placement | bank-route-7, 583266e; slice-route-6, a556492 |
+| Spine routing | no overflow (design review row 9) | none in the spine; 394 at global route, at the north pins beside the middle channel and along one M7 strap column | slice-route-6, a556492 |
+| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9; slice-route-6 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
 | Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
-| DRC and LVS | no class of error beyond a stock block's | **missed**: bank lvs passes, 0 router markers, 0 shorts, DRC V1.S.3 47 markers in the sampled windows; top 18 M6 shorts with the bank straps over the north banks, lvs one short, no opens, deck not run on this route | bank-signoff-7, 4819966; slice-signoff-5, 7e68cc8 |
+| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top **missed**: 32 M6 router shorts of seven port nets over banks 1 and 2, deck and lvs not run on this route | bank-signoff-8, b35fd5f; slice-route-6, a556492 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL on setup (-5.8 ps), with ir and drc open; top: no whole-run verdict yet; its lvs now runs in 7 minutes | bank-signoff-7, 4819966; slice-signoff-5, 7e68cc8 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL with hold open (-2.2 ps) and its ir and drc rows then removed; top: no whole-run verdict yet | bank-signoff-8, b35fd5f |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
@@ -88,7 +88,7 @@ typical-only view, and at the top on the bank's views, so they are estimates.
 | `make model` | The two Murphi models (outside CI, about 4 minutes) |
 | `make bank-place`, `make slice-place` | Each level through placement, into `build/` |
 | `make bank-gds bank-views`, `make slice-gds` | Each level through clock tree, routing and stream-out, and the bank's views for the top, one session a corner |
-| `make slice-eco` | The top's timing ECO on its routed database (slew, setup and hold repair, then the changed nets routed again), not yet in the chain to `slice-final` |
+| `make bank-eco`, `make slice-eco` | Each level's timing ECO on its routed database (setup and hold repair, then the changed nets routed again, with parasitics extracted in a session before it); the final stages read its database |
 | `make signoff` | Both levels from their sources to GDS, `signoff run` on each (bank, then top), then the scripts below, and only SIGNOFF PASS counts |
 | `make scan-shift`, `make reset-sim` | Scan shift through every chain, and the four-state reset simulation, on the final netlists |
 | `make flat-timing`, `make targets` | Flat timing across both levels from the sign-off runs' netlists and SPEF, and the layout, latency and clock targets |
