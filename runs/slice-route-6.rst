@@ -74,15 +74,18 @@ straps::
    srcs: net:VSS net:rsp1_rdata[66]
    bbox = (297.5250, 226.9440) - (300.1390, 226.9760) on Layer M6
 
-So the blockage moved the problem and did not remove it. These nets need a
-horizontal step over a bank, where the top has no horizontal layer left (M6 is
-the bank's, M8 is for power). One of the top's M7 straps stands at x = 292.6
-um, beside the channel, and the global route's overflow sat at the same place
-(343 horizontal entries at x 275 to 297 um, y 240 to 255 um). We have not yet
-traced each of the seven nets. The next change is in the floorplan: north and
-south pins on M7 tracks that no strap covers, and request and response nets
-kept off the strap columns beside the channel, so that no net needs a step
-over a bank.
+So the blockage moved the problem and did not remove it. The seven nets'
+pins are not beside the channel: ``pin_order.txt`` puts ``rsp0_rdata[56]``,
+``[60]``, ``[71]`` and ``req0_wdata[68]`` at x = 247.9 to 252.5 um and
+``rsp1_rdata[54]``, ``[66]`` and ``req1_wdata[67]`` at x = 320.8 to 326.5
+um. Their wires come down on M7 and then step 25 to 40 um sideways over the
+bank towards the channel, where the top has no horizontal layer left (M6 is
+the bank's, M8 is for power). The global route's overflow sat at the same
+place (343 horizontal entries at x 275 to 297 um, y 240 to 255 um, capacity 0
+on M6 there), so the global router already sent them that way. We have not
+yet read where these nets' spine registers were placed, which is the next
+step: a register far from its pin, or a crowded top edge of the spine near the
+centre, would explain the step.
 
 Extracted in the ECO stage's first session (``flow/extract.tcl``), the route
 reads -207.7 ps setup at SS (TNS -1,373 ps) and -39.9 ps hold at FF (TNS
