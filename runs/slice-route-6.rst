@@ -82,10 +82,23 @@ um. Their wires come down on M7 and then step 25 to 40 um sideways over the
 bank towards the channel, where the top has no horizontal layer left (M6 is
 the bank's, M8 is for power). The global route's overflow sat at the same
 place (343 horizontal entries at x 275 to 297 um, y 240 to 255 um, capacity 0
-on M6 there), so the global router already sent them that way. We have not
-yet read where these nets' spine registers were placed, which is the next
-step: a register far from its pin, or a crowded top edge of the spine near the
-centre, would explain the step.
+on M6 there), so the global router already sent them that way. Their port
+buffers sit right below their pins, at the spine's top edge (read from the
+global route's database)::
+
+   rsp0_rdata[56]: output27219/Y@252.2,160.4
+   req0_wdata[68]: input26604/A@249.9,160.1
+   rsp1_rdata[54]: output27482/Y@321.2,160.4
+   req1_wdata[67]: hold29783/A@325.5,159.6
+
+So each net only has to come straight down on M7 and drop into the spine
+below the bank's edge (y = 166.3 um), where every port net of the two ports
+drops within a few microns of one another. These seven found no room for
+their via stacks there and went sideways over the bank to the channel, where
+M1 to M6 are open. The next change is to spread the port buffers and
+registers over more of the spine's height below the pins, or to give the drop
+band more room, and to judge it at global route by the overflow at the
+spine's top edge.
 
 Extracted in the ECO stage's first session (``flow/extract.tcl``), the route
 reads -207.7 ps setup at SS (TNS -1,373 ps) and -39.9 ps hold at FF (TNS
