@@ -49,12 +49,34 @@ clean after twelve. Setup after the route is 19 ps better than in
 bank-route-8, and hold at FF is 6 ps worse.
 
 The ECO stage (``make bank-eco``) on this route was stopped after its
-router's third round, because two of its classes did not move: it met hold at
-FF (+8.1 ps before the route, 40 new or moved cells, 80 nets), but its router
-counted 982, then 853 violations, 671 of them M1 spacing in both rounds, with
-18 minutes a round. Which shapes those are was not read, since the router
-writes its report only at the end. bank-eco-1 has the earlier cause found in
-that stage. So that the rest of the chain could run on this route, its
-database was copied by hand to ``5_4_eco.odb`` and ``make bank-gds
-bank-views`` finished the bank from it (3 minutes). The sign-off run of that
-database is bank-signoff-8.
+router's third round the first time, because two of its classes did not move:
+it met hold at FF (+8.1 ps before the route, 40 new or moved cells, 80 nets),
+but its router counted 982, then 853 violations, 671 of them M1 spacing in
+both rounds, with 18 minutes a round. The route alone was finished and signed
+meanwhile (bank-signoff-8). A probe of the same stage, stopped after its first
+round (``-droute_end_iter 0``) so that the router wrote its report, showed
+what those markers were::
+
+   violation type: Metal Spacing
+     srcs: net:VDD net:clknet_0__28994_
+     bbox = (2.4120, 17.0190) - (2.4300, 17.0440) on Layer M1
+
+The 671 M1 markers and most of the 177 M2 ones lay on the pins of 430 gated
+clock nets, which carry the tree's double-spacing rules (541 nets have one).
+The route had routed them under those rules and left no marker, but read back
+into a new session the router judged their pin shapes against them. The ECO
+now takes the rules off every net before its route (the wires are kept), and
+the stage then ran clean:
+
+================================ ============= =============
+ECO stage on this route          SS setup      FF hold
+================================ ============= =============
+as routed (flow's extraction)    +21.6 ps      -2.2 ps
+after the repair                 +21.6 ps      +8.1 ps
+after the changed nets' route    +21.7 ps      +7.2 ps
+================================ ============= =============
+
+Its router's first round found 0 violations, and the stage took 811 s in all
+(extraction, repair, pin access and one round). ``make bank-gds bank-views``
+then finished the bank from the ECO's database in 17 minutes. Its sign-off run
+is bank-signoff-9.
