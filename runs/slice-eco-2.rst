@@ -33,17 +33,33 @@ same paths (slice-route-6 gives the path).
 Route of the changed nets
 -------------------------
 
-The router's rounds, 27 minutes each so far::
+The router ran the eleven rounds that ``SLICE_ECO_END_ITER=10`` allows, 27
+minutes for each of the first three and about 5 for the later ones::
 
-   19,271  2,308  1,852 ...
+   19,271  2,308  1,852  906  828  819  809  802  781  777  776
 
 After the second round, 488 of the markers were M2 shorts and 485 M6 shorts;
 the M6 ones lie over the banks, as in slice-route-6. There were 36 M1 and 222
 M2 spacing markers, the kind that the tree's non-default rules gave in the
-bank's ECO (bank-route-9), whose fix, taking the rules off before the route,
+bank's ECO (bank-route-9). Its fix, taking the rules off before the route,
 was added to ``flow/slice_eco.tcl`` after this run started and has not run at
 the top.
 
-Not finished: the stage was still routing when this session ended, so its
-routed timing, the final stage, the GDS and the top's sign-off checks of this
-route were not made.
+Extracted after that route, the stage's report gives::
+
+   routed again: SS: worst setup slack -319.6 ps, TNS -27980.0 ps; worst hold slack 9.6 ps
+   routed again: FF: worst setup slack -88.8 ps, TNS -397.3 ps; worst hold slack -11.4 ps
+   run time 5811 s
+
+So with 776 markers left the ECO made setup worse than the route it started
+from (-207.7 ps), with a setup miss at FF again, which points at the detours
+and shorts of the unfinished nets.
+
+The stage then failed at its very end. Its last reports were written at
+07:29:08, and openroad returned an error without flushing its log (which
+stops at the last extraction lines), so it went down on its way out. make
+then deleted ``5_3_eco.odb`` (``.DELETE_ON_ERROR``), and the final stage,
+the GDS and the top's sign-off checks could not run this session.
+
+Not done: the ECO's route did not finish, and its database is lost. The top's
+sign-off checks of the current flow were not made.
