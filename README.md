@@ -41,16 +41,19 @@ banks 1 and 2, where those nets need a horizontal step over a bank that M6
 (now blocked for the top) and M8 (power) do not give; the pin and strap
 placement beside the middle channel is the next change. Its static drop passed
 on the previous route (VDD 1.96%, VSS 2.05% against 2.5%, slice-signoff-4),
-and its lvs check now finishes in 7 minutes at 10.3 GB (slice-signoff-5). No
-whole sign-off run of the top has been made on the current flow. Every miss
+and its lvs check now finishes in 7 minutes at 10.3 GB (slice-signoff-5). Its
+ECO on that route met hold before its own route, but that route ended at 776
+markers after the eleven rounds allowed, and the stage then failed on its way
+out, so make deleted its database (slice-eco-2). No sign-off run of the top
+has been made on the current flow. Every miss
 stands in `signoff/pending` with its figure and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.4 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-8, b35fd5f |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -207.7 ps extracted on the route, -93.8 ps after the ECO's repair before its route, -74.9 ps at global route, all in the writeback arbiter from the banks' `wbq_count` (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -207.7 ps extracted on the route, -74.9 ps at its global route, all in the writeback arbiter from the banks' `wbq_count`; the ECO's repair reached -93.8 ps before its route, and -319.6 ps after a route that left 776 markers (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
 | Hold, bank | no negative slack at SS and FF | **missed**: -2.2 ps at FF on 1 of 16,966 endpoints (a scan link), 951 hold buffers; the ECO stage's repair reaches +8.1 ps before its route, which has not finished | bank-signoff-8, b35fd5f; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | **missed**: -39.9 ps at FF extracted on the route; +10.1 ps (SS) and +8.0 ps (FF) after the ECO's repair before its route, +0.8 and -1.2 ps at global route (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
+| Hold, top | no negative slack at SS and FF | **missed**: -39.9 ps at FF extracted on the route; the ECO's repair reached +10.1 ps (SS) and +8.0 ps (FF) before its route, and -11.4 ps at FF after it (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-7, 4819966 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
