@@ -73,6 +73,7 @@ bank-eco-1          1173970-  l2s_bank  ECO         +15.4    0.0       +8.1     
 bank-route-9        b35fd5f   l2s_bank  det. route  +21.6    0.0       -2.2      0         136.1x90.2  clean in 12 rounds, 115 min
 bank-signoff-8      948fc46   l2s_bank  sign-off    +13.4    0.0       -2.2      0         136.1x90.2  drop 0.39/0.37%, DRC 0; hold open
 bank-signoff-9      d448abe   l2s_bank  sign-off    +13.2    0.0       +7.2      0         136.1x90.2  every item passes; slack row removed
+bank-signoff-10     b8b6712   l2s_bank  sign-off    +13.2    0.0       +7.2      0         136.1x90.2  SIGNOFF PASS
 slice-eco-2         948fc46   l2s_slice ECO         -319.6   -27,980   -11.4     n/a       575.4x256.5 776 markers after 11 rounds; DB lost
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
