@@ -12,7 +12,7 @@ route of bank-route-9 and the ECO with the tree rules off. 11 minutes::
 Item                      Figure
 ========================= ===================================================================
 setup, func SS            +13.2 ps, ``acc_sector[1]`` to ``wr_hold_reg/D``
-hold, func FF and shift FF +7.2 ps, ``data.lookup_wdata[200]`` into an SRAM input register
+hold, FF (func and shift) +7.2 ps, ``data.lookup_wdata[200]`` into an SRAM input register
 hold, func SS / TT        +21.6 / +12.6 ps
 static drop VDD / VSS     0.387% / 0.372% (0.5% share), at ``clkbuf_4_11_0_clk_core_regs``
 DRC                       258 rules, no judged marker in the 36 sampled windows of 140

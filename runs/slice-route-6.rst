@@ -21,17 +21,17 @@ What changed against slice-route-5:
 
 Synthesis to the end of the global route stage took 23 minutes.
 
-================================== ================ ================
-Figure (SS unless named)           slice-route-5    this run
-================================== ================ ================
-Placement WNS (ideal clock)        -102.6 ps        -175.0 ps (``starve_limit`` into banks 3 and 7)
-Clock stage WNS / hold SS / FF     -78.7 / -1.5 / -4.7 ps  -86.9 / +2.9 / -2.1 ps
-Hold buffers in the clock stage    820              970
-First global route WNS, hold FF    -61.7, -27.6 ps  -78.6, -34.4 ps
-After the setup step               -44.1 ps (test)  -74.9 ps (TNS -363 ps)
-After the hold step, SS / FF hold  +0.9 / -10.4 ps (test)  +0.8 / -1.2 ps
-Overflow after repair              425              394 (M6 172, M7 157, M4 36, M2 29)
-================================== ================ ================
+================================= ====================== ===============================================
+Figure (SS unless named)          slice-route-5          this run
+================================= ====================== ===============================================
+Placement WNS (ideal clock)       -102.6 ps              -175.0 ps (``starve_limit`` into banks 3 and 7)
+Clock stage WNS / hold SS / FF    -78.7 / -1.5 / -4.7 ps -86.9 / +2.9 / -2.1 ps
+Hold buffers in the clock stage   820                    970
+First global route WNS, hold FF   -61.7, -27.6 ps        -78.6, -34.4 ps
+After the setup step              -44.1 ps (test)        -74.9 ps (TNS -363 ps)
+After the hold step, SS / FF hold +0.9 / -10.4 ps (test) +0.8 / -1.2 ps
+Overflow after repair             425                    394 (M6 172, M7 157, M4 36, M2 29)
+================================= ====================== ===============================================
 
 The setup step took 162 s (469 cells new, resized or moved, 1,010 nets routed
 again) and the hold step 78 s (760 and 1,515). The hold step met hold at both
