@@ -20,44 +20,46 @@ pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 
 ## Status
 
-Neither level is signed off. The RTL is frozen (commit 7d82ab7), and since
-then only simulation checks inside the RTL changed.
+The bank is signed off and the top is not, so the slice as a whole is not
+signed off. The RTL is frozen (commit 7d82ab7), and since then only simulation
+checks inside the RTL changed.
 
-The bank of commit b35fd5f routes clean (twelve rounds, 115 minutes,
-bank-route-9). Its whole sign-off run (bank-signoff-8) passes 25 checks, among
-them setup (+13.4 ps), routing, lvs, DRC (no judged marker in the deck's
-sampled windows), static drop (0.387% on VDD and 0.372% on VSS against the
-0.5% share), clocks, electrical, gatesim, coverage and mutants. The one miss
-left is hold at FF by 2.2 ps on one scan link. The bank's ECO stage meets it
-before its route (+8.1 ps), but its router left 853 markers after three
-rounds, and we have not yet traced them, so that run finished on the route
-without the ECO (bank-route-9).
+The bank is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks
+passed, bank-signoff-10, on the flow of commit d448abe). It routes clean in
+twelve rounds and 115 minutes (bank-route-9), and its timing ECO on the routed
+database takes hold at FF from -2.2 to +7.2 ps in 14 minutes with a clean
+route of the changed nets. Setup is +13.2 ps, the static drop 0.387% on VDD
+and 0.372% on VSS against the 0.5% share, and the DRC deck finds no judged
+marker in its sampled windows. Figures on the SRAM paths rest on the macro's
+typical-only view and are estimates.
 
 The top has been built on the views of the bank of bank-route-8 (estimates).
 With its global-route repair in two sessions it reaches -74.9 ps setup, all in
 the writeback arbiter, and meets hold at SS and FF there (slice-route-6). Its
 detailed route ends at 32 M6 shorts on seven request and response nets over
-banks 1 and 2, where those nets need a horizontal step over a bank that M6
-(now blocked for the top) and M8 (power) do not give; the pin and strap
-placement beside the middle channel is the next change. Its static drop passed
+banks 1 and 2. Those nets leave the crowded band where every port net drops
+into the spine below its pin, and step sideways over a bank, where M6 is now
+blocked for the top and M8 carries power; more room in that band is the next
+change. Its static drop passed
 on the previous route (VDD 1.96%, VSS 2.05% against 2.5%, slice-signoff-4),
 and its lvs check now finishes in 7 minutes at 10.3 GB (slice-signoff-5). Its
 ECO on that route met hold before its own route, but that route ended at 776
 markers after the eleven rounds allowed, and the stage then failed on its way
 out, so make deleted its database (slice-eco-2). No sign-off run of the top
-has been made on the current flow. Every miss
-stands in `signoff/pending` with its figure and run.
+has been made on the current flow, and it has not yet been built on the
+signed bank's views. Every miss stands in `signoff/pending` with its figure
+and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.4 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-8, b35fd5f |
+| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-10, d448abe |
 | Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -207.7 ps extracted on the route, -74.9 ps at its global route, all in the writeback arbiter from the banks' `wbq_count`; the ECO's repair reached -93.8 ps before its route, and -319.6 ps after a route that left 776 markers (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
-| Hold, bank | no negative slack at SS and FF | **missed**: -2.2 ps at FF on 1 of 16,966 endpoints (a scan link), 951 hold buffers; the ECO stage's repair reaches +8.1 ps before its route, which has not finished | bank-signoff-8, b35fd5f; bank-route-9 |
+| Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-10, d448abe; bank-route-9 |
 | Hold, top | no negative slack at SS and FF | **missed**: -39.9 ps at FF extracted on the route; the ECO's repair reached +10.1 ps (SS) and +8.0 ps (FF) before its route, and -11.4 ps at FF after it (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
-| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-7, 4819966 |
+| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-10, d448abe |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
-| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.5% routed, with the clock tree and 951 hold buffers | bank-route-9, b35fd5f |
+| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.6% after the ECO, with the clock tree and 991 hold buffers | bank-signoff-10, d448abe |
 | Bank outline | fixed at RTL freeze | 136.080 x 90.180 um, 12,271.7 um2 (frozen) | bank-place-3, a6bda6b |
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
 | Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
@@ -67,15 +69,15 @@ stands in `signoff/pending` with its figure and run.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9; slice-route-6 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-8, b35fd5f; slice-signoff-4, 7e68cc8 |
-| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top **missed**: 32 M6 router shorts of seven port nets over banks 1 and 2, deck and lvs not run on this route | bank-signoff-8, b35fd5f; slice-route-6, a556492 |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
+| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top **missed**: 32 M6 router shorts of seven port nets over banks 1 and 2, deck and lvs not run on this route | bank-signoff-10, d448abe; slice-route-6, a556492 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL with hold open (-2.2 ps) and its ir and drc rows then removed; top: no whole-run verdict yet | bank-signoff-8, b35fd5f |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top: no whole-run verdict yet | bank-signoff-10, d448abe |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
