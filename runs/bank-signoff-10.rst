@@ -30,3 +30,16 @@ top's ``levels`` check reads it, together with the bank's build.
 The top has not yet been built on this bank's views (278.6, 208.0 and 167.9 ps
 mean register insertion at SS, TT and FF, 3.3, 2.6 and 2.4 ps later than
 bank-route-8's).
+
+Release bars
+------------
+
+``signoff run signoff/l2s_bank.toml -j 6 --release --out
+build/signoff_release_bank`` on the same build and commit took 10 minutes
+and gave the same verdict::
+
+   SIGNOFF PASS l2s_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the bank's own testbench (an ``[[extra_bench]]``) does not count
+for the mutant check, and the slice testbench alone catches 90.0% of the 30
+(at least 85%).
