@@ -77,7 +77,7 @@ and run.
 | Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top: no whole-run verdict yet | bank-signoff-10, d448abe |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top: no whole-run verdict yet | bank-signoff-10, d448abe |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
