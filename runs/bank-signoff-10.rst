@@ -42,4 +42,4 @@ and gave the same verdict::
 
 At a release the bank's own testbench (an ``[[extra_bench]]``) does not count
 for the mutant check, and the slice testbench alone catches 90.0% of the 30
-(at least 85%).
+(at least 85%), with mutants 0, 8 and 23 surviving, as bank-mutants-4 describes.
