@@ -62,16 +62,7 @@ flush $report
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_4_eco_congestion.rpt
 global_connect
 
-# Tree rules
-# The clock nets keep the wires that the route gave them under the tree's double-spacing rules.
-# Read back into a new session, the router judged the M1 and M2 pin shapes of some 430 of them
-# against those rules and counted 671 M1 and about 120 M2 spacing markers to the rails, which
-# the route had not (bank-route-9). Their wires are kept, so the rules are taken off first.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+clear_tree_rules
 
 set_thread_count $route_threads
 set blockages [concat [block_gate_pin_ends] [block_rail_cuts]]

@@ -90,3 +90,17 @@ proc reroute_changed {destroy_wires} {
   }
   return [list [dict size $moved] $rerouted]
 }
+
+# Tree rules
+# The clock nets keep the wires that the route gave them under the tree's double-spacing rules.
+# Read back into a new session, the router judged the M1 and M2 pin shapes of some 430 of them
+# against those rules and counted 671 M1 and about 120 M2 spacing markers to the rails, which
+# the route had not (bank-route-9). Their wires are kept, so the rules are taken off before an
+# ECO's route.
+proc clear_tree_rules {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}

@@ -66,15 +66,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out_dir
 global_connect
 write_db $out_dir/5_3_eco_placed.odb
 
-# Tree rules
-# The clock nets keep their routed wires, and the router judges their pin shapes against the
-# tree's double-spacing rules once read back into a new session (the bank's ECO counted 671 M1
-# spacing markers on gated clock nets), so the rules are taken off first.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+clear_tree_rules
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
