@@ -66,7 +66,7 @@ and run.
 | Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-place-5, 85c23c6 |
 | SLVT share | at most 35% of cells | bank 10.0%, top 6.3%, at placement | bank-route-7, 583266e; slice-route-6, a556492 |
 | Spine routing | no overflow (design review row 9) | none in the spine; 394 at global route, at the north pins beside the middle channel and along one M7 strap column | slice-route-6, a556492 |
-| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9; slice-route-6 |
+| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9, b35fd5f; slice-route-6, a556492 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
 | Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
