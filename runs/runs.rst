@@ -77,6 +77,7 @@ bank-signoff-10     b8b6712   l2s_bank  sign-off    +13.2    0.0       +7.2     
 slice-eco-2         948fc46   l2s_slice ECO         -319.6   -27,980   -11.4     n/a       575.4x256.5 776 markers after 11 rounds; DB lost
 ci-dry-run-10       533bb7f   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min on eight cores, clean clone
 ci-dry-run-11       33571d0   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
+ci-dry-run-12       2744897   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
