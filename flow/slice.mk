@@ -46,13 +46,13 @@ $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/1_synth.stamp
 	  yosys -q -l $(SLICE_DIR)/1_synth.log -c flow/slice_synth.tcl
 
 $(SLICE_DIR)/2_floorplan.stamp: $(SLICE_DIR)/1_synth.v SLICE_FORCE
-	@$(SLICE_STAMP) $@ flow/slice_floorplan.tcl $(SLICE_COMMON) $(SLICE_BANK_LEF) $(SLICE_BANK_LIB) $<
+	@$(SLICE_STAMP) $@ flow/slice_floorplan.tcl flow/slice_straps.tcl $(SLICE_COMMON) $(SLICE_BANK_LEF) $(SLICE_BANK_LIB) $<
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/2_floorplan.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/2_floorplan.log flow/slice_floorplan.tcl > /dev/null
 
 $(SLICE_DIR)/3_pdn.stamp: $(SLICE_DIR)/2_floorplan.odb SLICE_FORCE
-	@$(SLICE_STAMP) $@ flow/slice_pdn.tcl $(SLICE_COMMON) $<
+	@$(SLICE_STAMP) $@ flow/slice_pdn.tcl flow/slice_straps.tcl $(SLICE_COMMON) $<
 
 $(SLICE_DIR)/3_pdn.odb: $(SLICE_DIR)/3_pdn.stamp
 	$(SLICE_OPENROAD) -log $(SLICE_DIR)/3_pdn.log flow/slice_pdn.tcl > /dev/null
@@ -99,7 +99,8 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_2_route.log flow/slice_route.tcl > /dev/null
 
 # The timing ECO repairs slew, setup and hold on the route's extracted parasitics and routes the
-# changed nets again. SLICE_ECO_END_ITER stops its router early.
+# changed nets again. SLICE_ECO_END_ITER stops its router early. A failed session leaves its
+# database as 5_3_eco_failed.odb, since slice-eco-2's ended in openroad's exit after its route.
 SLICE_ECO_END_ITER ?=
 
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
@@ -110,7 +111,8 @@ $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
 	EXTRACT_DB=$(SLICE_DIR)/5_2_route.odb EXTRACT_SPEF=$(SLICE_DIR)/5_3_eco_route.spef \
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco_extract.log flow/extract.tcl > /dev/null
 	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
-	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null
+	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null \
+	  || { test ! -f $@ || mv -f $@ $(SLICE_DIR)/5_3_eco_failed.odb; exit 1; }
 	@cat $(SLICE_DIR)/5_3_eco_report.txt
 
 $(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_3_eco.odb SLICE_FORCE

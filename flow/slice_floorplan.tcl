@@ -99,7 +99,28 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # byte). Writeback and acknowledge pins lie on M7 on the south edge, centred in the same way
 # around the middle channel. Release, AHB-Lite, clocks, resets and scan enter the west end of
 # the spine on M4, from north to south in the order listed.
+#
+# An M7 pin under or beside one of the grid's M7 straps cannot leave straight down. The global
+# router sent such nets sideways over the bank in the die's top margin and then over the bank
+# on M6, where the router left its last shorts (slice-route-6). M7 pins therefore skip every
+# slot within 0.1 um of a strap.
 set centre [expr {$die_width / 2.0}]
+source flow/slice_straps.tcl
+set strap_clearance 0.1
+proc under_strap {x} {
+  global margin_x m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset strap_clearance
+  set phase [expr {fmod($x - $margin_x - $m7_strap_offset, $m7_strap_pitch)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $m7_strap_pitch}]
+  }
+  foreach start [list 0.0 [expr {$m7_strap_width + $m7_strap_spacing}] $m7_strap_pitch] {
+    if {$phase > $start - $strap_clearance - 0.016 && $phase < $start + $m7_strap_width + $strap_clearance + 0.016} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set order_file [open $out_dir/pin_order.txt w]
 puts $order_file "# edge layer position_um pin, north from the centre line outward, south west to east, west north to south"
 proc edge_pins {side layer start step names} {
@@ -109,6 +130,10 @@ proc edge_pins {side layer start step names} {
     set pitch [expr {$layer eq "M7" ? 0.064 : 0.048}]
     set offset [expr {$layer eq "M7" ? 0.016 : 0.012}]
     set snapped [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
+    while {$layer eq "M7" && [under_strap $snapped]} {
+      set position [expr {$position + $step}]
+      set snapped [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
+    }
     switch $side {
       north {set location [list $snapped [expr {$die_height - 0.1}]]; set size {0.032 0.2}}
       south {set location [list $snapped 0.1]; set size {0.032 0.2}}
@@ -154,7 +179,8 @@ for {set lane 0} {$lane < 32} {incr lane} {
   set writeback [concat $writeback [bus wb_data [expr {8 * $lane + 7}] [expr {8 * $lane}]]]
 }
 set south_step 0.384
-set south_start [expr {$centre - $south_step * ([llength $writeback] - 1) / 2.0}]
+set free_share [expr {1.0 - 2 * ($m7_strap_width + 2 * $strap_clearance) / $m7_strap_pitch}]
+set south_start [expr {$centre - $south_step * ([llength $writeback] - 1) / 2.0 / $free_share}]
 edge_pins south M7 $south_start $south_step $writeback
 
 set west [list rel_valid rel_ready rel_scope rel_done_valid rel_done_scope]

@@ -23,7 +23,9 @@ add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -of
 # that run set the top's worst drop (slice-signoff-2). M8 and M9, which carry nothing else, are
 # twice as dense, which halves that run. M7 stays as it was, because at twice the density its
 # straps closed so many M7 columns over the north banks that the port buses overflowed there.
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+source flow/slice_straps.tcl
+add_pdn_stripe -grid slice -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid slice -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid slice -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid slice -layers {M1 M2}
@@ -75,6 +77,40 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $M6 [$outline xMin] [expr {$pin_high + $margin}] [$outline xMax] [$outline yMax]
   }
 }
+
+# North and south pins clear of the M7 straps, as the floorplan placed them
+set dbu [$block getDbUnitsPerMicron]
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set clearance [expr {round(0.1 * $dbu)}]
+set blocked {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap low high
+        if {[$box xMax] > $low - $clearance && [$box xMin] < $high + $clearance} {
+          lappend blocked [$bterm getName]
+        }
+      }
+    }
+  }
+}
+if {[llength $straps] == 0 || [llength $blocked] > 0} {
+  error "[llength $straps] M7 straps, [llength $blocked] M7 pins within 0.1 um of one: [lrange $blocked 0 9]"
+}
+puts "M7 pins clear of [llength $straps] M7 straps"
 
 # M8 and M9 have no resistance in the platform, which stops the power analysis (PSM-0021).
 # They get the values of the kit's extraction rules.

@@ -43,6 +43,7 @@ module l2s_wb_arbiter (
   localparam int DEPTH = 4;
   localparam logic [8:0] LIMIT = 9'd256;
 
+  logic [23:0]      queue_count;
   logic [7:0]       sending;
   logic [2:0]       sending_bank;
   logic [2:0]       last_bank;
@@ -76,10 +77,21 @@ module l2s_wb_arbiter (
   logic [255:0] in_data;
   logic [1:0][299:0] side_entry;
 
+  // Queue counts
+  // The banks' counts are registered again here, so that the bank's output arc and the spine
+  // wire end at a register and the grant logic starts from one beside it (slice-route-6).
+  // The registered count then lacks the grants of the last two edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= wbq_count;
+    end
+  end
+
   // Grant
-  // A grant issued at the last edge has not reached the bank's count yet.
   for (genvar b = 0; b < 8; b++) begin : g_available
-    assign available[b] = wbq_count[3*b +: 3] > {2'b00, wbq_grant[b]};
+    assign available[b] = queue_count[3*b +: 3] > {2'b00, wbq_grant[b]} + {2'b00, sending[b]};
   end
 
   assign reserved = count + {2'b00, |wbq_grant} + {2'b00, |sending};
