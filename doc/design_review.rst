@@ -5,7 +5,7 @@ The architecture plan was reviewed before design work against the
 requirements alone. Concrete cases were worked through it cycle by cycle, its
 area, track, timing and power budgets were recomputed, and only faults that
 could be shown with a failing case were kept. Rows 1 to 10 are those
-findings, and rows a to f are later findings against the plan and its first
+findings, and rows a to i are later findings against the plan and its first
 fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
 
 .. list-table::
@@ -161,3 +161,17 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
        mapping, so one bus per port and one writeback bus cross the cut on
        each side of the centre.
      - top global route, ``runs/``, slice-place-4
+   * - i
+     - The routed top misses setup by about 100 ps from each bank's
+       ``wbq_count`` into the grant logic: the bank's output arc (536 ps
+       from its clock pin), about 200 ps of spine wire to the centre and 15
+       cells of grant logic in one cycle (slice-route-6).
+     - serious
+     - The arbiter registers the counts at the spine centre and subtracts
+       the grants of the last two edges. An independent review of the change
+       worked one bank draining alone, two banks in turn, counts rising with
+       grants in flight, the first edges after reset and a core reset in
+       mid-traffic, and found no over-grant, stranded entry or buffer
+       overflow. The cost is one edge in the split loop of one bank
+       (``wb_rate_one_bank`` 0.53 to 0.47).
+     - ``+test=wblink``, slice-route-7

@@ -175,8 +175,7 @@ from its DEF.
      - 600 ps
      - 315 ps
    * - ``wbq_count``
-     - no register: the arbiter's grant decision at the spine centre, in the
-       same cycle
+     - the arbiter's ``queue_count`` register at the spine centre
      - up to 260 um (310 um)
      - output delay
      - 150 ps

@@ -512,5 +512,8 @@ wires to the spine do not toggle while a bank is idle.
 
 ``wbq_grant`` sampled high at edge g makes the bank load its oldest unsent
 entry into the ``wbq_*`` registers, with ``wbq_valid`` high, and drop it from
-``wbq_count``, at the same edge g. The top never grants more entries than
-``wbq_count`` shows, less the grant that the bank has not yet counted.
+``wbq_count``, at the same edge g. The top sets ``wbq_grant`` for edge g only
+if ``wbq_count`` as loaded at edge g-3, less the grants that the bank samples
+at edges g-2 and g-1, is at least one. The count falls only by grants, so the
+top never grants more entries than ``wbq_count`` shows, less the grant that
+the bank has not yet counted.

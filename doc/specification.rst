@@ -276,20 +276,28 @@ Writeback link
 
 A plain valid and ready pair cannot span the spine with a register at each end
 (Design review, row 4), so the banks are drained by a pull link. The arbiter
-at the spine centre takes each bank's ``wbq_count`` straight from the bank's
-register, less a grant that it issued at the last edge and that the bank has
-not counted yet. It grants one entry a cycle, round robin, to a bank with
-entries not yet granted, and reserves a slot in its output buffer for each
-grant. The bank samples the grant at the next edge and loads the entry into
-its ``wbq_*`` registers at that edge, and the entry reaches the buffer through
-an AND-OR chain along each half of the spine one edge later. Each bank gates
-its entry with its own ``wbq_valid``, which is high exactly in the cycle after
-its grant, so the chain needs nothing from the centre.
+at the spine centre registers each bank's ``wbq_count`` once more beside it,
+so that the bank's output arc and the spine wire end at a register (Design
+review, row i). That registered count lacks the grants of the last two edges,
+one still in the grant register and one that the bank has taken but that the
+register does not show yet, and the arbiter subtracts both. It grants one
+entry a cycle, round robin, to a bank with entries not yet granted, and
+reserves a slot in its output buffer for each grant. The bank samples the
+grant at the next edge and loads the entry into its ``wbq_*`` registers at
+that edge, and the entry reaches the buffer through an AND-OR chain along each
+half of the spine one edge later. Each bank gates its entry with its own
+``wbq_valid``, which is high exactly in the cycle after its grant, so the
+chain needs nothing from the centre.
 
 Two grants are thus in flight (the grant register and the bank's ``wbq_*``
 registers) and one entry sits at the port. The grant does not count a pop of
 the same cycle, to keep ``wb_ready`` out of the grant loop, so the buffer has
-four entries and one bank alone drains at one entry a cycle. The arbiter
+four entries and one bank alone drains its queued entries at one a cycle. A
+new entry can be granted two edges after the bank counts it. A bank fed by a
+stream of splits cycles its four reserved entries around a loop of nine edges
+(count, grant, the bank's count, ``wr_hold``, issue, input, lookup, the queue
+write and the next count), so it drains at 4/9 of an entry a cycle in steady
+state (``wb_rate_one_bank`` reads 0.47 over 40 splits). The arbiter
 sends nothing while 256 writebacks are unacknowledged. Entries of one bank
 leave in creation order, so two writebacks of one sector reach memory in the
 order in which they were made, and memory must apply them in port order

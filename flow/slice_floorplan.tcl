@@ -109,7 +109,7 @@ source flow/slice_straps.tcl
 set strap_clearance 0.1
 proc under_strap {x} {
   global margin_x m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_offset strap_clearance
-  set phase [expr {fmod($x - $margin_x - $m7_strap_offset, $m7_strap_pitch)}]
+  set phase [expr {fmod($x - $margin_x - $m7_strap_offset + $m7_strap_width / 2, $m7_strap_pitch)}]
   if {$phase < 0} {
     set phase [expr {$phase + $m7_strap_pitch}]
   }

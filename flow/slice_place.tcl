@@ -56,6 +56,40 @@ if {[llength $gates] > 0} {
 # registers into blocks at 65%, and the router left most of its markers there (slice-route-1),
 # so the top spreads them to a lower density.
 set spine_density 0.40
+
+# Writeback arbiter
+# The arbiter registers the banks' queue counts beside its grant logic, but the placer drew those
+# registers and their compare gates towards the banks' pins, which put the spine wire back into
+# the grant path (-41 ps at placement, slice-route-7). Its control registers are held in a region
+# 24 um wide at the spine centre, and the logic between them follows.
+set arbiter_region [odb::dbRegion_create $block wb_arbiter]
+$arbiter_region setRegionType INCLUSIVE
+set rows [$block getRows]
+set centre_x [expr {[[$block getDieArea] xCenter]}]
+set half_width [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $arbiter_region [expr {$centre_x - $half_width}] \
+  [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]] \
+  [expr {$centre_x + $half_width}] [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+set arbiter_group [odb::dbGroup_create $arbiter_region wb_arbiter]
+set names {queue_count wbq_grant sending sending_bank last_bank count write_slot head_select valid_q outstanding}
+set found {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_wb_arbiter\.([a-z_]+)(\\\[[0-9]+\\\])?_reg$} [$inst getName] -> name] && $name in $names} {
+    $arbiter_group addInst $inst
+    dict incr found $name
+  }
+}
+set missing {}
+foreach name $names {
+  if {![dict exists $found $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "arbiter control registers not found: $missing"
+}
+puts "arbiter region: [llength [$arbiter_group getInsts]] registers"
+
 global_placement -timing_driven -routability_driven -density $spine_density -pad_left 1 -pad_right 1
 
 # Top scan chains
