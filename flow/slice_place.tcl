@@ -57,25 +57,21 @@ if {[llength $gates] > 0} {
 # so the top spreads them to a lower density.
 set spine_density 0.40
 
+global_placement -timing_driven -routability_driven -density $spine_density -pad_left 1 -pad_right 1
+
 # Writeback arbiter
 # The arbiter registers the banks' queue counts beside its grant logic, but the placer drew those
 # registers and their compare gates towards the banks' pins, which put the spine wire back into
-# the grant path (-41 ps at placement, slice-route-7). Its control registers are held in a region
-# 24 um wide at the spine centre, and the logic between them follows.
-set arbiter_region [odb::dbRegion_create $block wb_arbiter]
-$arbiter_region setRegionType INCLUSIVE
-set rows [$block getRows]
-set centre_x [expr {[[$block getDieArea] xCenter]}]
-set half_width [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
-odb::dbBox_create $arbiter_region [expr {$centre_x - $half_width}] \
-  [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]] \
-  [expr {$centre_x + $half_width}] [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
-set arbiter_group [odb::dbGroup_create $arbiter_region wb_arbiter]
+# the grant path (-41 ps at placement, slice-route-7). The arbiter's control registers are moved
+# to the spine centre after global placement, and the legalizer and the repair below take them
+# from there. A placement region for them made the placer diverge (GPL-0304), and so did placing
+# their fan-in cones again in incremental mode (GPL-0305).
 set names {queue_count wbq_grant sending sending_bank last_bank count write_slot head_select valid_q outstanding}
+set arbiter {}
 set found {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_wb_arbiter\.([a-z_]+)(\\\[[0-9]+\\\])?_reg$} [$inst getName] -> name] && $name in $names} {
-    $arbiter_group addInst $inst
+    lappend arbiter [list [lindex [$inst getLocation] 1] $inst]
     dict incr found $name
   }
 }
@@ -88,9 +84,23 @@ foreach name $names {
 if {[llength $missing] > 0} {
   error "arbiter control registers not found: $missing"
 }
-puts "arbiter region: [llength [$arbiter_group getInsts]] registers"
 
-global_placement -timing_driven -routability_driven -density $spine_density -pad_left 1 -pad_right 1
+set dbu [$block getDbUnitsPerMicron]
+set rows [$block getRows]
+set spine_low [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+set spine_high [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+set row_pitch [expr {round(0.27 * $dbu)}]
+set column_pitch [expr {round(1.5 * $dbu)}]
+set columns 8
+set first_row [expr {($spine_low + $spine_high) / 2 - 4 * $row_pitch}]
+set west [expr {[[$block getDieArea] xCenter] - $columns * $column_pitch / 2}]
+set slot 0
+foreach entry [lsort -integer -index 0 $arbiter] {
+  set inst [lindex $entry 1]
+  $inst setLocation [expr {$west + ($slot % $columns) * $column_pitch}] [expr {$first_row + ($slot / $columns) * $row_pitch}]
+  incr slot
+}
+puts "arbiter: [llength $arbiter] control registers placed at the spine centre"
 
 # Top scan chains
 # Chains 32 to 38 take the core registers and chain 39 the fabric registers. The spine's core

@@ -62,6 +62,12 @@ module l2s_wb_arbiter (
   logic [8:0]       outstanding;
   logic [8:0]       outstanding_next;
   logic             acknowledged;
+  logic [2:0]       count_kept;
+  logic [2:0]       count_popped;
+  logic [8:0]       outstanding_kept;
+  logic [8:0]       outstanding_popped;
+  logic             valid_kept;
+  logic             valid_popped;
 
   logic [3*DEPTH-1:0]   entry_bank;
   logic [8*DEPTH-1:0]   entry_sector;
@@ -168,7 +174,9 @@ module l2s_wb_arbiter (
   // Output buffer
   assign write = |sending;
   assign pop = wb_valid & wb_ready;
-  assign count_next = count + {2'b00, write} - {2'b00, pop};
+  assign count_kept = count + {2'b00, write};
+  assign count_popped = count_kept - 3'd1;
+  assign count_next = pop ? count_popped : count_kept;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic         load;
@@ -209,7 +217,14 @@ module l2s_wb_arbiter (
   // Unacknowledged writebacks
   // An acknowledge with nothing outstanding is left to the bank to report.
   assign acknowledged = |ack_valid;
-  assign outstanding_next = outstanding + {8'd0, pop} - {8'd0, acknowledged && outstanding != 9'd0};
+  assign outstanding_kept = outstanding - {8'd0, acknowledged && outstanding != 9'd0};
+  assign outstanding_popped = outstanding_kept + 9'd1;
+  assign outstanding_next = pop ? outstanding_popped : outstanding_kept;
+
+  // wb_ready comes from the south edge late in the cycle, so both outcomes of a pop are prepared
+  // and the pop selects between them last.
+  assign valid_kept = count_kept != 3'd0 && outstanding_kept != LIMIT;
+  assign valid_popped = count_popped != 3'd0 && outstanding_popped != LIMIT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,7 +241,7 @@ module l2s_wb_arbiter (
       if (pop) begin
         head_select <= {head_select[2:0], head_select[3]};
       end
-      valid_q <= count_next != 3'd0 && outstanding_next != LIMIT;
+      valid_q <= pop ? valid_popped : valid_kept;
       outstanding <= outstanding_next;
     end
   end
