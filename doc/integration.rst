@@ -16,15 +16,15 @@ Hand-off views
 ``make handoff`` writes the views of both levels, ``make bank-handoff`` and
 ``make slice-handoff`` those of one level. Each level gets a folder,
 ``build/handoff/l2s_bank/`` and ``build/handoff/l2s_slice/``, with the files
-below (LEVEL is the level's name). Chip integration needs only the slice's
-views, whose LEF and Liberty describe ``l2s_slice`` as a block for the chip.
-The bank's views are there because the slice's netlist, SPEF and flat timing
-refer to them.
+below (LEVEL is the name of the level). Chip integration needs only the
+slice views, whose LEF and Liberty describe ``l2s_slice`` as a block for the
+chip. The bank views are included because the slice netlist, SPEF and flat
+timing refer to them.
 
-The hand-off targets only copy files that the level's own targets write in
-its build folder, ``build/l2s_bank/`` or ``build/l2s_slice/``, and they make
+The hand-off targets only copy files that the targets of that level write in
+its build folder (``build/l2s_bank/`` or ``build/l2s_slice/``), and they make
 those targets first. The GDS comes from ``make bank-gds`` or ``make
-slice-gds``. Every other file comes from ``make bank-views`` or ``make
+slice-gds``. All other files come from ``make bank-views`` or ``make
 slice-views``, which run ``flow/abstract.tcl`` on the final database once for
 each corner and once more for the ``shift`` constraints, and write into the
 level's ``views/`` folder.
@@ -38,7 +38,7 @@ level's ``views/`` folder.
      - Contents
    * - ``LEVEL.gds``
      - ``make bank-gds``, ``make slice-gds`` as ``6_final.gds``
-     - the layout, and in the slice's the banks merged in
+     - the layout, with the banks merged in for the slice
    * - ``LEVEL.lef``
      - the views target, SS session
      - outline, signal and supply pins, routing blockages
@@ -46,19 +46,19 @@ level's ``views/`` folder.
      - the views target, one session a corner
      - timing models of the ports, written from a copy of the SDC without
        its ``set_driving_cell`` line, because the model would otherwise
-       count the clock port's driving cell into every arc
+       count the driving cell of the clock port into each arc
    * - ``LEVEL.v``
      - the views target, SS session
-     - netlist without fillers and taps, in the slice's with the banks as
-       instances
+     - netlist without fillers and taps (for the slice, with the banks as
+       instances)
    * - ``LEVEL_physical.v``
      - the views target, SS session
-     - netlist with every cell and the supply pins, for LVS
+     - netlist with all cells and the supply pins, for LVS
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the views target, one session a corner
-     - extracted parasitics at each corner (ASAP7 has one set of extraction
-       rules, so the three hold the same parasitics, as the bank's views of
-       bank-route-2 do)
+     - extracted parasitics at each corner (because ASAP7 has one set of
+       extraction rules, the three hold the same parasitics, as in the bank
+       views of bank-route-2)
    * - ``LEVEL_func.sdc``
      - the views target, SS session
      - the constraints of the ``func`` mode
@@ -72,10 +72,10 @@ register clock arrival of ``clk_core`` at its corner (see Clocks). The
 hand-off targets do not copy them. No run in ``runs/`` has made the hand-off
 folders or the slice's views yet.
 
-The SRAM macros (``fakeregfile_128x64``) are empty in the GDS, as the kit
-ships them, and the stream-out allows that for them alone. Paths through the
-macros rest on the kit's typical-only SRAM model, so the Liberty views are
-estimates on those paths.
+The SRAM macros (``fakeregfile_128x64``) are empty in the GDS, as the PDK
+ships them, and the stream-out allows empty cells for them alone. Paths
+through the macros rely on the typical-only SRAM model of the PDK, and the
+Liberty views are therefore estimates on those paths.
 
 Pins
 ----
@@ -95,16 +95,16 @@ west         at the end of the spine, release, core clock,    M4     179
              AHB-Lite, from north to south
 ============ ================================================ ====== ========
 
-The positions of every pin of both levels are in the Pin order tables, which
+The positions of all pins of both levels are in the Pin order tables, which
 ``make pin-tables`` writes, and in the LEF. The north and south pins reach
 the spine over a bank row, which leaves only M7 free for them.
 
 Port budgets of the slice
 -------------------------
 
-Every budget counts from the mean clock arrival at the slice's own registers
+All budgets count from the mean clock arrival at the registers of the slice
 (``at_mean_arrival`` in ``constraints/l2s_slice.sdc``), not from its clock
-pin. The minimum delay of every input and output is zero.
+pin. The minimum delay is zero on all inputs and outputs.
 
 ============================================== ============== ========= =========
 Ports                                          Clock          Outside   Inside
@@ -119,7 +119,7 @@ AHB-Lite                                       ``clk_fabric`` 1.25 ns   1.175 ns
 
 Inside is the period less the outside part and the setup uncertainty (28 ps
 on ``clk_core``, 75 ps on ``clk_fabric``). The scan ports get a fifth of
-their clock's period, 2 ns in ``shift``. Inputs are driven by a
+the clock period (2 ns in ``shift``). Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. ``rst_core_n`` and
 ``rst_fabric_n`` reach only their synchronizers at the west end and are
 bounded to 470 ps and 1.25 ns there, without a hold check.
@@ -127,16 +127,16 @@ bounded to 470 ps and 1.25 ns there, without a hold check.
 Bank port budgets
 -----------------
 
-The bank's port budgets follow from what the top does with each port. The
-table gives the figures of ``constraints/l2s_bank.sdc``, which equal those of
-``signoff/l2s_bank.toml``, counted from the mean clock arrival at the bank's
+The port budgets of the bank follow from what the top does with each port.
+The table gives the figures of ``constraints/l2s_bank.sdc``, which equal those
+of ``signoff/l2s_bank.toml``, counted from the mean clock arrival at the bank
 registers. Inside is the period (943.4 ps) less the outside part and the
-28 ps setup uncertainty. Every minimum delay is zero. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The wire is the figure of the
-Specification (for ``hold`` and ``wr_hold``, of the constraints), and in
-brackets the longest distance, along x and y, between a bank pin and the top
-register on its path in the placed top of slice-route-2, read for these notes
-from its DEF.
+28 ps setup uncertainty. All minimum delays are zero. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The Wire column gives the figure
+of the Specification (for ``hold`` and ``wr_hold``, that of the constraints)
+and, in brackets, the longest distance along x and y between a bank pin and
+the top register on its path in the placed top of slice-route-2, as read from
+its DEF.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +167,9 @@ from its DEF.
      - 150 ps
      - 765 ps
    * - ``hold``, ``wr_hold``
-     - no register: in the same cycle they gate the issue register's valid
-       bit beside the bank and the ingress pops, the top's issue decision,
-       at the spine centre
+     - no register. In the same cycle they gate the valid bit of the issue
+       register beside the bank and the ingress pops, the top's issue
+       decision, at the spine centre
      - about 200 ps
      - output delay
      - 600 ps
@@ -220,27 +220,27 @@ The rows of ``acc_*``, ``rst_n`` and ``rd_*`` agree with the Specification
 ``hold``, ``wr_hold`` and the other outputs that cross the spine 765 ps
 outside (150 ps inside, each driven straight from a register at the pin),
 and the inputs from the spine 400 ps. The constraints give ``hold`` and
-``wr_hold`` 600 ps and the rest the 150 ps of a register beside the bank,
-and their comment says that the top registers every bank signal beside the
-bank, which holds for ``acc_*``, ``rst_n`` and ``rd_*`` only. The bank is
-built and signed to the constraints. In its SS view of bank-route-2 the
+``wr_hold`` 600 ps and the rest the 150 ps of a register beside the bank.
+Their comment says that the top registers all bank signals beside the bank,
+which holds only for ``acc_*``, ``rst_n`` and ``rd_*``. The bank is built and
+signed off against the constraints. In its SS view of bank-route-2 the
 outputs that cross the spine leave the clock pin 400 to 580 ps after the edge
-at 4 fF, of which the bank's own tree takes about 230 ps (the registers'
-mean at SS, Clocks), so they use more than the 150 ps inside that the
-Specification leaves them. The top
-is timed with the bank's views, and flat timing with the bank's netlist, so
-both time these paths as built. The disagreement is open.
+at 4 fF, of which the bank clock tree takes about 230 ps (the register mean
+at SS, see Clocks). These outputs therefore use more than the 150 ps inside
+that the Specification leaves them. The top is timed with the bank views and
+flat timing with the bank netlist, and both time these paths as built. The
+disagreement is not yet resolved.
 
 Clocks
 ------
 
 ``clk_core`` runs at 1.06 GHz (943.4 ps) and ``clk_fabric`` at 400 MHz
-(2.5 ns). The two are asynchronous, and every crossing between them inside the
-slice is synchronized. In scan shift both run at 100 MHz (10 ns). Both enter
-at the west edge. Since the port budgets count from the mean arrival at the
-slice's registers, the chip's clock tree must balance the neighbours'
-registers against the slice's registers, that is against its clock pin plus
-the insertion below.
+(2.5 ns). The two are asynchronous, and all crossings between them inside
+the slice are synchronized. In scan shift both run at 100 MHz (10 ns). Both
+enter at the west edge. Because the port budgets count from the mean arrival
+at the slice registers, the chip clock tree must balance the registers of
+neighbouring blocks against those of the slice, that is, against its clock
+pin plus the insertion below.
 
 The insertion delays below come from the clock reports on the routed bank of
 bank-route-2 and the routed top of slice-route-2, as ``make targets`` read
@@ -261,28 +261,28 @@ slice ``clk_fabric``            67 registers    no figure                no figu
 =============================== =============== ======================== ========================
 
 The clock report leaves the 67 registers on ``clk_fabric`` out, and no other
-report gives their insertion. Through a bank pin the bank's registers are
-reached at 362.6 ps at SS (131.9 + 230.7), 47.1 ps ahead of the top's mean,
-against the 30 ps that the targets allow (pending row ``clock_balance``), and
-25.2 ps ahead at FF. The bank's Liberty views of bank-route-2 give its clock
+report gives their insertion. Through a bank pin the bank registers are
+reached at 362.6 ps at SS (131.9 + 230.7), which is 47.1 ps ahead of the top
+mean, while the targets allow 30 ps (pending row ``clock_balance``). At FF
+they are 25.2 ps ahead. The bank Liberty views of bank-route-2 give its clock
 pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise) of 182.6 and
 308.2 ps at SS, 135.3 and 227.5 ps at TT and 108.5 and 183.8 ps at FF, with
 derates.
 
 The views step of each level also writes the mean register arrival of
 ``clk_core`` at each corner beside the Liberty models, in
-``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The top's
-clock stage reads the SS file and balances its own registers against the
-banks' clock pins plus that figure (Specification, Clocking). The views of
+``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The clock
+stage of the top reads the SS file and balances the top registers against the
+bank clock pins plus that figure (Specification, Clocking). The views of
 the routed bank of bank-route-7 give 274.8 ps at SS, 204.9 ps at TT and
 165.0 ps at FF.
 
-Since the slice's own views have not been written, the insertion that the
-slice gives the chip has no figure. ``make slice-views`` writes it in the
-same two forms, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``l2s_slice_<corner>.lib`` and as the mean register arrival in
-``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. The arrival files
-and the clock report cover ``clk_core`` only.
+The slice views have not been written yet, and there is no figure for the
+insertion that the slice presents to the chip. ``make slice-views`` writes it
+in the same two forms, as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``l2s_slice_<corner>.lib`` and as the mean register
+arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. The arrival
+files and the clock report cover ``clk_core`` only.
 
 Resets
 ------
@@ -297,13 +297,13 @@ Reset                        Effect
 ``rst_core_n`` alone         The core side is in reset from two to four ``clk_core``
                              edges after the fall until the same delay after the rise.
                              Dirty flags, tags, counters, queues, epochs and core
-                             registers are cleared, the SRAM data is not. Dirty data and
-                             unsent writebacks are lost. ``req{p}_ready``, ``rel_ready``,
-                             ``wb_valid``, ``rsp{p}_valid`` and ``rel_done_valid`` stay
-                             low. ``req{p}_ready`` and ``rel_ready`` rise at most eight
-                             edges after the rise, ``rel_ready`` one edge after
-                             ``req{p}_ready``. The AHB side keeps running and answers a
-                             core-register access with ERROR.
+                             registers are cleared, but the SRAM data is not. Dirty data
+                             and unsent writebacks are lost. ``req{p}_ready``,
+                             ``rel_ready``, ``wb_valid``, ``rsp{p}_valid`` and
+                             ``rel_done_valid`` stay low. ``req{p}_ready`` and
+                             ``rel_ready`` rise at most eight edges after the rise,
+                             ``rel_ready`` one edge after ``req{p}_ready``. The AHB side
+                             keeps running and answers a core-register access with ERROR.
 ``rst_fabric_n`` alone       Only the AHB-Lite side is cleared, and the core keeps
                              running with its registers. The fabric logic leaves reset
                              four ``clk_fabric`` edges after the rise (five when the
@@ -311,25 +311,26 @@ Reset                        Effect
                              the reset takes effect once or not at all, and the first
                              access after it waits until the cut handshake has ended.
 both, at power-up            Assert both together, hold them low for at least four cycles
-                             of their clocks, release them in either order.
+                             of their clocks, and release them in either order.
 ============================ ============================================================
 
 After a core reset, memory must drop every acknowledge still owed for a
-writeback sent before the reset. The epochs restart at 0, so a late
+writeback sent before the reset. Because the epochs restart at 0, a late
 acknowledge would count against a new writeback of the same bank, scope and
-epoch and could complete a release before its data has reached memory. One
-that finds nothing outstanding is ignored and sets the bank's bit in
-``ERROR``. Inside the slice each bank's synchronous ``rst_n`` is the top's
-reset registered once more beside the bank, so a bank enters and leaves reset
-one edge after the top. Interface, Resets gives the full behaviour.
+epoch and could complete a release before its data has reached memory. An
+acknowledge that finds nothing outstanding is ignored and sets the bit of the
+bank in ``ERROR``. Inside the slice, the synchronous ``rst_n`` of each bank is
+the top reset registered once more beside the bank. A bank therefore enters
+and leaves reset one edge after the top. The full behaviour is given in
+Interface, Resets.
 
 Scan
 ----
 
 The design is full scan, with one ``scan_en`` (high in shift, low in
 functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
-``scan_out[c]``, and every scan pin is on M4 at the west edge, chains 0 to
-38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (Pins). In
+``scan_out[c]``. All scan pins are on M4 at the west edge, with chains 0 to
+38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (see Pins). In
 ``shift`` both clocks run at 10 ns. The lengths are those of the final
 netlists of bank-route-2 and slice-route-2, which ``make scan-shift``
 shifted through at their lengths and polarities (final-checks-1).
@@ -345,8 +346,8 @@ Chains          Through                    Clock          Flops
 39              top fabric registers       ``clk_fabric`` 65
 =============== ========================== ============== =========================
 
-The reset synchronizers' four flops have an asynchronous clear and stay out
-of the chains, and no chain ends on the first stage of a synchronizer.
+The four flops of the reset synchronizers have an asynchronous clear and are
+left out of the chains, and no chain ends on the first stage of a synchronizer.
 
 Power
 -----
@@ -372,10 +373,10 @@ Power
 
 The block has one supply pair. The chip feeds it at M9, at the bump
 positions over the block. The static drop is limited to 3% of the supply per
-rail, flat from the M9 pins to the cells, shared as 0.5% inside each bank
-(3.5 mV, from its M6 pins) and 2.5% in the top grid (17.5 mV, from the M9
-pins down to the banks' M6 pins). Drop in the package and bumps, ahead of the
-mesh, is outside this share and belongs to the chip's own budget.
+rail, flat from the M9 pins to the cells. This is split into 0.5% inside each
+bank (3.5 mV, from its M6 pins) and 2.5% in the top grid (17.5 mV, from the
+M9 pins down to the M6 pins of the banks). Drop in the package and bumps,
+ahead of the mesh, is outside this split and belongs to the chip budget.
 
 ======================================= ===== ===== ==================================
 Level and grid                          VDD   VSS   Run
@@ -387,19 +388,21 @@ slice, on the bank of bank-route-2      3.70% 3.72% slice-signoff-2 (``--only``)
 ======================================= ===== ===== ==================================
 
 The current bank flow adds strap pairs in the pin channels, whose top rows
-set the bank's worst drop, and that grid has not yet been checked at
+set the worst drop of the bank. That grid has not yet been checked at
 sign-off.
 
-The top's worst points lie inside banks (``u_bank2`` and ``u_bank1``), and
-its run record reads most of the 3.7% as the old bank grid, so the top's
-check holds a drop that includes a bank's own share to the top's 2.5%
-(``ir_drop_pct`` of ``signoff/l2s_slice.limits.toml``), not to the 3% flat.
+The worst points of the top lie inside banks (``u_bank2`` and ``u_bank1``),
+and its run record attributes most of the 3.7% to the old bank grid. The top
+check therefore holds a drop that includes the bank share to the 2.5% of the
+top grid (``ir_drop_pct`` of ``signoff/l2s_slice.limits.toml``), not to the 3%
+flat.
 
 The Specification estimates the slice at 0.15 to 0.2 W with each macro at
 1.2 mW (86 mW for 72). The sign-off power check of bank-signoff-3 estimates
-one bank at 70.4 mW on the sustained workload, 63.3 mW of it the macros
-(7.0 mW a macro), on the typical-only SRAM view, so eight banks alone come to
-about 0.56 W. No power figure of the whole slice has been recorded.
+one bank at 70.4 mW on the sustained workload with the typical-only SRAM
+view, of which the macros take 63.3 mW (7.0 mW a macro). Eight banks alone
+therefore come to about 0.56 W. No power figure of the whole slice has been
+recorded.
 
 Rules for the surroundings
 --------------------------
@@ -413,7 +416,7 @@ The following must hold outside the slice.
   that it carried, and drops every acknowledge still owed for a writeback
   sent before a core reset.
 * At most 256 writebacks are unacknowledged at any time. The slice keeps to
-  this limit, so memory needs room for no more than 256.
+  this limit, and memory therefore needs room for no more than 256.
 * A fill's ``be`` covers only bytes that the tag pipeline holds invalid.
 * The tag pipeline evicts a dirty sector, and waits for the evict's response,
   before it reassigns the sector to another address.
@@ -425,7 +428,7 @@ Rebuilding each level
 ---------------------
 
 Make ``build`` a link to a folder outside the checkout first. Each stage is
-stamped on the content of its inputs, so make reruns only what changed.
+stamped on the content of its inputs, and make reruns only what changed.
 
 .. list-table::
    :header-rows: 1
@@ -443,22 +446,23 @@ stamped on the content of its inputs, so make reruns only what changed.
    * - ``make slice-gds``
      - The top on the bank's views, through the same stages, and its GDS
        with the bank merged in. Sessions run on ``SLICE_CORES`` with
-       ``SLICE_THREADS``, and their results repeat only at one thread count.
+       ``SLICE_THREADS``, and their results are repeatable only at the same
+       thread count.
    * - ``make slice-views``
      - The slice's views for the chip (``build/l2s_slice/views/``).
    * - ``make slice-handoff``
      - The slice's hand-off views.
    * - ``make handoff``
-     - Both levels' hand-off views.
+     - The hand-off views of both levels.
    * - ``make signoff``
      - Both levels from their sources, ``signoff run`` on each, then scan
        shift, reset simulation, flat timing and the targets.
 
-The top reads the bank's views, so a changed bank reruns the top from
-synthesis once its views are written again. The top's own targets make the
-bank's views only when they are missing, so after a change to the bank run
+The top reads the bank views, and a changed bank therefore reruns the top
+from synthesis once its views are written again. The top targets make the
+bank views only when they are missing. After a change to the bank, run
 ``make bank-gds bank-views`` before them. The final stage of the top reads
 the detailed route, not the timing ECO (``make slice-eco``), which is not yet
 in the chain. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the
-detailed router after a number of rounds, as the runs so far have done
+detailed router after a number of iterations, as the runs so far have done
 (README, Status).

@@ -9,8 +9,8 @@ seen at the ports and registers, and is the reference for the testbench.
 
 All ports other than the AHB-Lite port are on ``clk_core``. A transfer on a
 valid and ready pair happens at a rising edge of ``clk_core`` at which both are
-high. Outputs change only after a rising edge, so every figure below counts
-rising edges.
+high. Because outputs change only after a rising edge, the figures below
+count rising edges.
 
 Ports
 -----
@@ -32,9 +32,9 @@ Port                         Dir   Meaning
 ``req{p}_wdata[255:0]``      in    write data, byte i in bits 8i+7 to 8i
 ============================ ===== ================================================
 
-``req{p}_ready`` is a register. It is high whenever the port's two-entry
-ingress buffer has room and the core side is out of reset. The tag pipeline may
-drop ``req{p}_valid`` or change the request before it is taken.
+``req{p}_ready`` is a register. It is high whenever the two-entry ingress
+buffer of the port has room and the core side is out of reset. The tag pipeline
+may drop ``req{p}_valid`` or change the request before it is taken.
 
 Response ports (p = 0, 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,7 +63,7 @@ Port                       Dir   Meaning
 ``wb_sector[7:0]``         out   sector
 ``wb_scope``               out   scope of the tag written back
 ``wb_epoch[2:0]``          out   epoch of the tag written back
-``wb_mask[31:0]``          out   dirty bytes: memory writes exactly these
+``wb_mask[31:0]``          out   dirty bytes (memory writes these and no others)
 ``wb_data[255:0]``         out   sector data
 ``wb_ack_valid``           in    one writeback has reached memory
 ``wb_ack_bank[2:0]``       in    its bank
@@ -97,9 +97,9 @@ AHB-Lite port
 
 ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
 ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and
-``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` outputs, on
-``clk_fabric``, as in AMBA 3 AHB-Lite. Every access is taken as a 32-bit access
-to the word at ``haddr[11:2]``, and ``hsize`` is not checked.
+``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs. All are
+on ``clk_fabric`` and behave as in AMBA 3 AHB-Lite. Each access is taken as a
+32-bit access to the word at ``haddr[11:2]``, and ``hsize`` is not checked.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,16 +129,16 @@ dirty flag and a tag. The tag is the scope and 3-bit epoch of the writes that
 dirtied the sector. A sector is dirty when its flag is set, and then its mask
 says which bytes are newer than memory. A clean sector has no valid mask.
 
-Every write is stamped, when it is accepted, with the open epoch of its
-``scope``. We call the stamp's scope and epoch the write's tag.
+Each write is stamped on acceptance with the open epoch of its ``scope``. We
+call the scope and epoch of the stamp the tag of the write.
 
 ======= ========================================================================
 op      Outcome
 ======= ========================================================================
-read    Returns the sector's 32 bytes as they stand after every earlier access
+read    Returns the sector's 32 bytes as they stand after all earlier accesses
         to that bank, dirty or clean.
 write   Writes the bytes under ``be``. If the sector is dirty under another tag,
-        the write splits it first: the old bytes and old mask leave as a
+        the write splits it first. The old bytes and old mask leave as a
         writeback of the old tag, and the sector keeps only the new bytes
         (mask = ``be``) under the write's tag. Otherwise the mask becomes the
         old mask OR ``be`` and the tag becomes the write's. A write with ``be``
@@ -161,7 +161,7 @@ older than them.
 
 Data that a write or fill does not touch keeps its value. The data of a clean
 sector that has never been written since power-up is unknown. Dirty flags are
-cleared by a core reset, data is not.
+cleared by a core reset, but data is not.
 
 Writebacks
 ~~~~~~~~~~
@@ -198,14 +198,14 @@ scopes. A release of an epoch that no write used still waits for every older
 release.
 
 ``rel_ready`` is low while either scope has seven closed epochs not yet
-completed, so at most eight epochs of a scope are live (the open one
-included). It is also low during a core reset.
+completed, and at most eight epochs of a scope are therefore live (the open
+one included). It is also low during a core reset.
 
 Read latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read accepted at edge t, with no other request to its bank ahead of it, has
-``rsp{p}_valid`` high at edge t + 9. The latency is 9 cycles for every bank
+``rsp{p}_valid`` high at edge t + 9. The latency is 9 cycles for all banks
 and both ports.
 
 ================ ======================================================
@@ -224,11 +224,11 @@ edge t + 9.
 
 A bank takes one access per cycle, including back-to-back writes to one
 sector. Each port takes one request per cycle. Requests of the two ports to
-different banks never wait for each other, so the slice sustains two requests
-a cycle, 64 bytes a cycle or 67.8 GB/s at 1.06 GHz.
+different banks do not wait for each other, and the slice therefore sustains
+two requests a cycle (64 bytes a cycle, or 67.8 GB/s at 1.06 GHz).
 
-Requests to one bank issue in the order of acceptance, and of two accepted at
-one edge port 0 goes first. Each port issues its own requests in order, so a
+Requests to one bank issue in the order of acceptance. Of two accepted at the
+same edge, port 0 goes first. Each port issues its requests in order, and a
 waiting request also holds back the requests behind it on that port.
 Responses on a port therefore return in request order.
 
@@ -241,13 +241,13 @@ A request waits before issue, while the ingress buffer holds it, when:
 * it is a write or evict, and the bank's snapshot queue could not take a
   split.
 
-A write that does not split never waits for the snapshot queue while the
+A write that does not split does not wait for the snapshot queue while the
 queue has two or more free entries, whatever the number of writes in flight.
 A split waits only when the queue, less the entries reserved for likely
 splits already in flight, is full.
 
-Meetings on one resource
-------------------------
+Conflicts on one resource
+-------------------------
 
 ================================================== ==========================================
 Case                                               Outcome
@@ -267,15 +267,18 @@ Back-to-back writes to one sector                  Applied in order. Each sees t
 Write and release of its scope at one edge         The write belongs to the released epoch.
 Write one cycle after the release                  Released epoch (stamp lag).
 Write two or more cycles after the release         The new open epoch.
-Release while its scope's counts are at zero       Completes with no writeback once every
-                                                   older release has: 4 edges after it is
-                                                   taken when none is older, or at the edge
-                                                   after the older one completes (current
-                                                   RTL). Writes of its scope taken from r + 2
-                                                   on carry the new epoch and do not hold it.
-Writes of both scopes to one sector                The second splits the sector: the first
-                                                   scope's bytes leave under their own tag.
-Fill over dirty bytes                              Those bytes are kept, the rest filled.
+Release while its scope's counts are at zero       Completes with no writeback once all older
+                                                   releases have completed. This is 4 edges
+                                                   after it is taken when none is older, or
+                                                   at the edge after the older one completes
+                                                   (current RTL). Writes of its scope taken
+                                                   from r + 2 on carry the new epoch and do
+                                                   not hold it.
+Writes of both scopes to one sector                The second splits the sector, and the
+                                                   bytes of the first scope leave under their
+                                                   tag.
+Fill over dirty bytes                              Those bytes are kept and the rest are
+                                                   filled.
 Fill over bytes cleaned by a split or walker       The fill writes them. The tag pipeline must
                                                    not send such a fill.
 Walker and a write to the same sector              The walker never claims a sector that an
@@ -291,10 +294,10 @@ Walker and an evict of the same sector             Either comes first. The bytes
                                                    under their tag, in the walker's writeback
                                                    (counted in ``WALKS``) or the evict's
                                                    (``SPLITS``), and the evict returns them.
-Evict of a clean sector                            Only the response: no writeback.
+Evict of a clean sector                            Only the response, and no writeback.
 Acknowledge with nothing outstanding               Ignored. The bank's bit in ``ERROR`` is set.
-Acknowledge and a split of its tag at one edge     Both count, when both reach the bank's
-                                                   counts at one edge: the acknowledge
+Acknowledge and a split of its tag at one edge     Both count when both reach the counts of
+                                                   the bank at one edge. The acknowledge
                                                    retires a writeback already sent, and the
                                                    release of the tag waits for the
                                                    acknowledge of the new one.
@@ -360,20 +363,21 @@ their ``+test=`` argument, and in quotes the cases that a run prints by name.
 Registers
 ---------
 
-The registers sit on the AHB-Lite port at the addresses below. Every access
-to a core register crosses into the core clock domain and back, so it has
-four or five wait states (``ahb_hreadyout`` low), and up to seven when it
-closely follows another core-register access. ``ID`` lives in the fabric
-domain and answers with no wait state, and so do unmapped addresses, whose
-reads return zero and whose writes are ignored, both with an OKAY response.
-Writes to read-only registers are ignored, and only ``hwdata[7:0]`` reaches
-``CONTROL``. Event counters count one cycle after the event.
+The registers are mapped on the AHB-Lite port at the addresses below. Each
+access to a core register crosses into the core clock domain and back, and
+therefore has four or five wait states (``ahb_hreadyout`` low), or up to seven
+when it closely follows another core-register access. ``ID`` is in the fabric
+domain and answers with no wait state. Unmapped addresses also answer with no
+wait state and an OKAY response. Their reads return zero and their writes are
+ignored. Writes to read-only registers are ignored, and only ``hwdata[7:0]``
+reaches ``CONTROL``. Event counters count one cycle after the event.
 
 ======= ============= ====== ==============================================================
 Offset  Name          Access Fields
 ======= ============= ====== ==============================================================
 0x000   ``ID``        RO     0x4C325301
-0x004   ``CONTROL``   RW     [7:0] walker starvation limit in cycles, reset 32; 0 acts as 1
+0x004   ``CONTROL``   RW     [7:0] walker starvation limit in cycles, reset 32
+                             (0 acts as 1)
 0x008   ``EPOCH0``    RO     scope 0: [2:0] open epoch, [10:8] oldest live epoch,
                              [18:16] closed epochs not yet completed (0 to 7)
 0x00C   ``EPOCH1``    RO     scope 1, as ``EPOCH0``
@@ -394,9 +398,9 @@ completed, or the open epoch when there is none. Counters are 32 bits wide,
 wrap, and are cleared by a core reset. Core registers (all but ``ID``) are
 cleared by a core reset.
 
-The walker of a bank that waits for the SRAM read port for the starvation
-limit keeps the bank's access held until it has claimed its sector, so
-completion has a bound under any traffic.
+When the walker of a bank has waited for the SRAM read port for the
+starvation limit, it holds all access to the bank until it has claimed its
+sector. Completion is therefore bounded under any traffic.
 
 Resets
 ------
@@ -406,12 +410,12 @@ registers before it reaches the core logic, so that both of its edges are
 timed. The core side is in reset from two to four edges after
 ``rst_core_n`` falls until the same delay after it rises. While it is in
 reset, ``req{p}_ready``, ``rel_ready``, ``wb_valid``, ``rsp{p}_valid`` and
-``rel_done_valid`` are low, and every dirty flag, tag, counter, queue and
-epoch is cleared. Writebacks not yet sent are lost, and memory must drop the
+``rel_done_valid`` are low, and all dirty flags, tags, counters, queues and
+epochs are cleared. Writebacks not yet sent are lost, and memory must drop the
 acknowledges still owed for writebacks sent before the reset. The fabric side
 keeps running and answers a core-register access with ERROR. Because the
 fabric side sees the core reset through a synchronizer, one access that starts
-just after the core reset ends can still end with ERROR (see Meetings on one
+just after the core reset ends can still end with ERROR (see Conflicts on one
 resource).
 
 ``req{p}_ready`` rises at the edge at which the core side leaves reset, and
@@ -427,25 +431,27 @@ fabric logic is held in reset from just after the second rising edge of
 ``clk_fabric`` that follows the fall of ``rst_fabric_n``. An address phase
 sampled at the first such edge is still taken, and a write to a core register
 then stores the ``ahb_hwdata`` driven in its data phase, once or not at all.
-An address phase sampled at the second edge is dropped, because its data
-phase falls in reset. A master that is
-reset by the same signal drives IDLE, so this only matters for a master on
-another reset. A core-register access cut by a fabric reset takes effect once
-or not at all. After a fabric reset the first core-register access waits,
-with ``ahb_hreadyout`` low, until any handshake that the reset cut has ended
-on the core side, and is then served normally.
+An address phase sampled at the second edge is dropped, because its data phase
+falls in reset. A master that is reset by the same signal drives IDLE, and this
+case therefore matters only for a master on another reset. A core-register
+access cut by a fabric reset takes effect once or not at all. After a fabric
+reset the first core-register access waits, with ``ahb_hreadyout`` low, until
+any handshake that the reset cut has ended on the core side, and is then served
+normally.
 
-The slice testbench names these cases. ``+test=reset_core``: "core reset
-alone in mid-traffic" (``rst_fabric_n`` high throughout, writebacks
-outstanding), "request on each port and a release in the first cycle of ready
-after a core reset" (a read on port 0, a write on port 1 and a release, each
-taken in the first cycle of its ready), and "AHB access in the cycle a core
-reset ends" (``clk_fabric``). ``+test=reset_fabric``: "fabric reset alone in
-mid-traffic" (``rst_core_n`` high throughout, core requests taken while
-``rst_fabric_n`` is low and in the core cycles in which the fabric side leaves
-reset), and "AHB read of 000", "AHB write of 004" and "AHB read of 004 in the
-first fabric cycle after a fabric reset" (address phase at the fifth edge of
-``clk_fabric`` after ``rst_fabric_n`` rises).
+The slice testbench names these cases.
+
+* ``+test=reset_core`` runs "core reset alone in mid-traffic"
+  (``rst_fabric_n`` high throughout, writebacks outstanding), "request on each
+  port and a release in the first cycle of ready after a core reset" (a read
+  on port 0, a write on port 1 and a release, each taken in the first cycle of
+  its ready), and "AHB access in the cycle a core reset ends" (``clk_fabric``).
+* ``+test=reset_fabric`` runs "fabric reset alone in mid-traffic"
+  (``rst_core_n`` high throughout, core requests taken while ``rst_fabric_n``
+  is low and in the core cycles in which the fabric side leaves reset), and
+  "AHB read of 000", "AHB write of 004" and "AHB read of 004 in the first
+  fabric cycle after a fabric reset" (address phase at the fifth edge of
+  ``clk_fabric`` after ``rst_fabric_n`` rises).
 
 Bank partition boundary
 -----------------------
@@ -500,11 +506,11 @@ Port                     Dir   Meaning
 ======================== ===== ============================================================
 
 An access on ``acc_*`` sampled at edge t is in the bank's lookup register at
-edge t + 1, and a read or evict gives ``rd_valid`` at edge t + 3 (the bank's
-input register is loaded at t, so the bank adds four registers). ``hold`` and
-``wr_hold`` are bank registers. The top reads them in the cycle after they
-change and loads no access, or no write or evict, into the issue register at
-the end of that cycle.
+edge t + 1, and a read or evict gives ``rd_valid`` at edge t + 3 (the input
+register of the bank is loaded at t, and the bank therefore adds four
+registers). ``hold`` and ``wr_hold`` are bank registers. The top reads them in
+the cycle after they change and loads no access, or no write or evict, into the
+issue register at the end of that cycle.
 
 ``rd_port``, ``rd_id`` and ``rd_data`` are loaded only at an edge that sets
 ``rd_valid``, and hold their values between responses, so that the response
@@ -514,6 +520,6 @@ wires to the spine do not toggle while a bank is idle.
 entry into the ``wbq_*`` registers, with ``wbq_valid`` high, and drop it from
 ``wbq_count``, at the same edge g. The top sets ``wbq_grant`` for edge g only
 if ``wbq_count`` as loaded at edge g-3, less the grants that the bank samples
-at edges g-2 and g-1, is at least one. The count falls only by grants, so the
-top never grants more entries than ``wbq_count`` shows, less the grant that
+at edges g-2 and g-1, is at least one. Because the count falls only by grants,
+the top cannot grant more entries than ``wbq_count`` shows, less the grant that
 the bank has not yet counted.

@@ -21,10 +21,10 @@ memory applies them in that order and acknowledges them in any order. The
 idle report takes two register steps to reach the sequencer. The sequencer
 keeps the open epochs, the in-order queue of releases and the pending writes.
 
-Every step is one rule, and each lag (the stamp, the closed mask to the bank,
+Each step is one rule, and each lag (the stamp, the closed mask to the bank,
 the idle report and its wire, the acknowledge) is a rule that may fire at any
-later time. The model therefore covers every length of these lags, not only
-the built ones. A write stays pending from its acceptance until the
+later time. The model therefore covers all lengths of these lags, not only
+those of the built design. A write stays pending from its acceptance until the
 sequencer's sampled report includes its lookup.
 
 =============================== ===============================================
@@ -45,17 +45,17 @@ Unexpected messages             An acknowledge that finds its count at zero,
                                 are errors.
 Deadlock                        From every reachable state a state with no
                                 release outstanding can be reached (a rumur
-                                ``liveness`` property). Traffic is bounded, so
-                                this says that every release completes once
-                                traffic stops.
+                                ``liveness`` property). Because traffic is
+                                bounded, this means that every release
+                                completes once traffic stops.
 =============================== ===============================================
 
 The model has two scopes with three epochs each (two closed releases of one
 scope can be outstanding together), three requests, three releases, a
 two-entry ingress and a two-entry writeback link. It leaves out cycle timing,
 byte masks, reads and fills, the limit of 256 unacknowledged writebacks,
-resets, and the other seven banks. Every bank's report takes the same path, so
-one bank stands for eight.
+resets, and the other seven banks. The reports of all banks take the same
+path, and one bank therefore stands for eight.
 
 Bank pipeline
 -------------
@@ -64,7 +64,7 @@ Bank pipeline
 input, lookup and data stages, the walker's read beside the data stage, the
 dirty flags and tags, the data and mask SRAMs, the snapshot queue, the dirty
 and unacknowledged counts, the ``epoch_idle`` register, ``hold``, ``wr_hold``
-and the walker's wait count. The top's side is the issue decision under the
+and the walker's wait count. The top side is the issue decision under the
 holds it saw, releases, completions, and grants that take the oldest entry
 to memory.
 
@@ -83,7 +83,7 @@ the following choices.
   is the same timing without a register for the issue stage.
 * ``wr_hold`` rises as in Specification, Snapshot queue, and an access with
   the likely mark reads the SRAM. The walker claims in a lookup cycle without
-  an SRAM read, only when an entry is left after every reservation, and never
+  an SRAM read, only when an entry is left after all reservations, and not
   for a sector on the pins or in the input or lookup register.
 * The walker checks the live flag and tag of its candidate in the claim
   cycle, as the plan has it. The specification reads them a cycle earlier,
@@ -123,7 +123,7 @@ upper one. With both kinds to both sectors the model ran past five minutes.
 It leaves out reads (fills and evicts use the read port in the same way), the
 second scope (a tag of the other scope behaves like another epoch),
 acknowledge delay (memory acknowledges as it takes an entry, and the message
-model covers late acknowledges), the pull link's own timing, resets and scan.
+model covers late acknowledges), the timing of the pull link, resets and scan.
 A write may carry any epoch of its scope that has not completed, which covers
 the stamp lag and writes that waited in the ingress.
 
@@ -131,7 +131,7 @@ Results
 -------
 
 These are from one run of ``make model`` on four threads, which took 3.5
-minutes in all. The run times are rumur's own.
+minutes in all. The run times are those reported by rumur.
 
 ==================== ============ ============== ========= ======
 Model                States       Rules fired    Run time  Errors
@@ -154,15 +154,14 @@ with ``DEPTH`` 2 where the queue matters. Memory acknowledges each writeback
 30 cycles after taking it, so that an early completion shows.
 
 **1. A release completes inside its stamp lag** (``COMPLETE_AFTER_STAMP``
-false). A release of scope 0 whose epoch no write has used completes at once,
-and a write accepted one edge later is stamped with that epoch, so its bytes
-belong to a release that has already completed. The plan left this open. The
-specification closes it, since a release joins the in-order queue one edge
-after acceptance, when the writes of its stamp lag are counted. Replay:
-rel_valid for scope 0 taken at edge r with nothing dirty, then a write of
-scope 0 to bank 0, sector 0, ``be`` 0x1 taken at r + 1. The completion of
-(0, 0) must follow the acknowledge of the writeback (bank 0, sector 0, scope
-0, epoch 0).
+false). A release of scope 0 whose epoch no write has used completes at once. A
+write accepted one edge later is stamped with that epoch, and its bytes
+therefore belong to a release that has already completed. The plan left this
+open. The specification closes it, since a release joins the in-order queue one
+edge after acceptance, when the writes of its stamp lag are counted. Replay:
+rel_valid for scope 0 taken at edge r with nothing dirty, then a write of scope
+0 to bank 0, sector 0, ``be`` 0x1 taken at r + 1. The completion of (0, 0) must
+follow the acknowledge of the writeback (bank 0, sector 0, scope 0, epoch 0).
 
 **2. A release completes on a stale idle report** (``PENDING_UNTIL_REPORT``
 false). This is Design review, row 3, found again. A write of scope 0 is
@@ -174,7 +173,7 @@ follow the acknowledge of that sector's writeback.
 
 **3. A split takes the entry of the write on the pins** (``COUNT_PINS``
 false). The plan reserved entries only for likely splits in the input and
-lookup registers. The write on the pins is then counted by nobody, and
+lookup registers. The write on the pins is then not counted at all, and
 ``wr_hold`` rises a cycle late. Four back-to-back writes to one sector with
 alternating tags (the first to a clean sector, the next three splits) fill a
 queue of two and the last split finds it full. Replay with ``DEPTH`` 2 and
@@ -208,27 +207,28 @@ write of epoch 1 splits the sector. The walker has read the sector as dirty
 under epoch 0, claims it in the next cycle and decrements the dirty count of
 epoch 0 a second time. In the slice it would send the new bytes under the
 old tag and clear them. In the second, the walker claims a sector in two
-consecutive cycles and sends it twice. Replay:
-set the starvation limit to 255, write bank 0, sector 0, ``be`` 0x1 in scope
-0, release scope 0, keep bank 0 busy with reads of sector 2 from port 0 for
-20 cycles, then write bank 0, sector 0, ``be`` 0x2 in scope 1 on the next edge
-and leave bank 0 idle. Exactly one writeback of scope 0 (mask 0x1) may appear
-for sector 0, and the scope 1 bytes must stay dirty until a release of scope
-1. The smallest fix is to skip also the sector of the access in the data
-stage and the sector of the walker's own claim of the cycle before. With
-that (``WALKER_READ`` 2) the model passes, and the walker then needs up to 4
-cycles under ``hold`` instead of 3. The run took 208 s for 12,608,502
-states. The bank RTL takes the walker's decision in the cycle of the read,
-against the pins, the input and lookup registers and its own claim of that
-cycle, which at the claim are the input, lookup and data stages and the claim
-before. That is this fix, and the specification now says so.
+consecutive cycles and sends it twice. Replay: set the starvation limit to 255,
+write bank 0, sector 0, ``be`` 0x1 in scope 0, release scope 0, keep bank 0
+busy with reads of sector 2 from port 0 for 20 cycles, then write bank 0,
+sector 0, ``be`` 0x2 in scope 1 on the next edge and leave bank 0 idle. Exactly
+one writeback of scope 0 (mask 0x1) may appear for sector 0, and the scope 1
+bytes must stay dirty until a release of scope 1. The smallest fix is to also
+skip the sector of the access in the data stage and the sector that the walker
+claimed in the cycle before. With that (``WALKER_READ`` 2) the model passes,
+and the walker then needs up to 4 cycles under ``hold`` instead of 3. The run
+took 208 s for 12,608,502 states. The bank RTL makes the walker's decision in
+the cycle of the read, against the pins, the input and lookup registers and its
+claim of that cycle. At the claim these are the input, lookup and data stages
+and the claim before. This is the fix above, and the specification now
+describes it.
 
 Other results
 -------------
 
-With the live check the walker claims within 3 cycles of ``hold`` rising
-when an entry is free, and a bound of 2 fails. The testbench should measure
-this wait. With the walker allowed to claim the sector of the input register
+With the live check the walker claims within 3 cycles of ``hold`` rising when
+an entry is free, and a bound of 2 fails. The testbench should measure this
+wait. With the walker allowed to claim the sector of the input register
 (``WALKER_SKIPS_INPUT`` false) the bank model still passes (8,706,288 states,
-159 s), so that exclusion is a margin in the modelled pipeline. It is needed
-in the specification's pipeline, which reads the flags in the input stage.
+159 s), and that exclusion is therefore a margin in the modelled pipeline. It
+is needed in the specification's pipeline, which reads the flags in the input
+stage.
