@@ -78,6 +78,7 @@ slice-eco-2         948fc46   l2s_slice ECO         -319.6   -27,980   -11.4    
 ci-dry-run-10       533bb7f   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min on eight cores, clean clone
 ci-dry-run-11       33571d0   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
 ci-dry-run-12       2744897   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
+bank-eco-2          4753062   l2s_bank  ECO         +21.7    0.0       +7.2      n/a       136.1x90.2  same database as bank-route-9's
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
