@@ -21,8 +21,11 @@ pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 ## Status
 
 The bank is signed off and the top is not, so the slice as a whole is not
-signed off. The RTL is frozen (commit 7d82ab7), and since then only simulation
-checks inside the RTL changed.
+signed off. The RTL was frozen at commit 7d82ab7. Since then simulation
+checks changed, and the top's writeback arbiter changed twice for timing
+(25c476f, a register for the banks' queue counts, Design review row i;
+8b2a0ab, the same function with `wb_ready` selecting last, proven
+equivalent). The bank's RTL has not changed.
 
 The bank is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks
 passed, bank-signoff-10, on the flow of commit d448abe). It routes clean in
@@ -33,21 +36,17 @@ and 0.372% on VSS against the 0.5% share, and the DRC deck finds no judged
 marker in its sampled windows. Figures on the SRAM paths rest on the macro's
 typical-only view and are estimates.
 
-The top has been built on the views of the bank of bank-route-8 (estimates).
-With its global-route repair in two sessions it reaches -74.9 ps setup, all in
-the writeback arbiter, and meets hold at SS and FF there (slice-route-6). Its
-detailed route ends at 32 M6 shorts on seven request and response nets over
-banks 1 and 2. Those nets leave the crowded band where every port net drops
-into the spine below its pin, and step sideways over a bank, where M6 is now
-blocked for the top and M8 carries power; more room in that band is the next
-change. Its static drop passed
-on the previous route (VDD 1.96%, VSS 2.05% against 2.5%, slice-signoff-4),
-and its lvs check now finishes in 7 minutes at 10.3 GB (slice-signoff-5). Its
-ECO on that route met hold before its own route, but that route ended at 776
-markers after the eleven rounds allowed, and the stage then failed on its way
-out, so make deleted its database (slice-eco-2). No sign-off run of the top
-has been made on the current flow, and it has not yet been built on the
-signed bank's views. Every miss stands in `signoff/pending` with its figure
+The top is now built on the signed bank's views (slice-route-7, commit
+8b2a0ab, estimates). Two changes came from slice-route-6's reports. The
+writeback arbiter registers the banks' queue counts at the spine centre
+(Design review, row i), and the north and south pins avoid the M7 strap
+columns. Its global route has no overflow (394 before) and its repair reaches
+-22.7 ps setup on a scan output in `func` (-74.9 ps before), with hold met at
+SS and -0.4 ps at FF. Its detailed route and ECO are in progress in
+slice-route-7. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
+against 2.5%, slice-signoff-4), and its lvs check finishes in 7 minutes at
+10.3 GB (slice-signoff-5). No sign-off run of the top
+has been made on the current flow. Every miss stands in `signoff/pending` with its figure
 and run.
 
 | Target | Specification | Measured | Run, commit |
@@ -64,8 +63,8 @@ and run.
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
 | Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
 | Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-place-5, 85c23c6 |
-| SLVT share | at most 35% of cells | bank 10.0%, top 6.3%, at placement | bank-route-7, 583266e; slice-route-6, a556492 |
-| Spine routing | no overflow (design review row 9) | none in the spine; 394 at global route, at the north pins beside the middle channel and along one M7 strap column | slice-route-6, a556492 |
+| SLVT share | at most 35% of cells | bank 10.0%, top 6.0%, at placement | bank-route-7, 583266e; slice-route-7, 8b2a0ab |
+| Spine routing | no overflow (design review row 9) | none anywhere at global route (394 in slice-route-6, at pins beside M7 straps) | slice-route-7, 8b2a0ab |
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9, b35fd5f; slice-route-6, a556492 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
