@@ -25,7 +25,7 @@ signed off. The RTL was frozen at commit 7d82ab7. Since then simulation
 checks changed, and the top's writeback arbiter changed twice for timing
 (25c476f, a register for the banks' queue counts, Design review row i;
 8b2a0ab, the same function with `wb_ready` selecting last, proven
-equivalent). The bank's RTL has not changed.
+equivalent). The bank's logic has not changed.
 
 The bank is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks
 passed, bank-signoff-10, on the flow of commit d448abe). It routes clean in
