@@ -73,5 +73,12 @@ is among them.
 Detailed route
 --------------
 
-The detailed route started at 09:58 with eight threads. Its first round took
-25 minutes and left 27,288 markers (29,065 in slice-route-6).
+The router finished clean in seven rounds and 80 minutes (01:20:12 elapsed in
+the router), with eight threads, against 56 rounds, 128 minutes and 32 shorts
+in slice-route-6::
+
+   27,288  5,794  4,485  166  14  8  0
+
+So the pins beside the M7 straps were the cause of slice-route-6's shorts and
+of most of its long tail of rounds. The top's aim of two and a half hours of
+detailed routing is met.

@@ -42,8 +42,9 @@ writeback arbiter registers the banks' queue counts at the spine centre
 (Design review, row i), and the north and south pins avoid the M7 strap
 columns. Its global route has no overflow (394 before) and its repair reaches
 -22.7 ps setup on a scan output in `func` (-74.9 ps before), with hold met at
-SS and -0.4 ps at FF. Its detailed route and ECO are in progress in
-slice-route-7. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
+SS and -0.4 ps at FF. Its detailed route is clean in seven rounds and 80
+minutes (56 rounds, 128 minutes and 32 shorts before), and its ECO is in
+progress. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
 against 2.5%, slice-signoff-4), and its lvs check finishes in 7 minutes at
 10.3 GB (slice-signoff-5). No sign-off run of the top
 has been made on the current flow. Every miss stands in `signoff/pending` with its figure
