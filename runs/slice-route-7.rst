@@ -82,3 +82,29 @@ in slice-route-6::
 So the pins beside the M7 straps were the cause of slice-route-6's shorts and
 of most of its long tail of rounds. The top's aim of two and a half hours of
 detailed routing is met.
+
+ECO and final stage
+-------------------
+
+``make slice-gds SLICE_ECO_END_ITER=20 -o build/l2s_bank/6_final.gds`` on
+the clean route, with eight threads. From the stage's report::
+
+   routed: SS: worst setup slack -43.8 ps, TNS -123.9 ps; worst hold slack 0.8 ps
+   routed: FF: worst setup slack 160.2 ps; worst hold slack -20.2 ps, TNS -1381.4 ps
+   after repair_timing: SS: worst setup slack 3.2 ps, TNS 0.0 ps; worst hold slack 12.1 ps
+   after repair_timing: FF: worst setup slack 160.2 ps; worst hold slack 8.0 ps
+   cells new, resized or moved: 1496; nets routed again: 2978
+   routed again: SS: worst setup slack -34.0 ps, TNS -649.1 ps; worst hold slack 11.8 ps
+   routed again: FF: worst setup slack 161.0 ps; worst hold slack -3.3 ps, TNS -4.2 ps
+   run time 2806 s
+
+The route of the changed nets finished clean in eight rounds (11,887, 990,
+821, 71, 7, 6, 6, 0), and the stage ended without the exit failure of
+slice-eco-2. The route lost 37 ps of setup against the repair's estimate
+again, now on the issue registers (``acc_valid[5]_reg/D`` -34.0 ps,
+``acc_wdata[1350]_reg/D`` -31.8 ps). The final stage and the GDS ran after
+it, and the final report gives the same -34.0 ps and -3.3 ps at FF.
+
+Not done: no sign-off run of the top was made on this database, so its
+drop, DRC, lvs and the sign-off timing on it are not measured, and flat
+timing was not run. The routed top's picture was not drawn again.

@@ -43,8 +43,9 @@ writeback arbiter registers the banks' queue counts at the spine centre
 columns. Its global route has no overflow (394 before) and its repair reaches
 -22.7 ps setup on a scan output in `func` (-74.9 ps before), with hold met at
 SS and -0.4 ps at FF. Its detailed route is clean in seven rounds and 80
-minutes (56 rounds, 128 minutes and 32 shorts before), and its ECO is in
-progress. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
+minutes (56 rounds, 128 minutes and 32 shorts before). Its ECO routes the
+changed nets clean and ends at -34.0 ps setup at SS on the issue registers and
+-3.3 ps hold at FF. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
 against 2.5%, slice-signoff-4), and its lvs check finishes in 7 minutes at
 10.3 GB (slice-signoff-5). No sign-off run of the top
 has been made on the current flow. Every miss stands in `signoff/pending` with its figure
@@ -53,9 +54,9 @@ and run.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-10, d448abe |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -207.7 ps extracted on the route, -74.9 ps at its global route, all in the writeback arbiter from the banks' `wbq_count`; the ECO's repair reached -93.8 ps before its route, and -319.6 ps after a route that left 776 markers (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -34.0 ps after the ECO (TNS -649 ps, issue registers), flow's extraction, not sign-off's (estimates) | slice-route-7, 8b2a0ab |
 | Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-10, d448abe; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | **missed**: -39.9 ps at FF extracted on the route; the ECO's repair reached +10.1 ps (SS) and +8.0 ps (FF) before its route, and -11.4 ps at FF after it (estimates) | slice-route-6, a556492; slice-eco-2, 948fc46 |
+| Hold, top | no negative slack at SS and FF | **missed**: -3.3 ps at FF after the ECO (TNS -4.2 ps), +11.8 ps at SS, flow's extraction (estimates) | slice-route-7, 8b2a0ab |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-10, d448abe |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
@@ -71,7 +72,7 @@ and run.
 | Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
 | Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
-| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top **missed**: 32 M6 router shorts of seven port nets over banks 1 and 2, deck and lvs not run on this route | bank-signoff-10, d448abe; slice-route-6, a556492 |
+| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top: the router's own check is clean after the route and the ECO, but the deck and lvs have not run on that database | bank-signoff-10, d448abe; slice-route-7, 8b2a0ab |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
 | Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
