@@ -79,7 +79,7 @@ ci-dry-run-10       533bb7f   both      CI          n/a      n/a       n/a      
 ci-dry-run-11       33571d0   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
 ci-dry-run-12       2744897   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8 min, clean clone
 bank-eco-2          4753062   l2s_bank  ECO         +21.7    0.0       +7.2      n/a       136.1x90.2  same database as bank-route-9's
-slice-route-7       8b2a0ab   l2s_slice det. route  -22.7    -26.1     -0.4      0         575.4x256.5 clean in 7 rounds, 80 min (GR figures)
+slice-route-7       8b2a0ab   l2s_slice det. route  -43.8    -123.9    -20.2     0         575.4x256.5 clean in 7 rounds, 80 min; GR -22.7
 ci-dry-run-13       e2f5cd9   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 9 min on seven cores, clean clone
 slice-route-7       8b2a0ab   l2s_slice ECO         -34.0    -649.1    -3.3      n/a       575.4x256.5 ECO route clean in 8 rounds, 2,806 s
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================

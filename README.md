@@ -45,11 +45,11 @@ columns. Its global route has no overflow (394 before) and its repair reaches
 SS and -0.4 ps at FF. Its detailed route is clean in seven rounds and 80
 minutes (56 rounds, 128 minutes and 32 shorts before). Its ECO routes the
 changed nets clean and ends at -34.0 ps setup at SS on the issue registers and
--3.3 ps hold at FF. Its static drop passed on an older route (VDD 1.96%, VSS 2.05%
-against 2.5%, slice-signoff-4), and its lvs check finishes in 7 minutes at
-10.3 GB (slice-signoff-5). No sign-off run of the top
-has been made on the current flow. Every miss stands in `signoff/pending` with its figure
-and run.
+-3.3 ps hold at FF. Its static drop passed on an older route (VDD 1.96%,
+VSS 2.05% against 2.5%, slice-signoff-4), and its lvs check finishes in 7
+minutes at 10.3 GB (slice-signoff-5). No sign-off run of the top has been
+made on the current flow. Every miss stands in `signoff/pending` with its
+figure and run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
