@@ -1,6 +1,6 @@
 name,figure,value
 l2s_bank,bench_cycles,2107
-l2s_bank,bench_holds,742
+l2s_bank,bench_holds,739
 l2s_bank,bench_latency_bank0,9
 l2s_bank,bench_latency_bank1,9
 l2s_bank,bench_latency_bank2,9
@@ -11,28 +11,28 @@ l2s_bank,bench_latency_bank6,9
 l2s_bank,bench_latency_bank7,9
 l2s_bank,bench_latency_same_bank_port1,10
 l2s_bank,bench_split_queue_full_accepted,4
-l2s_bank,bench_split_stream_cycles_for_40,76
+l2s_bank,bench_split_stream_cycles_for_40,85
 l2s_bank,bench_split_wait_cycles,91
 l2s_bank,bench_starvation_release_cycles,62
 l2s_bank,bench_starvation_release_cycles_limit0,31
 l2s_bank,bench_starvation_release_cycles_limit4,31
 l2s_bank,bench_sustained_gbps,67.84
-l2s_bank,bench_walker_alone_release_cycles,281
-l2s_bank,bench_walker_drain_cycles_256,786
+l2s_bank,bench_walker_alone_release_cycles,282
+l2s_bank,bench_walker_drain_cycles_256,787
 l2s_bank,bench_walker_writeback_gap,3
 l2s_bank,bench_wb_burst_cycles_for_6,6
 l2s_bank,bench_wb_rate_eight_banks,0.91
-l2s_bank,bench_wb_rate_one_bank,0.53
+l2s_bank,bench_wb_rate_one_bank,0.47
 l2s_bank,bench_wb_unacked_peak,256
-l2s_bank,cell_area_um2,4674.26
+l2s_bank,cell_area_um2,4682.09
 l2s_bank,core_area_um2,11787.6
 l2s_bank,die_area_um2,12271.7
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,1
-l2s_bank,hold_slack_ns,-0.002207
+l2s_bank,hold_slack_ns,0.007218
 l2s_bank,period_ns,0.9434
-l2s_bank,power_mw,70.4583
-l2s_bank,setup_slack_ns,0.013439
+l2s_bank,power_mw,70.4738
+l2s_bank,setup_slack_ns,0.013231
 l2s_bank,synth_cells,31158
 l2s_bank,timed_endpoints,29810
-l2s_bank,wire_length_um,275445
+l2s_bank,wire_length_um,275716
