@@ -104,3 +104,41 @@ proc clear_tree_rules {} {
     }
   }
 }
+
+# Clock leaves
+# Sign-off limits the slew at the registers' clock pins at TT. The driver of any clock net whose
+# register clock pins read over limit_ps at the slow corner on the extracted wires is made one
+# size larger, pass by pass, up to the last of sizes. Returns the number of resizes.
+proc upsize_clock_leaves {limit_ps sizes} {
+  set resized 0
+  for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
+    set drivers [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit_ps} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+    set step 0
+    dict for {name cell} $drivers {
+      set index [lsearch -exact $sizes [get_property $cell ref_name]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        # The database's own swap: the resizer's replace_cell stopped here with EST-0104
+        # (inconsistent parasitics state) on the parasitics read from SPEF.
+        [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr step
+      }
+    }
+    if {$step == 0} {
+      break
+    }
+    incr resized $step
+  }
+  return $resized
+}

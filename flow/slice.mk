@@ -15,6 +15,9 @@ SLICE_OPENROAD = OUT_DIR=$(SLICE_DIR) BANK_LEF=$(SLICE_BANK_LEF) BANK_LIB=$(SLIC
 SLICE_STAMP = flow/stamp.sh
 SLICE_COMMON = flow/settings.tcl
 SLICE_PLACE_MODE ?= full
+# The timing ECO's rounds (1 or 2) and the database of the last, which the final stage reads
+SLICE_ECO_ROUNDS ?= 1
+SLICE_ECO_LAST := $(SLICE_DIR)/$(if $(filter 2,$(SLICE_ECO_ROUNDS)),5_4_eco,5_3_eco).odb
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-gds \
   slice-views slice-bank-views SLICE_FORCE
@@ -27,7 +30,7 @@ slice-place: $(SLICE_DIR)/4_place.odb
 slice-cts: $(SLICE_DIR)/5_cts.odb
 slice-grt: $(SLICE_DIR)/5_1_grt.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
-slice-eco: $(SLICE_DIR)/5_3_eco.odb
+slice-eco: $(SLICE_ECO_LAST)
 slice-final: $(SLICE_DIR)/6_final.odb
 slice-gds: $(SLICE_DIR)/6_final.gds
 
@@ -99,28 +102,36 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_2_route.log flow/slice_route.tcl > /dev/null
 
 # The timing ECO repairs slew, setup and hold on the route's extracted parasitics and routes the
-# changed nets again. SLICE_ECO_END_ITER stops its router early. A failed session leaves its
-# database as 5_3_eco_failed.odb, since slice-eco-2's ended in openroad's exit after its route.
-SLICE_ECO_END_ITER ?=
+# changed nets again, one round a session: the first on the route (5_3_eco), and with
+# SLICE_ECO_ROUNDS=2 a second on the first round's route (5_4_eco), where the first round's own
+# new nets are extracted and not estimated. The final stage reads the last round. The second
+# round has not yet been run, so one round is the default. SLICE_ECO_END_ITER stops each round's
+# router early; 20 rounds is a guard, since slice-route-7's first round routed clean in 8. A
+# failed session leaves its database as NAME_failed.odb, since slice-eco-2's ended in openroad's
+# exit after its route.
+SLICE_ECO_END_ITER ?= 20
 
 $(SLICE_DIR)/5_3_eco.stamp: $(SLICE_DIR)/5_2_route.odb SLICE_FORCE
+$(SLICE_DIR)/5_4_eco.stamp: $(SLICE_DIR)/5_3_eco.odb SLICE_FORCE
+$(SLICE_DIR)/5_3_eco.stamp $(SLICE_DIR)/5_4_eco.stamp:
 	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/extract.tcl flow/slice_eco.tcl flow/eco_procs.tcl constraints/l2s_slice.sdc \
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
-$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_3_eco.stamp
-	EXTRACT_DB=$(SLICE_DIR)/5_2_route.odb EXTRACT_SPEF=$(SLICE_DIR)/5_3_eco_route.spef \
-	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco_extract.log flow/extract.tcl > /dev/null
-	ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
-	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/5_3_eco.log flow/slice_eco.tcl > /dev/null \
-	  || { test ! -f $@ || mv -f $@ $(SLICE_DIR)/5_3_eco_failed.odb; exit 1; }
-	@cat $(SLICE_DIR)/5_3_eco_report.txt
+slice_eco_in = $(if $(filter 5_3_eco,$(1)),5_2_route,5_3_eco)
+$(SLICE_DIR)/5_3_eco.odb $(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.stamp
+	EXTRACT_DB=$(SLICE_DIR)/$(call slice_eco_in,$*).odb EXTRACT_SPEF=$(SLICE_DIR)/$*_route.spef \
+	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/$*_extract.log flow/extract.tcl > /dev/null
+	ECO_IN=$(call slice_eco_in,$*) ECO_NAME=$* ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
+	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/$*.log flow/slice_eco.tcl > /dev/null \
+	  || { test ! -f $@ || mv -f $@ $(SLICE_DIR)/$*_failed.odb; exit 1; }
+	@cat $(SLICE_DIR)/$*_report.txt
 
-$(SLICE_DIR)/6_final.stamp: $(SLICE_DIR)/5_3_eco.odb SLICE_FORCE
+$(SLICE_DIR)/6_final.stamp: $(SLICE_ECO_LAST) SLICE_FORCE
 	@$(SLICE_STAMP) $@ flow/slice_final.tcl constraints/l2s_slice.sdc $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) \
 	  $(SLICE_COMMON) $<
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_final.stamp
-	$(SLICE_OPENROAD) -log $(SLICE_DIR)/6_final.log flow/slice_final.tcl > /dev/null
+	FINAL_IN=$(SLICE_ECO_LAST) $(SLICE_OPENROAD) -log $(SLICE_DIR)/6_final.log flow/slice_final.tcl > /dev/null
 	@cat $(SLICE_DIR)/6_final_report.txt
 
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb scripts/stream_gds.py build/l2s_bank/6_final.gds

@@ -1,35 +1,64 @@
-# Slice timing ECO on the routed database
+# Slice timing ECO on the routed database, one round a session
+#
+# ECO_IN names the database that a round starts from and ECO_NAME the files that it writes: the
+# first round starts from the route (5_2_route into 5_3_eco) and the second from the first
+# (5_3_eco into 5_4_eco). The second round repairs what the first round's own new nets left, on
+# their extracted parasitics, since the first round judges them on estimates: in slice-route-7 a
+# slew buffer that the first round added drove 110 loads over low-layer wires and cost 73 ps
+# after the route.
 
 source flow/settings.tcl
 source flow/eco_procs.tcl
 set design l2s_slice
 set sdc_file constraints/l2s_slice.sdc
 set start_time [clock seconds]
+set eco_in $::env(ECO_IN)
+set eco_name $::env(ECO_NAME)
 
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/$eco_in.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# Parasitics
+# Parasitics and clock leaves
 # Nets that the repair changes are estimated from placement, and every other net keeps the
 # values that flow/extract.tcl wrote in a session before this one, since extraction drops the
 # router's patches, so the placement estimate goes first and the SPEF overwrites it.
+#
+# A leaf of the top's tree in slice-route-7 ran 135 um on M6 to four registers at 88 ps of slew
+# at SS and 68 ps at TT, against sign-off's 60 ps at TT. Slews at TT came out 0.74 to 0.77 times
+# those at SS, so leaf drivers are made larger until the registers' clock pins read 70 ps or less
+# at SS, which keeps TT near 54 ps. A driver changed by the database after the placement
+# estimate stopped the next timing query with EST-0104 (inconsistent parasitics state), so the
+# drivers are judged and changed on the SPEF alone, and the estimate and the SPEF follow. Their
+# nets are routed again like every changed net.
+#
+# The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
+# clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
+# slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
+# after its route than the estimate had given.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_wire_rc -signal -layers {M2 M3}
 foreach timing_corner {SS FF} {
-  read_spef -corner $timing_corner $out_dir/5_3_eco_route.spef
+  read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
 }
-set report [open $out_dir/5_3_eco_report.txt w]
+set report [open $out_dir/${eco_name}_report.txt w]
 foreach timing_corner {SS FF} {
   puts $report "routed: [slack_line $timing_corner]"
 }
 flush $report
-report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_electrical_before.txt
+record_design
+set clock_resized [upsize_clock_leaves 70 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+puts $report "clock leaf drivers made larger: $clock_resized"
+estimate_parasitics -placement
+foreach timing_corner {SS FF} {
+  read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
+}
 
 # Repair
 # The long spine nets kept weak drivers, since repair_design at global route did not finish, so
@@ -43,13 +72,28 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
-record_design
 repair_design -slew_margin 20 -cap_margin 10
 foreach timing_corner {SS FF} {
   puts $report "after repair_design: [slack_line $timing_corner]"
 }
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+# Hold buffers stay off the port nets. Those run straight over the banks on M7, and in
+# slice-route-7 the first round's hold buffers on request inputs, placed beside the ingress
+# registers, changed those nets; routed again, they left M7 and took detours of up to 2.4 times
+# their length on M2 to M5, with slews of up to 0.50 ns at SS. Behind the port's input buffer the
+# net is short.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 foreach timing_corner {SS FF} {
   puts $report "after repair_timing: [slack_line $timing_corner]"
 }
@@ -62,9 +106,9 @@ puts $report "cells new, resized or moved: $changed_cells; nets routed again: $c
 flush $report
 
 # Route
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${eco_name}_congestion.rpt
 global_connect
-write_db $out_dir/5_3_eco_placed.odb
+write_db $out_dir/${eco_name}_placed.odb
 
 clear_tree_rules
 
@@ -75,19 +119,19 @@ set end_iter {}
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
-detailed_route -output_drc $out_dir/5_3_eco_drc.rpt {*}$end_iter -verbose 1
-write_db $out_dir/5_3_eco.odb
+detailed_route -output_drc $out_dir/${eco_name}_drc.rpt {*}$end_iter -verbose 1
+write_db $out_dir/$eco_name.odb
 
 # Timing on the new route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco.spef
+write_spef $out_dir/$eco_name.spef
 foreach timing_corner {SS FF} {
-  read_spef -corner $timing_corner $out_dir/5_3_eco.spef
+  read_spef -corner $timing_corner $out_dir/$eco_name.spef
   puts $report "routed again: [slack_line $timing_corner]"
 }
 puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
 close $report
-report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_electrical.txt
-report_checks -path_delay max -group_path_count 10 -format end > $out_dir/5_3_eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_3_eco_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_electrical.txt
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/${eco_name}_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/${eco_name}_paths.txt

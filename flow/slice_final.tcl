@@ -6,7 +6,8 @@ set sdc_file constraints/l2s_slice.sdc
 set start_time [clock seconds]
 
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
-read_db $out_dir/5_3_eco.odb
+# FINAL_IN names the last round of the timing ECO
+read_db $::env(FINAL_IN)
 set block [ord::get_db_block]
 
 # Fill
