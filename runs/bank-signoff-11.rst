@@ -2,7 +2,8 @@ bank-signoff-11: the bank signed off again on main's RTL
 ========================================================
 
 ``signoff run signoff/l2s_bank.toml -j 3`` into ``build/signoff/l2s_bank`` on
-main at 401f046 (with the run table's new bank figures), on the same bank
+the working tree of f3245a8 (main at 401f046 with the run table's new bank
+figures), on the same bank
 build as bank-signoff-10: the route of bank-route-9 and its ECO. The top's
 levels check had failed in slice-signoff-6, because bank-signoff-10 came
 before the writeback arbiter's RTL change (``rtl/l2s_wb_arbiter.sv``, a top
