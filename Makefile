@@ -103,10 +103,15 @@ signoff:
 	signoff run signoff/l2s_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(SIGNOFF_OUT)/l2s_slice.log 2>&1; step "slice sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_slice.log; tail -1 $(SIGNOFF_OUT)/l2s_slice.log | grep -q '^SIGNOFF PASS' || failed="$$failed slice-signoff"; \
 	wait $$handoff_run || failed="$$failed handoff"; step "hand-off views"; \
-	for script in scan-shift reset-sim flat-timing targets; do \
+	for script in scan-shift reset-sim flat-timing clock-reports bench targets; do \
 	  $(MAKE) $$script || failed="$$failed $$script"; step $$script; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-.PHONY: help place pictures pin-tables handoff bank-handoff slice-handoff ci ci-bank-function ci-slice-function ci-flow signoff
+# The clock reports of both levels' final databases, which the targets read
+clock-reports:
+	$(MAKE) bank-clock-report CLOCK_LEVEL=l2s_bank
+	$(MAKE) bank-clock-report CLOCK_LEVEL=l2s_slice
+
+.PHONY: clock-reports help place pictures pin-tables handoff bank-handoff slice-handoff ci ci-bank-function ci-slice-function ci-flow signoff
