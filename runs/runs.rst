@@ -85,6 +85,7 @@ slice-route-7       8b2a0ab   l2s_slice ECO         -34.0    -649.1    -3.3     
 slice-signoff-6     401f046   l2s_slice sign-off    -34.0    -649.1    -5.1      0         575.4x256.5 lvs, routing, drc pass; clock slew at TT
 bank-signoff-11     f3245a8*  l2s_bank  sign-off    +13.2    0.0       +7.2      0         136.1x90.2  SIGNOFF PASS on main's RTL
 slice-eco-3         0fe2426*  l2s_slice ECO         +5.6     0.0       +1.5      n/a       575.4x256.5 clean in 6 rounds, 3,069 s; 55 hold buffers
+slice-signoff-7     0fe2426*  l2s_slice sign-off    +2.3     0.0       -0.9      0         575.4x256.5 first whole run: 26 pass; hold, slews, record
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
