@@ -86,6 +86,7 @@ slice-signoff-6     401f046   l2s_slice sign-off    -34.0    -649.1    -5.1     
 bank-signoff-11     f3245a8*  l2s_bank  sign-off    +13.2    0.0       +7.2      0         136.1x90.2  SIGNOFF PASS on main's RTL
 slice-eco-3         0fe2426*  l2s_slice ECO         +5.6     0.0       +1.5      n/a       575.4x256.5 clean in 6 rounds, 3,069 s; 55 hold buffers
 slice-signoff-7     0fe2426*  l2s_slice sign-off    +2.3     0.0       -0.9      0         575.4x256.5 first whole run: 26 pass; hold, slews, record
+ci-dry-run-14       ef04a87   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 10.7 min, clean clone, busy machine
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

@@ -59,3 +59,15 @@ Scripts on the same build
   without physical cells, SPEF, ``func`` and ``shift`` SDC) were written by
   the commands of ``make slice-views`` on the same database, 5 minutes on two
   threads.
+* ``make flat-timing`` on the netlists and SPEF of slice-signoff-7 and
+  bank-signoff-11 (25 minutes on a busy machine)::
+
+     func   SS  setup -28.4 ps (TNS -287.5 ps)  acc_sector[61]_reg/QN -> u_bank7/walker.wait_count[3]_reg/D
+     func   FF  hold  -5.7 ps (TNS -329.8 ps)   u_bank3/rd_data[184]_reg/QN -> u_response.capture_data[952]_reg/D
+     shift  SS  setup +173.5 ps, hold +8.7 ps;  shift FF hold -5.7 ps (the same path)
+
+  The top's own setup paths now pass. The worst setup path across the levels
+  runs from a top issue register into the bank's walker, on the access
+  registers' path to the walker's wait count that was the bank's worst in its
+  first routes. The hold miss is the one of
+  slice-signoff-6, 1.2 ps worse.

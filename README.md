@@ -12,11 +12,11 @@ and OpenROAD Tcl, one script per stage, driven by make.
 ![Routed slice](runs/l2s_slice_route.png)
 
 The picture is the routed top level with the banks' GDS merged in (run
-slice-route-5, commit 7e68cc8, on early bank views), drawn from its GDS by
-`scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs across
-the middle between the two rows of four banks, and the request, response and
-writeback buses cross the middle banks on M7 (teal) to the north and south
-pins. The routed bank alone is in `runs/l2s_bank_route.png`.
+slice-eco-3, commit 0fe2426, on the signed bank's views), drawn from its GDS
+by `scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs
+across the middle between the two rows of four banks, and the request,
+response and writeback buses cross the middle banks on M7 (teal) to the north
+and south pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 
 ## Status
 
@@ -27,59 +27,70 @@ checks changed, and the top's writeback arbiter changed twice for timing
 8b2a0ab, the same function with `wb_ready` selecting last, proven
 equivalent). The bank's logic has not changed.
 
-The bank is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks
-passed, bank-signoff-10, on the flow of commit d448abe). It routes clean in
-twelve rounds and 115 minutes (bank-route-9), and its timing ECO on the routed
-database takes hold at FF from -2.2 to +7.2 ps in 14 minutes with a clean
-route of the changed nets. Setup is +13.2 ps, the static drop 0.387% on VDD
-and 0.372% on VSS against the 0.5% share, and the DRC deck finds no judged
-marker in its sampled windows. Figures on the SRAM paths rest on the macro's
-typical-only view and are estimates.
+The bank is signed off: its whole sign-off run gives SIGNOFF PASS with 29
+checks passed (bank-signoff-11, on main's current RTL; bank-signoff-10
+before it). It routes clean in twelve rounds and 115 minutes (bank-route-9).
+Its timing ECO on the routed database takes hold at FF from -2.2 to +7.2 ps
+in 14 minutes, with a clean route of the changed nets. Setup is +13.2 ps.
+The static drop is 0.387% on VDD and 0.372% on VSS, against the 0.5% share.
+The DRC deck finds no judged marker in its sampled windows. Figures on the
+SRAM paths rest on the macro's typical-only view and are estimates.
 
-The top is now built on the signed bank's views (slice-route-7, commit
-8b2a0ab, estimates). Two changes came from slice-route-6's reports. The
-writeback arbiter registers the banks' queue counts at the spine centre
-(Design review, row i), and the north and south pins avoid the M7 strap
-columns. Its global route has no overflow (394 before) and its repair reaches
--22.7 ps setup on a scan output in `func` (-74.9 ps before), with hold met at
-SS and -0.4 ps at FF. Its detailed route is clean in seven rounds and 80
-minutes (56 rounds, 128 minutes and 32 shorts before). Its ECO routes the
-changed nets clean and ends at -34.0 ps setup at SS on the issue registers and
--3.3 ps hold at FF. Its static drop passed on an older route (VDD 1.96%,
-VSS 2.05% against 2.5%, slice-signoff-4), and its lvs check finishes in 7
-minutes at 10.3 GB (slice-signoff-5). No sign-off run of the top has been
-made on the current flow. Every miss stands in `signoff/pending` with its
-figure and run.
+The top has had its first whole sign-off run (slice-signoff-7, on the working
+tree of 0fe2426: slice-route-7's route with the ECO of slice-eco-3). It gives
+SIGNOFF FAIL with 26 checks passed. Passed: lvs, routing, the DRC deck (no
+judged marker), static drop (2.20% against 2.5%), setup at every corner
+(+2.3 ps at SS), port skew, function, coverage, mutants, gatesim, equivalence
+and the RTL match. Four checks fail:
+
+* hold: -0.9 ps at FF on two request inputs;
+* slew: up to 0.349 ns against 0.32 ns on five pins;
+* clock slew: 106.7 ps at TT against 60 ps on the four registers of one leaf,
+  whose net the ECO routed again onto M2;
+* record: `runs/signoff.csv` has no row for the top yet.
+
+The scan shift, reset and target scripts pass on the same build. The banks'
+registers lie 22.4 ps ahead of the top's mean at SS, against 30 ps. The ECO
+changes that took setup from -34.0 to +2.3 ps are in slice-eco-3: hold buffers
+kept off the port nets, and new nets estimated on M2 and M3. Flat timing
+across the levels still misses: -28.4 ps setup at SS into a bank's walker,
+and -5.7 ps hold at FF out of the banks' response registers. On those paths
+the bank's views give more slack than flat timing does. Every miss stands in
+`signoff/pending` with its figure and run. The top's figures rest on the
+bank's views and the SRAM's typical-only view, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-10, d448abe |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed**: -34.0 ps after the ECO (TNS -649 ps, issue registers), flow's extraction, not sign-off's (estimates) | slice-route-7, 8b2a0ab |
-| Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-10, d448abe; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | **missed**: -3.3 ps at FF after the ECO (TNS -4.2 ps), +11.8 ps at SS, flow's extraction (estimates) | slice-route-7, 8b2a0ab |
-| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-10, d448abe |
-| Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | bank-signoff-6 (bench), 583266e |
-| Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | bank-signoff-6 (bench), 583266e |
-| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.6% after the ECO, with the clock tree and 991 hold buffers | bank-signoff-10, d448abe |
+| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-11, f3245a8 |
+| Core clock at SS, top | 943.4 ps, no negative slack | met: +2.3 ps in sign-off timing (+118.6 ps at TT, +162.8 ps at FF) | slice-signoff-7, 0fe2426 |
+| Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-11, f3245a8; bank-route-9 |
+| Hold, top | no negative slack at SS and FF | **missed**: -0.9 ps at FF on 2 of 20,568 endpoints (request inputs); +12.4 ps at SS, +7.2 ps at TT | slice-signoff-7, 0fe2426 |
+| SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-11, f3245a8 |
+| Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | slice-signoff-7 (`make targets`), 0fe2426 |
+| Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | slice-signoff-7, 0fe2426 |
+| Bank utilization | 56% of the area left by macros and halos, the floorplan figure | 55.3% at placement; 61.6% routed, with the clock tree and hold buffers | slice-signoff-7 (`make targets`), 0fe2426 |
 | Bank outline | fixed at RTL freeze | 136.080 x 90.180 um, 12,271.7 um2 (frozen) | bank-place-3, a6bda6b |
 | Slice outline | roughly 2:1, fixed at RTL freeze | 575.424 x 256.500 um, 147,596.3 um2, 2.24:1 (frozen) | slice-place-4, 7d82ab7 |
-| Channels between partitions | at most 10 um | 8.21 um | slice-place-4, 7d82ab7 |
-| Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-place-5, 85c23c6 |
-| SLVT share | at most 35% of cells | bank 10.0%, top 6.0%, at placement | bank-route-7, 583266e; slice-route-7, 8b2a0ab |
+| Channels between partitions | at most 10 um | 8.21 um | slice-signoff-7 (`make targets`), 0fe2426 |
+| Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-signoff-7 (`make targets`), 0fe2426 |
+| SLVT share | at most 35% of cells | bank 9.6%, top 7.8%, routed | slice-signoff-7 (`make targets`), 0fe2426 |
+| Clock balance between levels | banks' registers within 30 ps of the top's mean | met: 22.4 ps ahead at SS, 10.9 ps at FF | slice-signoff-7 (`make targets`), 0fe2426 |
 | Spine routing | no overflow (design review row 9) | none anywhere at global route (394 in slice-route-6, at pins beside M7 straps) | slice-route-7, 8b2a0ab |
-| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | bank-route-9, b35fd5f; slice-route-6, a556492 |
-| Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | `make scan-shift`, final-checks-1, bbd8f78 |
-| Reset, four-state | no control output unknown after reset | all nine control outputs known, handshakes low through reset, on the final netlists (Icarus) | `make reset-sim`, final-checks-1, bbd8f78 |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top VDD 1.96%, VSS 2.05% on the previous route | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.586 W in the drop analysis | bank-signoff-10, d448abe; slice-signoff-4, 7e68cc8 |
-| DRC and LVS | no class of error beyond a stock block's | bank met: lvs and routing pass, no judged DRC marker in the deck's sampled windows; top: the router's own check is clean after the route and the ECO, but the deck and lvs have not run on that database | bank-signoff-10, d448abe; slice-route-7, 8b2a0ab |
-| Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 34,028 after synthesis | bank-depth-sweep, 3e2853c; slice-place-4, 7d82ab7 |
-| Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; the bank's own testbench passes in the mutant check; gatesim 24 of 24 on each level's netlist | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
-| Coverage | 90% of lines and branches | bank 100% and 100% (283 lines, 108 branches), slice 100% and 100% (688, 233) | bank-signoff-7, 4819966; slice-signoff-3, 433e948 |
-| Mutants | 85% of 30, 70% of 20 | bank 28 of 30 with its own testbench (27 by the slice testbench alone, which binds at a release) and 20 of 20, survivors 0 and 23; slice survivors 92 and 96 in slice-mutants-2, and only 96 in the CI dry run of 80aef84; each survivor explained in its record | bank-signoff-7, 4819966; bank-mutants-4, 67c0805; slice-mutants-2, d980f37; ci-dry-run-9, 80aef84 |
+| Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | slice-signoff-7 (`make targets`), 0fe2426 |
+| Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | slice-signoff-7 (`make scan-shift`), 0fe2426 |
+| Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | slice-signoff-7 (`make reset-sim`), 0fe2426 |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top 2.20% | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.587 W in the drop analysis | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker in the deck's sampled windows | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Clock slew | 60 ps at TT | bank met; top **missed**: 106.7 ps on the four registers of one leaf | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 33,890 after synthesis | bank-depth-sweep, 3e2853c; slice-signoff-7, 0fe2426 |
+| Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top: no whole-run verdict yet | bank-signoff-10, d448abe |
-| Flat timing | no negative slack across both levels | **missed**: func SS setup -214.5 ps, hold -41.5 ps at FF, on the older routes of both levels | `make flat-timing`, final-checks-2, 433e948 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top SIGNOFF FAIL, 26 passed, 4 failed | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
+| `make signoff` time | within six hours from a clean checkout | not measured: no full `make signoff` has run; bank route 115 min and top ECO 51 min are the longest stages | bank-route-9; slice-eco-3 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
