@@ -274,15 +274,17 @@ The views step of each level also writes the mean register arrival of
 ``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The clock
 stage of the top reads the SS file and balances the top registers against the
 bank clock pins plus that figure (Specification, Clocking). The views of
-the routed bank of bank-route-7 give 274.8 ps at SS, 204.9 ps at TT and
-165.0 ps at FF.
+the routed bank of bank-route-9, with its ECO, give 278.7 ps at SS, 208.1 ps
+at TT and 167.9 ps at FF.
 
-The slice views have not been written yet, and there is no figure for the
-insertion that the slice presents to the chip. ``make slice-views`` writes it
+``make slice-views`` gives the insertion that the slice presents to the chip
 in the same two forms, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``l2s_slice_<corner>.lib`` and as the mean register
-arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. The arrival
-files and the clock report cover ``clk_core`` only.
+arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. Its
+commands on the final database of slice-eco-3 (run record slice-signoff-7)
+gave a mean register arrival of 612.4 ps at SS, 468.6 ps at TT and 386.4 ps
+at FF, with no derates. These are estimates, since the top was timed on the
+bank's views. The arrival files and the clock report cover ``clk_core`` only.
 
 Resets
 ------
