@@ -70,3 +70,33 @@ route now gains 2.4 ps of setup against the repair's estimate, where it lost
 (2 minutes) and the GDS followed, and the final report gives the same
 figures. These are the flow's own extraction; the sign-off run on this
 database is slice-signoff-7.
+
+A second round, as a trial
+--------------------------
+
+After the sign-off run had started, ``make slice-eco SLICE_ECO_ROUNDS=2`` ran
+the second round on this run's first round (51 minutes on a machine shared
+with the sign-off run, flat timing and a CI dry run). Its report::
+
+   routed: SS: worst setup slack 5.6 ps; worst hold slack 12.4 ps
+   routed: FF: worst setup slack 160.1 ps; worst hold slack 1.5 ps
+   clock leaf drivers made larger: 2
+   cells new, resized or moved: 90; nets routed again: 180
+   routed again: SS: worst setup slack 5.6 ps, TNS 0.0 ps; worst hold slack 12.4 ps, TNS 0.0 ps
+   routed again: FF: worst setup slack 160.0 ps, TNS 0.0 ps; worst hold slack 4.5 ps, TNS 0.0 ps
+
+Its route was clean. Its slew repair found 126 violations within its 20%
+margin and put in 5 buffers, and its hold repair put in 42 hold buffers. Five pins still read over
+0.32 ns at SS in its own extraction, the same five as in sign-off:
+
+* two request inputs whose port nets reach their input or hold buffer at the
+  ingress (``req0_wdata[38]`` into ``hold29971``, ``req1_wdata[28]`` into
+  ``input26861``);
+* three loads of two nets driven by the first round's ``wire`` buffers
+  (``wire31227``, ``wire31258``).
+
+The second round gains 3 ps of hold at FF and does not remove these slews. It
+also made two clock leaf drivers larger again, and their nets were routed
+again. That is the cause of the clock slew miss in slice-signoff-7. The final
+stage was not run on it, and no sign-off run was made on it. The default stays
+at one round, the database that slice-signoff-7 judged.
