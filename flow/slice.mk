@@ -104,8 +104,9 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_2_route.stamp
 # The timing ECO repairs slew, setup and hold on the route's extracted parasitics and routes the
 # changed nets again, one round a session: the first on the route (5_3_eco), and with
 # SLICE_ECO_ROUNDS=2 a second on the first round's route (5_4_eco), where the first round's own
-# new nets are extracted and not estimated. The final stage reads the last round. The second
-# round has not yet been run, so one round is the default. SLICE_ECO_END_ITER stops each round's
+# new nets are extracted and not estimated. The final stage reads the last round. A trial of the
+# second round in slice-eco-3 gained 3 ps of hold at FF and left the five slew misses of
+# slice-signoff-7, so one round is the default. SLICE_ECO_END_ITER stops each round's
 # router early; 20 rounds is a guard, since slice-route-7's first round routed clean in 8. A
 # failed session leaves its database as NAME_failed.odb, since slice-eco-2's ended in openroad's
 # exit after its route.
