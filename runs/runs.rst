@@ -87,6 +87,7 @@ bank-signoff-11     f3245a8*  l2s_bank  sign-off    +13.2    0.0       +7.2     
 slice-eco-3         0fe2426*  l2s_slice ECO         +5.6     0.0       +1.5      n/a       575.4x256.5 clean in 6 rounds, 3,069 s; 55 hold buffers
 slice-signoff-7     0fe2426*  l2s_slice sign-off    +2.3     0.0       -0.9      0         575.4x256.5 first whole run: 26 pass; hold, slews, record
 ci-dry-run-14       ef04a87   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 10.7 min, clean clone, busy machine
+slice-signoff-8     fabccbc   l2s_slice sign-off    +2.3     0.0       -0.9      0         575.4x256.5 same with --record: 38 rows written
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

@@ -41,13 +41,16 @@ tree of 0fe2426: slice-route-7's route with the ECO of slice-eco-3). It gives
 SIGNOFF FAIL with 26 checks passed. Passed: lvs, routing, the DRC deck (no
 judged marker), static drop (2.20% against 2.5%), setup at every corner
 (+2.3 ps at SS), port skew, function, coverage, mutants, gatesim, equivalence
-and the RTL match. Four checks fail:
+and the RTL match. Three checks miss:
 
 * hold: -0.9 ps at FF on two request inputs;
 * slew: up to 0.349 ns against 0.32 ns on five pins;
 * clock slew: 106.7 ps at TT against 60 ps on the four registers of one leaf,
-  whose net the ECO routed again onto M2;
-* record: `runs/signoff.csv` has no row for the top yet.
+  whose net the ECO routed again onto M2.
+
+A second whole run on the same database with `--record` (slice-signoff-8)
+gave the same figures and wrote the top's rows of `runs/signoff.csv`, which
+the first run lacked.
 
 The scan shift, reset and target scripts pass on the same build. The banks'
 registers lie 22.4 ps ahead of the top's mean at SS, against 30 ps. The ECO
@@ -88,7 +91,7 @@ bank's views and the SRAM's typical-only view, so they are estimates.
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top SIGNOFF FAIL, 26 passed, 4 failed | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top not signed off: 26 passed, hold, slew and clock slew open | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; slice-signoff-8, fabccbc |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
 | `make signoff` time | within six hours from a clean checkout | not measured: no full `make signoff` has run; bank route 115 min and top ECO 51 min are the longest stages | bank-route-9; slice-eco-3 |
 
