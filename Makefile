@@ -84,28 +84,42 @@ ci-flow:
 # Sign-off
 # Every step runs even when one before it fails, so that one run gives every result, and the
 # target fails at the end if any step failed. Only SIGNOFF PASS counts as a pass of a level.
-# The bank's sign-off runs beside the top's flow, which needs only the bank's views, and the
-# hand-off views beside the top's sign-off. Each level's run goes to its default folder under
-# build/signoff, where the top's levels check finds the bank's. The minutes since the start are
-# printed after each step, for the run's record.
+# Independent steps run side by side: the bench from the start, since it reads only the RTL;
+# the bank's sign-off beside the top's flow, which needs only the bank's views; the hand-off
+# views, the scan shift and reset simulations and the clock reports beside the top's sign-off;
+# flat timing, which reads both sign-off runs' parasitics, after it; the targets last. Each
+# level's run goes to its default folder under build/signoff, where the top's levels check finds
+# the bank's. The minutes since the start are printed after each step, for the run's record.
+# The bank's stages run alone and take SIGNOFF_BANK_THREADS threads on cores 0 to 11, which
+# leaves three cores to the bench; the top's route takes SIGNOFF_ROUTE_THREADS once the bank's
+# sign-off run (about half an hour) has ended during the top's stages before it.
 SIGNOFF_BANK_JOBS ?= 6
 SIGNOFF_SLICE_JOBS ?= 8
+SIGNOFF_BANK_THREADS ?= 12
+SIGNOFF_ROUTE_THREADS ?= 12
+SIGNOFF_SCRIPTS_LOG = $(SIGNOFF_OUT)/scripts
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); failed=""; start=$$(date +%s); \
+	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_SCRIPTS_LOG); failed=""; start=$$(date +%s); \
 	step() { echo "make signoff: $$1 at $$(( ($$(date +%s) - start) / 60 )) min"; }; \
-	$(MAKE) bank-gds bank-views || failed="$$failed bank-flow"; step "bank flow"; \
+	script() { $(MAKE) $$1 > $(SIGNOFF_SCRIPTS_LOG)/$$1.log 2>&1; status=$$?; tail -3 $(SIGNOFF_SCRIPTS_LOG)/$$1.log; \
+	  step "$$1 (exit $$status)"; return $$status; }; \
+	taskset -c 12-14 $(MAKE) bench > $(SIGNOFF_SCRIPTS_LOG)/bench.log 2>&1 & bench_run=$$!; \
+	$(MAKE) bank-gds bank-views BANK_THREADS=$(SIGNOFF_BANK_THREADS) BANK_CORES=0-11 || failed="$$failed bank-flow"; step "bank flow"; \
 	signoff run signoff/l2s_bank.toml -j $(SIGNOFF_BANK_JOBS) > $(SIGNOFF_OUT)/l2s_bank.log 2>&1 & bank_run=$$!; \
-	$(MAKE) slice-gds SLICE_THREADS=8 || failed="$$failed slice-flow"; step "slice flow"; \
+	$(MAKE) slice-gds SLICE_THREADS=8 SLICE_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) || failed="$$failed slice-flow"; step "slice flow"; \
 	wait $$bank_run; step "bank sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_bank.log; tail -1 $(SIGNOFF_OUT)/l2s_bank.log | grep -q '^SIGNOFF PASS' || failed="$$failed bank-signoff"; \
 	$(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 & handoff_run=$$!; \
+	script scan-shift & scan_run=$$!; script reset-sim & reset_run=$$!; script clock-reports & clock_run=$$!; \
 	signoff run signoff/l2s_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(SIGNOFF_OUT)/l2s_slice.log 2>&1; step "slice sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_slice.log; tail -1 $(SIGNOFF_OUT)/l2s_slice.log | grep -q '^SIGNOFF PASS' || failed="$$failed slice-signoff"; \
 	wait $$handoff_run || failed="$$failed handoff"; step "hand-off views"; \
-	for script in scan-shift reset-sim flat-timing clock-reports bench targets; do \
-	  $(MAKE) $$script || failed="$$failed $$script"; step $$script; \
-	done; \
+	wait $$scan_run || failed="$$failed scan-shift"; wait $$reset_run || failed="$$failed reset-sim"; \
+	wait $$clock_run || failed="$$failed clock-reports"; \
+	wait $$bench_run || failed="$$failed bench"; tail -3 $(SIGNOFF_SCRIPTS_LOG)/bench.log; step bench; \
+	script flat-timing || failed="$$failed flat-timing"; \
+	script targets || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
