@@ -98,12 +98,19 @@ SIGNOFF_SLICE_JOBS ?= 8
 SIGNOFF_BANK_THREADS ?= 12
 SIGNOFF_ROUTE_THREADS ?= 12
 SIGNOFF_SCRIPTS_LOG = $(SIGNOFF_OUT)/scripts
+# The scan shift and reset simulations read copies of the final netlists and chain files, which
+# no rule makes, so that their make does not walk the flow's stamps while the hand-off views'
+# make walks them: each walk rewrites the bank's front-end settings file, which a stamp of the
+# other walk could hash half written.
+SIGNOFF_NETLISTS = $(SIGNOFF_OUT)/netlists
+SIGNOFF_NETLIST_VARS = BANK_NETLIST=$(SIGNOFF_NETLISTS)/l2s_bank.v SLICE_NETLIST=$(SIGNOFF_NETLISTS)/l2s_slice.v \
+  BANK_CHAINS=$(SIGNOFF_NETLISTS)/l2s_bank_chains.txt SLICE_CHAINS=$(SIGNOFF_NETLISTS)/l2s_slice_chains.txt
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(SIGNOFF_SCRIPTS_LOG); failed=""; start=$$(date +%s); \
 	step() { echo "make signoff: $$1 at $$(( ($$(date +%s) - start) / 60 )) min"; }; \
-	script() { $(MAKE) $$1 > $(SIGNOFF_SCRIPTS_LOG)/$$1.log 2>&1; status=$$?; tail -3 $(SIGNOFF_SCRIPTS_LOG)/$$1.log; \
-	  step "$$1 (exit $$status)"; return $$status; }; \
+	script() { name=$$1; shift; $(MAKE) $$name "$$@" > $(SIGNOFF_SCRIPTS_LOG)/$$name.log 2>&1; status=$$?; \
+	  tail -3 $(SIGNOFF_SCRIPTS_LOG)/$$name.log; step "$$name (exit $$status)"; return $$status; }; \
 	taskset -c 12-14 $(MAKE) bench > $(SIGNOFF_SCRIPTS_LOG)/bench.log 2>&1 & bench_run=$$!; \
 	$(MAKE) bank-gds bank-views BANK_THREADS=$(SIGNOFF_BANK_THREADS) BANK_CORES=0-11 || failed="$$failed bank-flow"; step "bank flow"; \
 	signoff run signoff/l2s_bank.toml -j $(SIGNOFF_BANK_JOBS) > $(SIGNOFF_OUT)/l2s_bank.log 2>&1 & bank_run=$$!; \
@@ -111,7 +118,12 @@ signoff:
 	wait $$bank_run; step "bank sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_bank.log; tail -1 $(SIGNOFF_OUT)/l2s_bank.log | grep -q '^SIGNOFF PASS' || failed="$$failed bank-signoff"; \
 	$(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 & handoff_run=$$!; \
-	script scan-shift & scan_run=$$!; script reset-sim & reset_run=$$!; script clock-reports & clock_run=$$!; \
+	mkdir -p $(SIGNOFF_NETLISTS); for level in l2s_bank l2s_slice; do \
+	  cp build/$$level/6_final.v $(SIGNOFF_NETLISTS)/$$level.v; cp build/$$level/scan_chains.txt $(SIGNOFF_NETLISTS)/$${level}_chains.txt; \
+	done; \
+	$(MAKE) $(VERIFY_CELLS) > $(SIGNOFF_SCRIPTS_LOG)/cell_models.log 2>&1 || failed="$$failed cell-models"; \
+	script scan-shift $(SIGNOFF_NETLIST_VARS) & scan_run=$$!; script reset-sim $(SIGNOFF_NETLIST_VARS) & reset_run=$$!; \
+	script clock-reports & clock_run=$$!; \
 	signoff run signoff/l2s_slice.toml -j $(SIGNOFF_SLICE_JOBS) > $(SIGNOFF_OUT)/l2s_slice.log 2>&1; step "slice sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_slice.log; tail -1 $(SIGNOFF_OUT)/l2s_slice.log | grep -q '^SIGNOFF PASS' || failed="$$failed slice-signoff"; \
 	wait $$handoff_run || failed="$$failed handoff"; step "hand-off views"; \
