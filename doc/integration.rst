@@ -46,7 +46,11 @@ level's ``views/`` folder.
      - the views target, one session a corner
      - timing models of the ports, written from a copy of the SDC without
        its ``set_driving_cell`` line, because the model would otherwise
-       count the driving cell of the clock port into each arc
+       count the driving cell of the clock port into each arc. Each arc
+       holds the late delay with the level's derates (0.95 early, 1.05
+       late) already in it, so a user must not derate it late again, and
+       should derate it early by 0.905 (0.95 / 1.05), as the slice
+       constraints do for the bank models
    * - ``LEVEL.v``
      - the views target, SS session
      - netlist without fillers and taps (for the slice, with the banks as
