@@ -89,7 +89,7 @@ bank's views and the SRAM's typical-only view, so they are estimates.
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 33,890 after synthesis | bank-depth-sweep, 3e2853c; slice-signoff-7, 0fe2426 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
-| Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805 |
+| Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record; 0 and 23 change only the walker's `hold` edges and claim cycles, 96 is proved to change no output | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805; bank-mutants-5, 8ff6f0f |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top not signed off: 26 passed, hold, slew and clock slew open | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; slice-signoff-8, fabccbc |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
@@ -141,6 +141,6 @@ ASAP7 platform files are read where they lie in
 | `constraints/` | SDC of both levels, both modes |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree, routing, finishing and view scripts |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `scripts/` | Floorplan and final target checks, flat timing, scan trace, GDS stream-out, layout pictures, pin order tables |
+| `scripts/` | Floorplan and final target checks, flat timing, scan trace, GDS stream-out, layout pictures, pin order tables, miters of mutant survivors |
 | `doc/` | Specification, interface, integration notes, pin order (generated), design review, protocol models |
 | `runs/` | Run table, run records, layout pictures |
