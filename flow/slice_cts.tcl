@@ -315,6 +315,49 @@ estimate_parasitics -placement
 puts [format "top scan chains restitched by clock leaf: %d links into a later leaf; hold WNS SS %.1f ps, FF %.1f ps" \
   $links_later [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]
 
+# Clock leaves
+# A few leaves gather registers that lie far apart, such as the banks' reset registers, and their
+# BUFx8 drivers gave up to 88.8 ps of slew at SS on this estimate (88 ps routed in slice-route-7,
+# and 67.7 ps at TT against sign-off's 60 ps). Their drivers are made larger here, before the
+# route, and not in the routed-database ECO: the global router keeps only clock nets that drive
+# no register on the clock layers, so a leaf resized there was routed again on M2.
+set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaf_slew_limit 60
+set leaves_resized 0
+for {set pass 1} {$pass < [llength $leaf_sizes]} {incr pass} {
+  set drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $leaf_slew_limit} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  set step 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set index [lsearch -exact $leaf_sizes [get_property $cell ref_name]]
+    if {$index >= 0 && $index < [llength $leaf_sizes] - 1} {
+      replace_cell $cell [lindex $leaf_sizes [expr {$index + 1}]]
+      incr step
+    }
+  }
+  if {$step == 0} {
+    break
+  }
+  incr leaves_resized $step
+  estimate_parasitics -placement
+}
+set leaves_over 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    incr leaves_over
+  }
+}
+puts [format "clock leaf drivers made larger: %d; register clock pins still over %d ps at SS: %d" \
+  $leaves_resized $leaf_slew_limit $leaves_over]
+
 # Repair
 # The first full pass found about 5,000 hold misses of up to 98 ps, most of them on scan inputs
 # between registers of different branches, which filled the repair's buffer limit (RSZ-0060).
@@ -348,6 +391,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "clock buffers $buffers"
+puts $report "clock leaf drivers made larger: $leaves_resized; register clock pins over $leaf_slew_limit ps at SS: $leaves_over"
 puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format end > $out_dir/5_cts_paths.txt

@@ -23,26 +23,23 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# Parasitics and clock leaves
+# Parasitics
 # Nets that the repair changes are estimated from placement, and every other net keeps the
 # values that flow/extract.tcl wrote in a session before this one, since extraction drops the
 # router's patches, so the placement estimate goes first and the SPEF overwrites it.
-#
-# A leaf of the top's tree in slice-route-7 ran 135 um on M6 to four registers at 88 ps of slew
-# at SS and 68 ps at TT, against sign-off's 60 ps at TT. Slews at TT came out 0.74 to 0.77 times
-# those at SS, so leaf drivers are made larger until the registers' clock pins read 70 ps or less
-# at SS, which keeps TT near 54 ps. A driver changed by the database after the placement
-# estimate stopped the next timing query with EST-0104 (inconsistent parasitics state), so the
-# drivers are judged and changed on the SPEF alone, and the estimate and the SPEF follow. Their
-# nets are routed again like every changed net.
 #
 # The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
 # clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
 # slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
 # after its route than the estimate had given.
+#
+# Clock leaf drivers are sized in the clock stage and not here. slice-eco-3 made one larger and
+# routed its net again, and the global router keeps only clock nets that drive no register on the
+# clock layers, so the leaf went from M6 to 49.5 um of M2 and from 67.7 to 106.7 ps at TT.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layers {M2 M3}
+estimate_parasitics -placement
 foreach timing_corner {SS FF} {
   read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
 }
@@ -53,12 +50,6 @@ foreach timing_corner {SS FF} {
 flush $report
 report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_electrical_before.txt
 record_design
-set clock_resized [upsize_clock_leaves 70 {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
-puts $report "clock leaf drivers made larger: $clock_resized"
-estimate_parasitics -placement
-foreach timing_corner {SS FF} {
-  read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
-}
 
 # Repair
 # The long spine nets kept weak drivers, since repair_design at global route did not finish, so
