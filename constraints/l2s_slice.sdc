@@ -39,13 +39,13 @@ if {[llength $regfile_cells]} {
 
 # Bank models
 # A bank's Liberty model keeps one delay per arc, the late one, with the bank's own derates in it
-# (a clock-to-output arc at FF reads 251.8 ps late and 219.0 ps early in the bank's session). So
-# its arcs get no late derate here, and the early derate of 0.95 / 1.05 takes them back to the
-# early delay. Without it the top read hold out of the banks 11.4 ps better than flat timing.
+# (a clock-to-output arc at FF reads 251.8 ps late and 219.0 ps early in the bank's session). The
+# early derate of 0.95 / 1.05 takes its arcs back to the early delay. Without it the top read hold
+# out of the banks 11.4 ps better than flat timing. The late derate stays at 1.05, because
+# sign-off wants at least 5% on every cell, so setup out of the banks counts it twice.
 set bank_cells [get_lib_cells -quiet */l2s_bank]
 if {[llength $bank_cells]} {
     set_timing_derate -early 0.905 -cell_delay $bank_cells
-    set_timing_derate -late 1.0 -cell_delay $bank_cells
 }
 
 # Scan enable

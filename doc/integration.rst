@@ -48,9 +48,10 @@ level's ``views/`` folder.
        its ``set_driving_cell`` line, because the model would otherwise
        count the driving cell of the clock port into each arc. Each arc
        holds the late delay with the level's derates (0.95 early, 1.05
-       late) already in it, so a user must not derate it late again, and
-       should derate it early by 0.905 (0.95 / 1.05), as the slice
-       constraints do for the bank models
+       late) already in it. An early derate of 0.905 (0.95 / 1.05) gives
+       the early delay back, as the slice constraints do for the bank
+       models. A late derate applied again counts twice, which is
+       pessimistic only
    * - ``LEVEL.v``
      - the views target, SS session
      - netlist without fillers and taps (for the slice, with the banks as
