@@ -205,7 +205,7 @@ Before and after
 ----------------
 
 ======= ===================================== ============================= =============================
-Mutant  Change                                8d76fa8                       8ff6f0f
+Mutant  Change                                8d76fa8                       ae0efe9
 ======= ===================================== ============================= =============================
 0       ``claim_select[5]`` stuck at 0 in     survived                      survived, extra ``hold`` for a
         the walker's ``pending``                                            stale candidate, no documented
@@ -216,7 +216,7 @@ Mutant  Change                                8d76fa8                       8ff6
         (slice)                                                             still a survivor, not rerun
 ======= ===================================== ============================= =============================
 
-Commit 8ff6f0f adds the two scripts and nothing else, so its RTL and benches
+Commit ae0efe9 adds the two scripts and nothing else, so its RTL and benches
 are those of 8d76fa8. The bank's mutant check on it drew the same mutants
 and gave the same verdict for each of them in ``mutants.csv``::
 

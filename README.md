@@ -62,6 +62,34 @@ the bank's views give more slack than flat timing does. Every miss stands in
 `signoff/pending` with its figure and run. The top's figures rest on the
 bank's views and the SRAM's typical-only view, so they are estimates.
 
+The first `make signoff` from a clean checkout (make-signoff-1, on a clean
+clone of 8d76fa8 with an empty build folder) rebuilt both levels from their
+sources. The bank's flow took 93 minutes, its route 75 minutes at 12 threads
+(clean in 12 rounds, as bank-route-9 at six), and its whole run again gave
+SIGNOFF PASS. The top reached its routed ECO after 193 minutes, with a clean
+route in 6 rounds and 62 minutes. The session ended before the top's ECO,
+sign-off run and scripts finished, so the run's total time and the top's
+verdict are not known. Its record gives the stage times so far.
+
+Three causes of the top's open items were found on that run's databases and
+fixed in the flow after it. None of the three fixes has been through a run
+yet.
+
+* The bank's Liberty models hold the late delay of each arc with the bank's
+  derates in it, and the top derated them early by 0.95 once more, so the
+  top read hold out of the banks about 11 ps better than flat timing. The
+  top's constraints now derate the bank models early by 0.905 (0.95 / 1.05).
+* The clock tree left leaf drivers of 88.8 ps at SS (BUFx8 over far-apart
+  registers). The routed-database ECO made one of them larger, and the global
+  router then routed that leaf on M2, because it keeps only clock nets that
+  drive no register on the clock layers. The clock stage now sizes the leaf
+  drivers to 60 ps at SS, and the ECO no longer resizes clock cells.
+* The bank's models give its input constraints as single values, computed
+  with an ideal input slew. A model written with a driving cell on the data
+  inputs read up to 19 ps more setup and 18 ps less hold, because it also
+  counts the driving cell's delay. This is the likely cause of the flat setup
+  miss into the walker, and it is open.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-11, f3245a8 |
@@ -89,11 +117,11 @@ bank's views and the SRAM's typical-only view, so they are estimates.
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 33,890 after synthesis | bank-depth-sweep, 3e2853c; slice-signoff-7, 0fe2426 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
-| Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record; 0 and 23 change only the walker's `hold` edges and claim cycles, 96 is proved to change no output | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805; bank-mutants-5, 8ff6f0f |
+| Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record; 0 and 23 change only the walker's `hold` edges and claim cycles, 96 is proved to change no output | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top not signed off: 26 passed, hold, slew and clock slew open | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; slice-signoff-8, fabccbc |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
-| `make signoff` time | within six hours from a clean checkout | not measured: no full `make signoff` has run; bank route 115 min and top ECO 51 min are the longest stages | bank-route-9; slice-eco-3 |
+| `make signoff` time | within six hours from a clean checkout | not measured to the end: the bank's flow took 93 min and the top reached its ECO at 193 min, when the session ended during the top's ECO | make-signoff-1, 8d76fa8 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
