@@ -27,10 +27,61 @@ bank ECO, final, GDS, views     82       11       FF hold -2.2 to +7.2 ps, setup
 bank sign-off run (-j 6)        93       about 30 SIGNOFF PASS, beside the top's flow
 top synthesis to global route   93       38       SS setup -0.4 ps, FF hold -0.1 ps after repair
 top detailed route              131      62       clean in 6 rounds (router 60.8 min)
-top ECO                         193      TOPECO   TOPECORESULT
+top ECO                         193      over 95  not finished when the session ended (below)
 =============================== ======== ======== ================================================
 
-TOPREST
+The top's ECO found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
+(TNS -795.9 ps, 1,197 hold endpoints), much as slice-route-7. Its repair
+reached +4.0 ps and +8.0 ps on estimates, resized one clock leaf driver
+(clknet_leaf_20), and changed 1,229 cells and 2,439 nets. The repair alone
+took 34 minutes. The router's first round left 7,270 markers after about 35
+minutes, and its second round had not finished 20 minutes later. The run's
+make was still in the ECO when the session ended, so the top's final
+database, its sign-off run, the hand-off views, the scripts and the run's
+total time are not known.
+
+Findings on the run's databases
+-------------------------------
+
+We probed the run's databases on the three free cores while it ran. Three
+causes came out, and the flow was changed after the run for two of them.
+
+**Bank models and the early derate.** In the bank's own session at FF, the
+path from ``rd_data[184]_reg`` to its port reads 219.0 ps early and 251.8 ps
+late (the clock network alone 150.6 and 173.4 ps, with the 0.95 and 1.05
+derates). The FF model's arc holds one table, 240.7 to 346.0 ps over load,
+which is the late delay. The top then derated it early by 0.95 once more.
+On the placed top the arc into ``u_response.capture_data[952]_reg`` read
+229.8 ps with the old constraints and 218.9 ps with an early derate of 0.905
+(0.95 / 1.05) on the ``l2s_bank`` cell, within 0.1 ps of the bank's own
+early figure. That is the 11.4 ps by which the top read this hold path
+better than flat timing in slice-signoff-6. A late derate of 1.0 on the bank
+cell failed sign-off's sdc check in an early run (``l2s_bank -late: under
+5%``), so only the early derate went in (7e1b98f), and the early run then
+passed 21 of 21 sdc items.
+
+**Clock leaves.** On the tree of this run (``5_cts.odb``, placement estimate,
+M5 clock wires) four leaves read over 60 ps at SS, the worst
+``clknet_leaf_20_clk_core_regs`` at 88.8 ps with a BUFx8 over five registers
+that lie far apart (bank reset registers and ``ack_error_q``). Routed, it read
+81.9 ps. This is the leaf whose ECO resize sent it to M2 in slice-eco-3. The
+global router keeps only clock nets that drive no register on the clock
+layers, so a leaf net routed again by the ECO may take any signal layer. The
+clock stage now sizes leaf drivers up to BUFx24 until the register clock pins
+read 60 ps at SS (f0312e5). On this run's tree, before its repair, that made
+six drivers larger, and two pins stayed over 60 ps, the worst at 70.1 ps
+(about 53 ps at TT by the ratio of slice-signoff-7).
+
+**Input constraints of the bank models.** The model's setup and hold
+constraints are single values, computed with an ideal slew at the pin,
+because the views' SDC drops ``set_driving_cell``. An SS view written with a
+BUFx4 driving every data input (``all_inputs -no_clocks``) read setup
+constraints up to 19.4 ps larger (``acc_wdata[75]``) and hold constraints up
+to 18.5 ps smaller, and ``acc_sector[5]`` 10.2 ps more setup. Part of that is
+the driving cell's own delay, which the top already counts, so this view is
+not right either. The flat setup miss into bank 7's walker is likely of this
+kind, and it is open.
+
 
 Bank
 ----
@@ -49,4 +100,11 @@ release run must sit beside the project's checkout, so that the check runs.
 What was not run
 ----------------
 
-NOTRUN
+* The top's ECO, final stage, GDS, sign-off run and hand-off views, and the
+  scan shift, reset, clock report, flat timing and target scripts: the
+  session ended first.
+* The fixes for the bank models' early derate and for the clock leaves have
+  not been through a run. The input constraint finding has no fix.
+* ``--record`` was not given to the bank's run. Its record check passed 39
+  of 39 items against the rows that bank-signoff-11 wrote (setup +13.2 ps,
+  hold +7.2 ps, 70.47 mW, 31,158 cells after synthesis).

@@ -89,6 +89,8 @@ slice-signoff-7     0fe2426*  l2s_slice sign-off    +2.3     0.0       -0.9     
 ci-dry-run-14       ef04a87   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 10.7 min, clean clone, busy machine
 slice-signoff-8     fabccbc   l2s_slice sign-off    +2.3     0.0       -0.9      0         575.4x256.5 same with --record: 38 rows written
 bank-mutants-5      ae0efe9*  both      mutants     n/a      n/a       n/a       n/a       n/a         0, 23 move walker hold and claims; 96 equivalent
+make-signoff-1      8d76fa8   both      full run    +13.2    0.0       +7.2      0         both        bank PASS; top route clean, ECO unfinished
+ci-dry-run-15       7e1b98f   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8.9 min, clean clone, beside the run
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
