@@ -35,7 +35,7 @@ The top's ECO found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
 reached +4.0 ps and +8.0 ps on estimates, resized one clock leaf driver
 (clknet_leaf_20), and changed 1,229 cells and 2,439 nets. The repair alone
 took 34 minutes. The router's first round left 7,270 markers after about 35
-minutes, and its second round had not finished 20 minutes later. The run's
+minutes, and its second round had not finished 35 minutes later. The run's
 make was still in the ECO when the session ended, so the top's final
 database, its sign-off run, the hand-off views, the scripts and the run's
 total time are not known.
