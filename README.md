@@ -71,14 +71,15 @@ route in 6 rounds and 62 minutes. The session ended before the top's ECO,
 sign-off run and scripts finished, so the run's total time and the top's
 verdict are not known. Its record gives the stage times so far.
 
-Three causes of the top's open items were found on that run's databases and
-fixed in the flow after it. None of the three fixes has been through a run
+Three causes of the top's open items were found on that run's databases.
+Two were fixed in the flow after it, and neither fix has been through a run
 yet.
 
 * The bank's Liberty models hold the late delay of each arc with the bank's
   derates in it, and the top derated them early by 0.95 once more, so the
   top read hold out of the banks about 11 ps better than flat timing. The
   top's constraints now derate the bank models early by 0.905 (0.95 / 1.05).
+  The late derate stays at 1.05, as sign-off's constraint check requires.
 * The clock tree left leaf drivers of 88.8 ps at SS (BUFx8 over far-apart
   registers). The routed-database ECO made one of them larger, and the global
   router then routed that leaf on M2, because it keeps only clock nets that
