@@ -1,20 +1,18 @@
 """Hand-made copies of mutant-check survivors, with a miter or an equivalence script for each (runs/bank-mutants-5)."""
 
 import argparse
+import json
 import pathlib
 import re
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# The bank's own file list, without the simulation checks and the latch clock gate, which ungate()
+# replaces with flop enables
 BANK_FILES = [
-    "l2s_sram_128x64.sv",
-    "l2s_bank_tags.sv",
-    "l2s_bank_lookup.sv",
-    "l2s_bank_data.sv",
-    "l2s_snapshot_queue.sv",
-    "l2s_drain_walker.sv",
-    "l2s_epoch_counters.sv",
-    "l2s_bank.sv",
+    pathlib.Path(path).name
+    for path in json.loads((ROOT / "designs" / "l2s_bank.json").read_text())["files"]
+    if pathlib.Path(path).name not in ("l2s_check_start.sv", "l2s_clock_gate.sv")
 ]
 BANK_MODULES = [
     "l2s_clock_gate",
