@@ -51,7 +51,11 @@ level's ``views/`` folder.
        late) already in it. An early derate of 0.905 (0.95 / 1.05) gives
        the early delay back, as the slice constraints do for the bank
        models. A late derate applied again counts twice, which is
-       pessimistic only
+       pessimistic only. Every data input has a ``max_transition`` of
+       150 ps. Its setup constraint is computed at that slew and its hold
+       constraint at an ideal slew, because the model holds one value per
+       check and a bank's constraints move by about a third of the input
+       slew. Both therefore hold for any slew up to the limit
    * - ``LEVEL.v``
      - the views target, SS session
      - netlist without fillers and taps (for the slice, with the banks as

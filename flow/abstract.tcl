@@ -74,7 +74,79 @@ if {$view_stage ne "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${design}_$view_corner -cell_name $design $view_dir/${design}_$view_corner.lib
+# Input slew
+# The model's setup and hold constraints are single values at one input slew, and a bank's SS
+# constraints move by about a third of that slew (32 ps at 100 ps in make-signoff-1's bank).
+# Every data input therefore gets a slew limit in the model, the setup constraints are written
+# at that limit and the hold constraints at an ideal slew, so that both hold for any slew that
+# the level above gives within the limit.
+set view_input_slew 150
+set ideal_model $view_dir/${design}_${view_corner}_ideal.lib
+set slew_model $view_dir/${design}_${view_corner}_slew.lib
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $ideal_model
+set_input_transition $view_input_slew [all_inputs -no_clocks]
+write_timing_model -library_name ${design}_$view_corner -cell_name $design $slew_model
+set data_inputs [dict create]
+foreach port [all_inputs -no_clocks] {
+  dict set data_inputs [get_full_name $port] 1
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Hold and removal values of the ideal model, in file order for each pin and check
+set hold_values [dict create]
+set pin ""
+set check ""
+foreach line [split [read_text $ideal_model] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> check]} {
+  } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> value] && [regexp {^(hold|removal)_} $check]} {
+    dict lappend hold_values "$pin $check" $value
+  }
+}
+
+set lines {}
+set pin ""
+set check ""
+set used [dict create]
+set replaced 0
+foreach line [split [read_text $slew_model] \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> check]} {
+  } elseif {[regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail] && [regexp {^(hold|removal)_} $check]} {
+    set key "$pin $check"
+    dict incr used $key
+    set line $head[lindex [dict get $hold_values $key] [dict get $used $key]-1]$tail
+    incr replaced
+  }
+  lappend lines $line
+  if {[dict exists $data_inputs $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend lines "${indent}max_transition : $view_input_slew;"
+  }
+}
+set expected 0
+dict for {key values} $hold_values {
+  incr expected [llength $values]
+}
+if {$replaced != $expected || $expected == 0} {
+  error "views: $replaced hold and removal values replaced of $expected in the ideal-slew model"
+}
+set model [open $view_dir/${design}_$view_corner.lib w]
+puts -nonewline $model [join $lines \n]
+close $model
+file delete $ideal_model $slew_model
+puts "views: $replaced hold and removal values from the ideal-slew model, input slew limit $view_input_slew ps"
 
 # Register insertion
 # The Liberty model gives only the earliest and latest register, and the top balances its own

@@ -52,18 +52,21 @@ report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_
 record_design
 
 # Repair
-# The long spine nets kept weak drivers, since repair_design at global route did not finish, so
-# slew is repaired first with a margin and timing after it, and hold last. The global router's
-# incremental mode is open from here on, because the resizer reports each changed net to it,
-# and without it repair_timing stopped with a segmentation fault (GlobalRouter::addDirtyNet) in
-# the bank's ECO. Buffer removal estimates its nets on a global route that a routed database
-# does not hold, so it is left out.
+# Slew is repaired first, timing after it, and hold last. Nets that the repair leaves alone keep
+# their wires and their extracted slews, so the slew margin is small and covers only the new
+# nets' estimate. In make-signoff-1 a margin of 20% took 228 nets, where 46 pins were over the
+# limit, and with the cells that legalization moved for them 2,439 nets were routed again.
+#
+# The global router's incremental mode is open from here on, because the resizer reports each
+# changed net to it, and without it repair_timing stopped with a segmentation fault
+# (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
+# route that a routed database does not hold, so it is left out.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.25
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 5 -cap_margin 5
 foreach timing_corner {SS FF} {
   puts $report "after repair_design: [slack_line $timing_corner]"
 }
