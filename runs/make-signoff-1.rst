@@ -27,18 +27,27 @@ bank ECO, final, GDS, views     82       11       FF hold -2.2 to +7.2 ps, setup
 bank sign-off run (-j 6)        93       about 30 SIGNOFF PASS, beside the top's flow
 top synthesis to global route   93       38       SS setup -0.4 ps, FF hold -0.1 ps after repair
 top detailed route              131      62       clean in 6 rounds (router 60.8 min)
-top ECO                         193      over 95  not finished when the session ended (below)
+top ECO in make                 193      30       ended with an error (below)
+top ECO again, outside make     223      over 79  second router round running at the end
 =============================== ======== ======== ================================================
 
-The top's ECO found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
-(TNS -795.9 ps, 1,197 hold endpoints), much as slice-route-7. Its repair
-reached +4.0 ps and +8.0 ps on estimates, resized one clock leaf driver
-(clknet_leaf_20), and changed 1,229 cells and 2,439 nets. The repair alone
-took 34 minutes. The router's first round left 7,270 markers after about 35
-minutes, and its second round had not finished 35 minutes later. The run's
-make was still in the ECO when the session ended, so the top's final
-database, its sign-off run, the hand-off views, the scripts and the run's
-total time are not known.
+make's ECO session ended with an error at 223 minutes, and the log of that
+session was overwritten by the second one, so its cause is not recorded. make
+signoff went on with the steps that did not need the top's final database and
+ended at 302 minutes with ``failed: slice-flow slice-signoff handoff
+scan-shift reset-sim clock-reports flat-timing targets``. The top's sign-off
+run found no final database (``SIGNOFF FAIL l2s_slice (not signed off): 5
+passed``), and the scripts stopped on missing inputs.
+
+We ran the ECO once more outside make, at the slice flow's default of four
+threads. It found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
+(TNS -795.9 ps), much as slice-route-7. Its repair reached +4.0 ps and +8.0 ps
+on estimates, resized one clock leaf driver (clknet_leaf_20), and changed
+1,229 cells and 2,439 nets. Repair and legalization took about four minutes.
+At four threads the router's first round took 36.5 minutes and left 7,270
+markers, and its second took 35.1 minutes and left 744. The third round was
+running when the session ended, so the top's final database, its sign-off
+run, the hand-off views, the scripts and the run's total time are not known.
 
 Findings on the run's databases
 -------------------------------
