@@ -18,9 +18,10 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - Fix
      - Covered by
    * - 1
-     - Back-to-back writes to one bank that never split, queue empty. The
-       write hold reserved an entry for every write in flight, so writes
-       issued on half the cycles (34 to 39 GB/s), and at depth 2 none issued.
+     - Back-to-back writes to one bank that never split, with the queue
+       empty. Because the write hold reserved an entry for each write in
+       flight, writes issued on half the cycles (34 to 39 GB/s), and at depth
+       2 none issued.
      - serious
      - Entries are reserved only for likely splits, read from the tag flops
        one stage early, plus one for the write the bank cannot see.
@@ -28,7 +29,8 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
    * - 2
      - A write stamped with a just-closed epoch hits a sector dirty under that
        epoch and does not split. The walker reads the sector a cycle before
-       the write lands and cleans it, so the write's bytes never reach memory.
+       the write lands and cleans it, and the bytes of the write never reach
+       memory.
      - serious
      - The walker never claims the sector of an access in the input or lookup
        register, rechecks the live flag and tag when it claims, and gets the
@@ -36,8 +38,8 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - Murphi pipeline model, ``+test=walker``
    * - 3
      - A write and a release are accepted at one edge, and the write goes to a
-       clean sector of an outer bank. The write counted as done after lookup,
-       so for two cycles the sequencer saw every bank idle.
+       clean sector of an outer bank. Because the write counted as done after
+       lookup, the sequencer saw all banks idle for two cycles.
      - serious
      - A write stays pending until its update can have reached the sampled
        idle report (Specification, Release sequencer).
@@ -85,9 +87,9 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - The spine's busiest cut carried about 2,250 nets against 1,160 tracks
        on M4 and M6 in a 45 um spine.
      - serious
-     - Ingress and egress data bits placed under their own pins (about 1,580
+     - Ingress and egress data bits placed under their pins (about 1,580
        nets) and a 70 um spine (about 2,470 usable tracks).
-     - top global route, ``runs/``: not met by the built design, see row h
+     - top global route, ``runs/`` (not met by the built design, see row h)
    * - 10
      - The IR-drop shares gave the top 2.0%, while the top alone can drop 1.3
        to 2.7% at about 1.6 W/mm2, depending on how the bumps are modelled.
@@ -100,12 +102,13 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
        sense (request sampled at edge 0, response sampled at edge 10).
      - serious
      - The ingress register at the spine centre is merged into the ingress
-       skid buffer, so a read accepted at edge t is sampled at t + 9.
+       skid buffer, which lets a read accepted at edge t be sampled at
+       t + 9.
      - ``+test=latency``
    * - b
      - Steady reads of one dirty sector of a closed epoch. The one idle slot
        made by ``hold`` arrives while the next read of that sector sits in the
-       input register, so the walker is blocked for good.
+       input register, and the walker stays blocked indefinitely.
      - serious
      - ``hold`` stays asserted, with a snapshot entry reserved, until the
        walker's claim succeeds.
@@ -118,19 +121,19 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
        the slice sends them in creation order.
      - ``+test=wblink``, ``+test=hazards``
    * - d
-     - The tag pipeline has no way to replace a dirty sector, so a legal fill
-       mixes two addresses.
+     - Because the tag pipeline has no way to replace a dirty sector, a legal
+       fill mixes two addresses.
      - serious
      - Op 3 is an evict. It writes back the dirty bytes, cleans the sector and
        returns a response, after which the sector may be reassigned.
      - ``+test=hazards``, ``+test=random``
    * - e
      - The asynchronous assertion of ``rst_core_n`` reached the handshake
-       gates and the synchronous resets untimed, so a port could take half a
-       transfer.
+       gates and the synchronous resets untimed, and a port could take half
+       a transfer.
      - serious
      - Two plain flops follow each reset synchronizer, and the last one drives
-       the port gates and every synchronous reset.
+       the port gates and all synchronous resets.
      - ``+test=reset_core``, ``+test=reset_fabric``, and the timed path from
        the last reset flop to ``req1_ready`` in the top's placement report
    * - f
@@ -140,15 +143,16 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
      - Already fixed by row 8. The register map has no such bit.
      - ``+test=registers``
    * - g
-     - The bank pipeline model: the walker reads its candidate's flag and tag
-       a cycle before the claim and skips only the sectors on the pins and in
-       input and lookup, so a split by the access in the data stage, or its
-       own claim of the cycle before, lands between the read and the claim.
+     - Found by the bank pipeline model. The walker reads the flag and tag of
+       its candidate a cycle before the claim and skips only the sectors on
+       the pins and in input and lookup. A split by the access in the data
+       stage, or a claim by the walker in the cycle before, then lands
+       between the read and the claim.
      - serious
      - The walker decides in the cycle of the read, against the pins, input,
-       lookup and its own claim of that cycle, which at the claim are the
-       input, lookup and data stages and the previous claim. The RTL already
-       worked so, and the specification now says it.
+       lookup and its claim of that cycle, which at the claim are the input,
+       lookup and data stages and the previous claim. The RTL already worked
+       this way, and the specification now describes it.
      - Murphi bank model (``WALKER_READ`` 2), ``+test=walker``
    * - h
      - The placed top's global route overflows in the middle of the spine.
@@ -157,15 +161,15 @@ fixes. Bench runs are named by the slice testbench's ``+test=`` argument.
        before they are merged.
      - serious
      - The response and writeback merges run along each half of the spine as
-       AND-OR chains, one stage a bank, kept as their own module until
-       mapping, so one bus per port and one writeback bus cross the cut on
+       AND-OR chains, one stage a bank, kept as separate modules until
+       mapping. One bus per port and one writeback bus thus cross the cut on
        each side of the centre.
      - top global route, ``runs/``, slice-place-4
    * - i
-     - The routed top misses setup by about 100 ps from each bank's
-       ``wbq_count`` into the grant logic: the bank's output arc (536 ps
-       from its clock pin), about 200 ps of spine wire to the centre and 15
-       cells of grant logic in one cycle (slice-route-6).
+     - The routed top misses setup by about 100 ps from the ``wbq_count``
+       of each bank into the grant logic. The path holds the output arc of
+       the bank (536 ps from its clock pin), about 200 ps of spine wire to
+       the centre and 15 cells of grant logic in one cycle (slice-route-6).
      - serious
      - The arbiter registers the counts at the spine centre and subtracts
        the grants of the last two edges. An independent review of the change

@@ -176,9 +176,9 @@ its DEF.
      - 150 ps
      - 765 ps
    * - ``hold``, ``wr_hold``
-     - no register. In the same cycle they gate the valid bit of the issue
-       register beside the bank and the ingress pops, the top's issue
-       decision, at the spine centre
+     - no register. In the same cycle they gate the issue decision of the
+       top at the spine centre (the valid bit of the issue register beside
+       the bank and the ingress pops)
      - about 200 ps
      - output delay
      - 600 ps

@@ -71,7 +71,7 @@ Port                       Dir   Meaning
 ``wb_ack_epoch[2:0]``      in    its epoch
 ========================== ===== ==================================================
 
-Memory acknowledges every writeback once, with the bank, scope and epoch that
+Memory acknowledges each writeback once, with the bank, scope and epoch that
 the writeback carried, in any order and after any delay. It must apply two
 writebacks of the same bank and sector in the order in which the port sent
 them, because the later one carries newer bytes. At most 256 writebacks are
@@ -95,11 +95,24 @@ Port                       Dir   Meaning
 AHB-Lite port
 ~~~~~~~~~~~~~
 
-``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
-``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, and
-``ahb_hreadyout``, ``ahb_hrdata[31:0]`` and ``ahb_hresp`` are outputs. All are
-on ``clk_fabric`` and behave as in AMBA 3 AHB-Lite. Each access is taken as a
-32-bit access to the word at ``haddr[11:2]``, and ``hsize`` is not checked.
+======================== =====
+Port                     Dir
+======================== =====
+``ahb_hsel``             in
+``ahb_haddr[11:0]``      in
+``ahb_htrans[1:0]``      in
+``ahb_hwrite``           in
+``ahb_hsize[2:0]``       in
+``ahb_hwdata[31:0]``     in
+``ahb_hready``           in
+``ahb_hreadyout``        out
+``ahb_hrdata[31:0]``     out
+``ahb_hresp``            out
+======================== =====
+
+All are on ``clk_fabric`` and behave as in AMBA 3 AHB-Lite. Each access is
+taken as a 32-bit access to the word at ``haddr[11:2]``, and ``hsize`` is not
+checked.
 
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +137,7 @@ then has no meaning.
 Operations
 ----------
 
-Each bank holds, for every sector, the 32 data bytes, a dirty byte mask, a
+Each bank holds, for each sector, the 32 data bytes, a dirty byte mask, a
 dirty flag and a tag. The tag is the scope and 3-bit epoch of the writes that
 dirtied the sector. A sector is dirty when its flag is set, and then its mask
 says which bytes are newer than memory. A clean sector has no valid mask.
@@ -167,7 +180,7 @@ Writebacks
 ~~~~~~~~~~
 
 A writeback leaves the slice in three cases: a write that splits a sector, an
-evict of a dirty sector, and the drain walker. The walker runs in every bank
+evict of a dirty sector, and the drain walker. The walker runs in each bank
 at all times. It looks for the lowest dirty sector whose tag is a closed epoch
 (released and not yet completed), sends its bytes and mask as a writeback of
 that tag, and marks the sector clean. The sector's data stays.
@@ -194,8 +207,8 @@ The release of (s, e) completes when every byte dirtied by a write stamped
 (s, e) has been sent in a writeback and that writeback has been acknowledged,
 and every older release has completed. Completions come on ``rel_done_*``
 strictly in the order in which the releases were accepted, across both
-scopes. A release of an epoch that no write used still waits for every older
-release.
+scopes. A release of an epoch that no write used still waits for all older
+releases.
 
 ``rel_ready`` is low while either scope has seven closed epochs not yet
 completed, and at most eight epochs of a scope are therefore live (the open

@@ -73,11 +73,11 @@ the following choices.
 
 * The flags and tags are read and written in the lookup cycle. The
   specification reads them one stage earlier and bypasses the access one
-  ahead, which gives the same values while the walker never claims a sector
-  on the pins, in the input register or in the lookup register.
+  ahead, which gives the same values while the walker does not claim a
+  sector on the pins, in the input register or in the lookup register.
 * The SRAM read returns the old word when the data stage writes the same row
-  at that edge. We apply the one-ahead merge at that edge, so the data stage
-  carries only its SRAM write and its snapshot entry.
+  at that edge. We apply the one-ahead merge at that edge, and the data stage
+  then carries only its SRAM write and its snapshot entry.
 * The access on the pins is chosen at the edge that loads the input register,
   under the holds that the top saw when it loaded the issue register. This
   is the same timing without a register for the issue stage.
@@ -180,8 +180,8 @@ queue of two and the last split finds it full. Replay with ``DEPTH`` 2 and
 ``wb_ready`` low: writes to bank 2, sector 0, ``be`` 0x1, of scope 0, 1, 0
 and 1, taken from port 0 at four consecutive edges. A write may wait on
 ``wr_hold``, but none may be lost. After ``wb_ready`` rises, the three
-writebacks (scopes 0, 1 and 0) must arrive once each, in that order, with
-their own bytes, and the sector stays dirty under scope 1.
+writebacks (scopes 0, 1 and 0) must arrive once each, in that order, each
+with the bytes of its write, and the sector stays dirty under scope 1.
 
 **4. The walker reads stale bytes** (``WALKER_MERGE`` false). This is
 Design review, row 2, found again. A write stamped with a just-released epoch
@@ -201,7 +201,7 @@ The specification has the walker read its candidate's flag and tag in the
 cycle before the claim, and skip only the sectors on the pins and in the
 input and lookup registers. Two updates of the flag and tag fall after
 that read and are not skipped: the lookup of the access now in the data
-stage, and the walker's own claim of the cycle before. The model finds both.
+stage, and the claim of the walker in the cycle before. The model finds both.
 In the first, a write of epoch 0 dirties sector 0, epoch 0 is released, and a
 write of epoch 1 splits the sector. The walker has read the sector as dirty
 under epoch 0, claims it in the next cycle and decrements the dirty count of

@@ -3,7 +3,7 @@ Specification
 
 Tonguefish-L2S is the data side of one GPU L2 cache slice. It holds 64 KB as
 eight banks of 256 sectors of 32 bytes, keeps a dirty byte mask and a release
-epoch for every sector, and writes dirty data back to memory so that a release
+epoch for each sector, and writes dirty data back to memory so that a release
 completes only when everything written before it in its scope has reached
 memory. Tag lookup, misses and fills stay in the neighboring tag pipeline,
 which sends requests already resolved to bank and sector.
@@ -15,16 +15,16 @@ eight times, and each copy contains nine 128x64 1R1W register-file macros
 request ports to the banks, the responses back, the writebacks out to memory,
 and the release sequencer. Everything runs on ``clk_core`` (1.06 GHz, 943.4 ps)
 except the AHB-Lite register port, which runs on ``clk_fabric`` (400 MHz,
-asynchronous). The ports, the outcome of every operation and the register map
+asynchronous). The ports, the outcome of each operation and the register map
 are given in Interface, and this document does not repeat them.
 
 Sizes below are derived from the estimates of the requirements (22,000 cells
 for a bank and 18,000 for the top), and each floorplan section ends with the
 figures of the built design.
 
-The kit's SRAM model has one typical corner only (0.7 V, 25 C, a flat 218 ps
-read and 50 ps setup and hold), so every figure that rests on SRAM timing is
-an estimate.
+The SRAM model of the kit has one typical corner only (0.7 V, 25 C, a flat
+218 ps read and 50 ps setup and hold), and any figure that rests on SRAM
+timing is therefore an estimate.
 
 Bank partition
 --------------
@@ -32,19 +32,18 @@ Bank partition
 Storage
 ~~~~~~~
 
-Sectors 2r and 2r+1 share row r of every macro, so all nine macros take the
-same row address. Data macros 0 to 3 hold the even sectors (64 bits each) and
+Sectors 2r and 2r+1 share row r of each macro, which gives all nine macros
+the same row address. Data macros 0 to 3 hold the even sectors (64 bits each) and
 macros 4 to 7 the odd ones. Macro 8 holds the dirty byte masks of both sectors
 of a row, 32 bits each with the even sector in the low half, and is written
-under its bit mask. Flops hold, for
-every sector, a dirty flag and the 4-bit tag (scope and 3-bit epoch). The mask
-word is valid only while the dirty flag is set, so the SRAMs need no
-initialization after reset.
+under its bit mask. For each sector, flops hold a dirty flag and the 4-bit
+tag (scope and 3-bit epoch). Because the mask word is valid only while the
+dirty flag is set, the SRAMs need no initialization after reset.
 
 Pipeline
 ~~~~~~~~
 
-One access enters per cycle and never stalls once the top has issued it.
+One access enters per cycle and does not stall once the top has issued it.
 Edges are counted from the edge t at which the request was accepted, as in
 Interface, Read latency and throughput.
 
@@ -61,8 +60,8 @@ t + 5    out (``rd_*``), idle   one-ahead merge, fill mask, SRAM write of data a
          register               snapshot queue write
 ======== ====================== ==========================================================
 
-Every SRAM write happens at the edge that loads the out register, and every
-SRAM read one edge earlier. The SRAM read data, the merge and the fill mask
+All SRAM writes happen at the edge that loads the out register, and all
+SRAM reads one edge earlier. The SRAM read data, the merge and the fill mask
 form the bank's critical path, about 400 ps of the 943 ps period (an estimate,
 since 218 ps of it is the SRAM model).
 
@@ -72,16 +71,18 @@ Writes and splits
 A write splits when its sector is dirty under a tag other than the write's
 stamped scope and epoch. The old bytes and old mask then go to the snapshot
 queue as a writeback of the old tag, and the sector keeps only the new bytes
-(mask = ``be``) under the new tag. A split reads the row at t + 4 and writes it
-at t + 5, so the queue gets the old bytes. A write that is not marked as a
-likely split needs no read. To a sector that is already dirty under its own tag
-it sets the mask bits under ``be`` (ones written under the bit mask ``be``,
-which ORs them in). To a clean sector it writes the whole mask half as ``be``.
+(mask = ``be``) under the new tag. Because a split reads the row at t + 4 and
+writes it at t + 5, the queue gets the old bytes. A write that is not marked as
+a likely split needs no read. To a sector that is already dirty under the
+write's tag it sets the mask bits under ``be`` (ones written under the bit mask
+``be``, which ORs them in). To a clean sector it writes the whole mask half as
+``be``.
 
 The flags and tags are read in the input stage and written back from the
 lookup stage a cycle later. When the access one ahead names the same sector,
-the lookup takes that access's new flag and tag instead of the value it read,
-so back-to-back writes to one sector see each other's tag without waiting.
+the lookup takes the new flag and tag of that access instead of the value it
+read. Back-to-back writes to one sector thus see each other's tag without
+waiting.
 
 Fills and evicts
 ~~~~~~~~~~~~~~~~
@@ -103,11 +104,11 @@ One-ahead merge
 ~~~~~~~~~~~~~~~
 
 The SRAM model returns the old word when a read and a write of one row share
-an edge. The access one ahead writes at the same edge at which the current
-access reads, so the out stage merges that access's written bytes and mask
-bits into the read data when both touch the same sector. The compare is made
-in the lookup stage and registered, to keep it off the critical path. Writes
-two or more ahead have already landed. Walker reads get the same merge.
+an edge. Because the access one ahead writes at the same edge at which the
+current access reads, the out stage merges the bytes and mask bits written by
+that access into the read data when both touch the same sector. The compare is
+made in the lookup stage and registered, to keep it off the critical path.
+Writes two or more ahead have already landed. Walker reads get the same merge.
 
 Snapshot queue
 ~~~~~~~~~~~~~~
@@ -117,9 +118,9 @@ default 4) of 300 bits each (data 256, mask 32, sector 8, scope 1, epoch 3),
 clock-gated per entry. Entries leave in creation order through the writeback
 link described below.
 
-Since the bank never stalls after issue, entries are reserved before a write
-or evict issues. While an access is on the input pins, the bank reads its tag
-flops for it and marks it as a likely split when the sector is dirty under
+Because the bank does not stall after issue, entries are reserved before a
+write or evict issues. While an access is on the input pins, the bank reads its
+tag flops for it and marks it as a likely split when the sector is dirty under
 another tag (for an evict, dirty at all) or when an access ahead of it in the
 bank names the same sector. The mark travels with the access, and an access
 with the mark reads the SRAM whether or not it splits.
@@ -151,21 +152,22 @@ of ``closed[15:0]``) by a registered find-first over the flags and tags, and
 holds it as its candidate. It reads the candidate's flag and tag, and
 decides, in the cycle before the claim. It claims in a lookup cycle in which
 the access there does not read the SRAM (no access, or a write without the
-likely mark), only when an entry is left after every reservation above, and
+likely mark), only when an entry is left after all reservations above, and
 only when, in the deciding cycle, no access on the pins or in the input or
 lookup register names its sector and the walker is not claiming it already.
 In the claim cycle those accesses stand one stage further on (input, lookup
-and data stage), so no update of the flag or tag falls between the read and
-the claim. A claim clears the dirty flag, reads the row at the next edge with
-the one-ahead merge, and writes the queue entry at the edge after that.
+and data stage), and no update of the flag or tag therefore falls between the
+read and the claim. A claim clears the dirty flag, reads the row at the next
+edge with the one-ahead merge, and writes the queue entry at the edge after
+that.
 
 The walker cannot be disabled. When its candidate has waited
 ``starve_limit`` cycles (``CONTROL``, reset 32), the walker reserves a
 snapshot entry (W above), and the bank asserts ``hold`` as soon as an entry is
 free for it and keeps it asserted until the claim is done. ``hold`` stops
-every new access, so the accesses in flight leave the lookup stage within
-three cycles and the slot is the walker's. This bounds release completion
-under any traffic, including a steady stream of reads of the walker's own
+all new accesses. The accesses in flight then leave the lookup stage within
+three cycles, and the walker gets the slot. This bounds release completion
+under any traffic, including a steady stream of reads of the candidate
 sector (Design review, row b).
 
 Counters and idle report
@@ -173,28 +175,29 @@ Counters and idle report
 
 For each of the 16 scope and epoch pairs the bank keeps a dirty-sector count
 (at most 256) and an unacknowledged-writeback count. The second can exceed 256
-by the entries still in the queue, so both counts are 9 bits wide. A write with
-a nonzero ``be`` to a clean sector adds one to the dirty count of its tag. A
-split moves one sector of the old tag from its dirty count to its writeback
-count and adds one to the dirty count of the new tag. An evict of a dirty
-sector and a walker claim move one sector from the dirty count to the writeback
-count. An acknowledge decrements the writeback count, and one that finds it at
-zero changes nothing and pulses ``err_ack``. Bit 8s + e of ``epoch_idle`` is
-set when both counts of (s, e) are zero, and is a register.
+by the entries still in the queue, and both counts are therefore 9 bits wide. A
+write with a nonzero ``be`` to a clean sector adds one to the dirty count of
+its tag. A split moves one sector of the old tag from its dirty count to its
+writeback count and adds one to the dirty count of the new tag. An evict of a
+dirty sector and a walker claim move one sector from the dirty count to the
+writeback count. An acknowledge decrements the writeback count, and one that
+finds it at zero changes nothing and pulses ``err_ack``. Bit 8s + e of
+``epoch_idle`` is set when both counts of (s, e) are zero, and is a register.
 
 Bank ports and budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The bank's ports are listed in Interface, Bank partition boundary. The bank
-registers every port at its pin. On the top side the access, the response and
-``rst_n`` are registered beside the bank (the issue register, the response
-capture and the bank's reset flop), so those paths cross only the short wire
-between two registers. We give them 150 ps of the period outside the bank. For
-an input this covers the clock-to-output of the top's scan flop (about 100 ps
-for SDFHx1 at the slow corner in the kit's Liberty), some 20 um of wire and a
-buffer, and an allowance for skew between the top's clock branch and the
-bank's own tree. For an output the same 150 ps covers the wire, the setup of
-the top's flop (about 40 ps) and the skew, with margin.
+The ports of the bank are listed in Interface, Bank partition boundary. The
+bank registers each port at its pin. On the top side the access, the response
+and ``rst_n`` are registered beside the bank (the issue register, the response
+capture and the reset flop of the bank), and those paths therefore cross only
+the short wire between two registers. We give them 150 ps of the period
+outside the bank. For an input this covers the clock-to-output of the scan
+flop in the top (about 100 ps for SDFHx1 at the slow corner in the Liberty of
+the kit), some 20 um of wire and a buffer, and an allowance for skew between
+the clock branch of the top and the clock tree of the bank. For an output the
+same 150 ps covers the wire, the setup of the flop in the top (about 40 ps)
+and the skew, with margin.
 
 The writeback entry and the narrow control signals instead cross the spine
 in one cycle between a bank register and logic or a register at the spine
@@ -230,7 +233,7 @@ wire, and the bank captures them within the rest.
      - 515 ps
 
 Inside means the period less the outside part and the 28 ps setup
-uncertainty. In ``shift`` mode every port has the 10 ns period.
+uncertainty. In ``shift`` mode all ports have the 10 ns period.
 
 Top level
 ---------
@@ -238,24 +241,25 @@ Top level
 Ingress
 ~~~~~~~
 
-Each request port has a two-entry skid buffer, so ``req{p}_ready`` is a
-register. The buffer's data bits are placed in the spine under their own
-north pins and its control at the spine centre. An accepted write is stamped
-with the open epoch of its scope. Each entry counts the other port's entries
-that were taken before it, for the ordering rule below.
+Each request port has a two-entry skid buffer, which lets ``req{p}_ready``
+be a register. The data bits of the buffer are placed in the spine under
+their north pins, and its control at the spine centre. An accepted write is
+stamped with the open epoch of its scope. Each entry counts the other port's
+entries that were taken before it, for the ordering rule below.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
-A 2:1 select in front of each bank's issue register chooses between the two
-ports' head requests. Requests to one bank issue in order of acceptance, and
-of two accepted at one edge port 0 goes first. A port's head waits while its
-bank shows ``hold``, or ``wr_hold`` for a write or evict, and a waiting head
-holds back the requests behind it on that port. The choice of port for each
-bank depends only on the ingress registers, so ``hold`` and ``wr_hold``, which
-come straight from the bank's registers, reach only the valid bit of the issue
-register and the ingress pops. All waiting happens before issue, so each port
-gets at most one response a cycle and responses never collide.
+A 2:1 select in front of the issue register of each bank chooses between the
+head requests of the two ports. Requests to one bank issue in order of
+acceptance, and of two accepted at one edge port 0 goes first. A port's head
+waits while its bank shows ``hold``, or ``wr_hold`` for a write or evict, and a
+waiting head holds back the requests behind it on that port. Because the choice
+of port for each bank depends only on the ingress registers, ``hold`` and
+``wr_hold``, which come straight from registers in the bank, reach only the
+valid bit of the issue register and the ingress pops. All waiting happens
+before issue. Each port therefore gets at most one response a cycle, and
+responses do not collide.
 
 Response path
 ~~~~~~~~~~~~~
@@ -263,45 +267,45 @@ Response path
 The bank's ``rd_*`` is captured beside the bank and gated by ``rd_port`` into
 one of two AND-OR chains per half of the spine, one per port. A chain starts
 at the outer column, north bank first, and each bank ORs its gated capture
-into the bus from the banks further out, so a single bus per port runs
+into the bus from the banks further out. A single bus per port thus runs
 between columns. The two halves meet in a merge register at the spine centre,
 and the merged response is registered again in the egress register under the
 north pins. The chains need no arbitration because at most one bank returns
-a response to a port in any cycle. Each stage is its own module
+a response to a port in any cycle. Each stage is a separate module
 (``l2s_spine_merge``, one AO21 gate a bit), which synthesis keeps apart until
 mapping so that it cannot be rebalanced into a tree at the centre.
 
 Writeback link
 ~~~~~~~~~~~~~~
 
-A plain valid and ready pair cannot span the spine with a register at each end
-(Design review, row 4), so the banks are drained by a pull link. The arbiter
-at the spine centre registers each bank's ``wbq_count`` once more beside it,
-so that the bank's output arc and the spine wire end at a register (Design
-review, row i). That registered count lacks the grants of the last two edges,
-one still in the grant register and one that the bank has taken but that the
-register does not show yet, and the arbiter subtracts both. It grants one
+Because a plain valid and ready pair cannot span the spine with a register at
+each end (Design review, row 4), the banks are drained by a pull link. The
+arbiter at the spine centre registers each bank's ``wbq_count`` once more
+beside it, so that the bank's output arc and the spine wire end at a register
+(Design review, row i). That registered count lacks the grants of the last two
+edges, one still in the grant register and one that the bank has taken but that
+the register does not show yet, and the arbiter subtracts both. It grants one
 entry a cycle, round robin, to a bank with entries not yet granted, and
 reserves a slot in its output buffer for each grant. The bank samples the
 grant at the next edge and loads the entry into its ``wbq_*`` registers at
 that edge, and the entry reaches the buffer through an AND-OR chain along each
-half of the spine one edge later. Each bank gates its entry with its own
-``wbq_valid``, which is high exactly in the cycle after its grant, so the
-chain needs nothing from the centre.
+half of the spine one edge later. Each bank gates its entry with its
+``wbq_valid``, which is high in the cycle after its grant and in no other.
+The chain therefore needs nothing from the centre.
 
 Two grants are thus in flight (the grant register and the bank's ``wbq_*``
 registers) and one entry sits at the port. The grant does not count a pop of
-the same cycle, to keep ``wb_ready`` out of the grant loop, so the buffer has
-four entries and one bank alone drains its queued entries at one a cycle. A
-new entry can be granted two edges after the bank counts it. A bank fed by a
-stream of splits cycles its four reserved entries around a loop of nine edges
-(count, grant, the bank's count, ``wr_hold``, issue, input, lookup, the queue
-write and the next count), so it drains at 4/9 of an entry a cycle in steady
-state (``wb_rate_one_bank`` reads 0.47 over 40 splits). The arbiter
-sends nothing while 256 writebacks are unacknowledged. Entries of one bank
-leave in creation order, so two writebacks of one sector reach memory in the
-order in which they were made, and memory must apply them in port order
-(Design review, row c).
+the same cycle, to keep ``wb_ready`` out of the grant loop. The buffer
+therefore has four entries, and one bank alone drains its queued entries at
+one a cycle. A new entry can be granted two edges after the bank counts it.
+A bank fed by a stream of splits cycles its four reserved entries around a loop
+of nine edges (count, grant, the bank's count, ``wr_hold``, issue, input,
+lookup, the queue write and the next count), and it thus drains at 4/9 of an
+entry a cycle in steady state (``wb_rate_one_bank`` reads 0.47 over 40 splits).
+The arbiter sends nothing while 256 writebacks are unacknowledged. Because
+entries of one bank leave in creation order, two writebacks of one sector reach
+memory in the order in which they were made, and memory must apply them in port
+order (Design review, row c).
 
 Release sequencer
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +313,7 @@ Release sequencer
 The release port registers sit at the west end of the spine. Per scope the
 sequencer keeps the open epoch and up to seven closed ones, which are all the
 live values of the 3-bit epoch. Accepted releases enter one in-order queue of
-up to 14 entries across both scopes, and ``closed[15:0]`` goes to every bank.
+up to 14 entries across both scopes, and ``closed[15:0]`` goes to all banks.
 ``rel_ready`` is low while either scope has seven closed epochs, and during a
 core reset.
 
@@ -319,21 +323,21 @@ accepted at r and r + 1 are therefore stamped with the released epoch, and
 writes from r + 2 on with the new one. This is the one-cycle stamp lag of
 Interface, Release and completion.
 
-A bank's idle report lags the write that it must include. We define this lag
-once, here.
+The idle report of a bank lags the write that it must include. We define this
+lag once, here.
 
     IDLE_LAG, 5 edges in the current RTL: bank input, lookup, counter update,
     the bank's idle register, and the sequencer's idle register.
 
 The edges are counted from the edge i that loads the write into the issue
-register. The sequencer ANDs the eight banks' reports into its own idle
+register. The sequencer ANDs the reports of the eight banks into its idle
 register, which first includes the write at edge i + IDLE_LAG. It counts a
 write stamped (s, e) as pending from its acceptance until that edge, whether
 the write waits in the ingress buffer or not. A write counted only until its
 lookup would be missed for two cycles (Design review, row 3). The stamp of a
 write accepted at edge a is registered at a and reaches the pending counters
 at a + 1, which keeps the request pins off the counter paths. While it sits
-in that register, the write already blocks its epoch's completion.
+in that register, the write already blocks the completion of its epoch.
 
 A release joins the in-order queue one edge after it is accepted, when every
 write that it must wait for is already counted. The head release (s, e)
@@ -344,46 +348,47 @@ register shows bit 8s + e. The epoch then leaves ``closed``, and
 Registers and clock crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The AHB-Lite slave runs on ``clk_fabric`` at the west end. ``ID`` lives in the
-fabric domain. Every access to a core register crosses by a four-phase
+The AHB-Lite slave runs on ``clk_fabric`` at the west end. ``ID`` is in the
+fabric domain. Each access to a core register crosses by a four-phase
 request and acknowledge handshake with two-flop synchronizers on both sides.
 The address and data are held stable in fabric registers for the whole
 handshake and are sampled by the core only after its request synchronizer,
-so they are qualified crossings. The core's reset state is synchronized into
-the fabric domain, and a core-register access during a core reset ends with an
-ERROR response. The register map and wait states are in Interface, Registers.
+and they are therefore qualified crossings. The reset state of the core is
+synchronized into the fabric domain, and a core-register access during a core
+reset ends with an ERROR response. The register map and wait states are in
+Interface, Registers.
 
 A fabric reset alone clears the AHB side. The held address and data have no
-reset, and the acknowledge synchronizer is outside ``rst_fabric_n``, so a
-handshake cut by the reset cannot show the core a cleared address. After a
-fabric reset the first core-register access waits, with ``ahb_hreadyout`` low,
-until the synchronized acknowledge has been low long enough to cover the core
-side's longest access and both synchronizers.
+reset, and the acknowledge synchronizer is outside ``rst_fabric_n``. A
+handshake cut by the reset therefore cannot show the core a cleared address.
+After a fabric reset the first core-register access waits, with
+``ahb_hreadyout`` low, until the synchronized acknowledge has been low long
+enough to cover the longest access of the core side and both synchronizers.
 
 Resets
 ~~~~~~
 
 Each reset passes through a two-flop synchronizer with asynchronous assertion,
-then two more plain flops, so both of its edges are timed. The last plain flop
-drives every synchronous reset of the top and gates ``req{p}_ready``,
-``rel_ready`` and ``wb_valid`` directly, so no port takes a transfer while
-the logic behind it is in reset. ASAP7 scan flops have no asynchronous reset,
-so only the synchronizers use one.
+then two more plain flops, so that both of its edges are timed. The last plain
+flop drives all synchronous resets of the top and gates ``req{p}_ready``,
+``rel_ready`` and ``wb_valid`` directly, so that no port takes a transfer while
+the logic behind it is in reset. Because ASAP7 scan flops have no asynchronous
+reset, only the synchronizers use one.
 
-Each bank's ``rst_n`` is that flop registered once more beside the bank, so a
-bank enters and leaves reset one edge after the top. This is harmless because
-the first request that the top accepts after a reset reaches a bank input
-register two edges later still, and a bank's outputs in the extra cycle meet
-top logic that is already in reset. The fabric reset has the same structure
-on ``clk_fabric`` at the west end. What a reset of one domain does is given
-in Interface, Resets.
+The ``rst_n`` of each bank is that flop registered once more beside the bank,
+and a bank therefore enters and leaves reset one edge after the top. This is
+harmless because the first request that the top accepts after a reset reaches a
+bank input register two edges later still, and a bank's outputs in the extra
+cycle meet top logic that is already in reset. The fabric reset has the same
+structure on ``clk_fabric`` at the west end. What a reset of one domain does is
+given in Interface, Resets.
 
 Read latency
 ------------
 
 A read accepted at edge t has ``rsp{p}_valid`` sampled high at edge t + 9 for
-every bank (the requirements, Physical requirements). No register is added for
-the outer banks, so each long wire has a full cycle.
+all banks (the requirements, Physical requirements). No register is added for
+the outer banks, and each long wire has a full cycle.
 
 ====== ====================== ================================ ===============================
 Edge   Register               Placed                           Longest wire before it
@@ -402,10 +407,10 @@ t + 9  sampled by the tag      outside                         spine to north pi
 ====== ====================== ================================ ===============================
 
 The 390 um wire runs from the ingress bit under the easternmost request pin
-to the far end of the west outer bank. With the platform's M6 figures (about
-12 ohm and 0.18 fF per um) it has about 4.6 kOhm and 69 fF, so two or three
-repeaters keep it well inside the cycle. The 260 um wire into the merge is
-the one that the architecture plan already gave a full cycle.
+to the far end of the west outer bank. With the M6 figures of the platform
+(about 12 ohm and 0.18 fF per um) it has about 4.6 kOhm and 69 fF, and two or
+three repeaters keep it well inside the cycle. The 260 um wire into the merge
+is the one that the architecture plan already gave a full cycle.
 
 Port budgets
 ------------
@@ -442,11 +447,11 @@ uncertainty (28 ps on ``clk_core``, 75 ps on ``clk_fabric``).
      - west pins to the AHB slave at the west end
 
 Every input and output has a minimum delay of zero, against the 8 ps hold
-uncertainty. A minimum delay counts from the registers' mean clock arrival,
-so an input that goes straight to registers misses hold on each register
-clocked after the mean. At both levels such an input therefore gets a delay
-cell (``HB4xp67``) in place of a plain port buffer, wherever every load of
-the port buffer is a register's D pin, and hold repair adds to it where a
+uncertainty. Because a minimum delay counts from the mean clock arrival of the
+registers, an input that goes straight to registers misses hold on each
+register clocked after the mean. At both levels such an input therefore gets a
+delay cell (``HB4xp67``) in place of a plain port buffer, wherever all loads of
+the port buffer are D pins of registers, and hold repair adds to it where a
 register is clocked later still. Other inputs get hold buffers from the
 repair alone.
 
@@ -457,8 +462,8 @@ Bank
 ~~~~
 
 The macro is 8.36 x 33.6 um, or 12.36 x 37.6 = 464.7 um2 with its 2 um halo,
-and the nine take 4,180 um2. For the cells we follow the requirements'
-estimate of 22,000. About 4,400 of them are flops (1,280 for flags and tags,
+and the nine take 4,180 um2. For the cells we follow the estimate of 22,000
+in the requirements. About 4,400 of them are flops (1,280 for flags and tags,
 1,200 for the snapshot queue, some 1,500 in the pipeline and port registers,
 and 290 in the counters), at 0.36 um2 each as SDFHx1, or 1,600 um2. The other
 17,600 cells at about 0.11 um2 add 1,950 um2, and with repair buffers we
@@ -483,12 +488,12 @@ DEPTH   cell area (um2)   utilization
 The nine macros sit in one row along the bank's far edge, 9 x 12.36 = 111.2 um
 of the 124 um width and 37.6 um of the height. They are placed in mirrored
 pairs (MY beside R0) so that two pin edges share each channel, with the mask
-macro in the middle. Their pins are on M4 and they block M1 to M4 only, so pin
-escapes climb to M5 in the channels and over the macros. The lookup logic, flag
-and tag flops and counters fill the centre of the remaining 48.4 um band, and
-the snapshot queue and port registers lie along the edge that faces the spine.
-All 944 bank pins are on that edge, on M5, which offers 2,583 tracks over 124
-um (2.7 tracks a pin).
+macro in the middle. Because their pins are on M4 and they block M1 to M4
+only, pin escapes climb to M5 in the channels and over the macros. The lookup
+logic, flag and tag flops and counters fill the centre of the remaining 48.4 um
+band, and the snapshot queue and port registers lie along the edge that faces
+the spine. All 944 bank pins are on that edge, on M5, which offers 2,583 tracks
+over 124 um (2.7 tracks a pin).
 
 As built, the bank is larger than this estimate. Synthesis gives 31,218
 cells at DEPTH 4 (5,046 flops), and every depth from 2 to 6 lies between
@@ -503,21 +508,21 @@ M5 strap pair (runs/, bank-floorplan-2 and bank-place-3).
 The 56% is the floorplan figure, fixed at RTL freeze with the outline. It is
 the area of the cells of the placed, scan-inserted netlist over the area left
 by the macros and their halos, and it was 55.8% in run bank-place-3. The
-routed figure also counts the clock tree and the hold buffers, so it is
-higher. The README reports it beside the floorplan figure.
+routed figure is higher because it also counts the clock tree and the hold
+buffers. The README reports it beside the floorplan figure.
 
 Slice
 ~~~~~
 
 Four banks make a row, with 8 um plain channels between them (the limit is
-10 um). The north row is placed R0 and the south row MX, so every bank's pin
-edge faces the spine. The spine is 70 um tall and holds all the top logic and
-the horizontal buses. With a 3 um margin at each edge the slice is
+10 um). The north row is placed R0 and the south row MX, so that the pin edge
+of each bank faces the spine. The spine is 70 um tall and holds all the top
+logic and the horizontal buses. With a 3 um margin at each edge the slice is
 4 x 124 + 3 x 8 + 6 = 526 um wide and 2 x 86 + 70 + 6 = 248 um tall, which is
 130,450 um2 and 2.1:1.
 
-The spine's height is set by its tracks, not by its cells. The busiest cut,
-beside the spine centre, serves four banks and carries the nets below.
+The height of the spine is set by its tracks, not by its cells. The busiest
+cut, beside the spine centre, serves four banks and carries the nets below.
 
 .. list-table::
    :header-rows: 1
@@ -537,8 +542,8 @@ beside the spine centre, serves four banks and carries the nets below.
    * - Total
      - about 1,580
 
-The horizontal layers over a 70 um spine, at the pitches of the kit's
-technology LEF, give the tracks below. M2 is counted at half because cell pins
+The horizontal layers over a 70 um spine, at the pitches of the technology
+LEF of the kit, give the tracks below. M2 is counted at half because cell pins
 and local wiring take much of it, and we expect 70% of the total to be usable
 after power straps, vias and pin access.
 
@@ -600,55 +605,56 @@ Clocking
 --------
 
 ``clk_core`` enters at the west end of the spine. The banks take it from a
-branch of their own, a buffer trunk along the spine's middle to the centre,
-one buffer for each half and a leaf buffer beside each bank's clock pin, so
-every bank sees the same path. Each bank's flops sit a whole bank tree below
-that pin, so the top's own registers must be clocked that much later. The
-figure is the mean register insertion that the bank's view step writes beside
-each Liberty model (272.4 ps at SS for the bank of bank-route-2). The model's
-own ``max_clock_tree_path`` is the latest flop, 77 ps past the mean at SS, and
-balancing against it left the banks 47 ps ahead of the top's registers
-(final-checks-1).
+separate branch, which consists of a buffer trunk along the middle of the
+spine to the centre, one buffer for each half and a leaf buffer beside the
+clock pin of each bank. All banks therefore see the same path. The flops of
+each bank sit a whole bank tree below that pin, and the registers of the top
+must then be clocked that much later. The figure is the mean register
+insertion that the view step of the bank writes beside each Liberty model
+(272.4 ps at SS for the bank of bank-route-2). The ``max_clock_tree_path`` of
+the model is the latest flop, 77 ps past the mean at SS, and balancing against
+it left the banks 47 ps ahead of the registers of the top (final-checks-1).
 
-The pin drives one strong buffer, which feeds the banks' trunk and a second
-buffer for the top's own tree, so that delay added on one side does not move
-the other. The tree builder makes the top's tree, and it balances the free
-registers among themselves and the clock gates among themselves, but not the
-registers behind a gate against the free ones. The clock stage therefore
-measures the mean arrival of each group of registers (those behind one clock
-gate, or on one leaf of the free tree) and puts delay buffers ahead of each
-early group until every group is within about half a buffer of the latest.
-In slice-cts-2 that took 209 buffers and narrowed the groups' means from 426
-to 531 ps down to 518 to 545 ps at SS. Then the earlier side, banks or top,
-gets buffers ahead of its branch until the top's registers are clocked within
-15 ps of the banks' flops (five buffers ahead of the top in slice-cts-2).
+The pin drives one strong buffer, which feeds the trunk of the banks and a
+second buffer for the tree of the top, so that delay added on one side does
+not move the other. The tree builder makes the tree of the top, and it
+balances the free registers among themselves and the clock gates among
+themselves, but not the registers behind a gate against the free ones. The
+clock stage therefore measures the mean arrival of each group of registers
+(those behind one clock gate, or on one leaf of the free tree) and puts delay
+buffers ahead of each early group until every group is within about half a
+buffer of the latest. In slice-cts-2 that took 209 buffers and narrowed the
+groups' means from 426 to 531 ps down to 518 to 545 ps at SS. Then the earlier
+side, banks or top, gets buffers ahead of its branch until the top's registers
+are clocked within 15 ps of the flops of the banks (five buffers ahead of the
+top in slice-cts-2).
 
 Inside the bank, the macros get an early branch about 50 ps ahead of the flops
-that drive them. The flops' clock-to-output alone then covers the 50 ps SRAM
-input hold, which would otherwise take buffers on some 1,300 macro inputs, and
-the SRAM's read data starts earlier into the critical path. Setup into the macros loses
-the 50 ps and has room for it.
+that drive them. The clock-to-output of the flops alone then covers the 50 ps
+input hold of the SRAM, which would otherwise take buffers on some 1,300 macro
+inputs, and the SRAM read data starts earlier into the critical path. Setup
+into the macros loses the 50 ps and has room for it.
 
 ``clk_fabric`` clocks only the AHB side at the west end and is asynchronous to
-``clk_core``. Every crossing between the two is a synchronizer or a qualified
+``clk_core``. Each crossing between the two is a synchronizer or a qualified
 crossing (see Registers and clock crossing). Clock gates use one ICG wrapper
-whose test enable is ``scan_en``, so every gated register shifts in ``shift``
-mode.
+whose test enable is ``scan_en``, so that all gated registers shift in
+``shift`` mode.
 
 Power grid
 ----------
 
-The bank's grid uses the cells' M1 rails and straps on M5 and M6, with its
-supply pins on M6. The macros' M4 supply stripes meet the M5 straps over
-them. The top adds M7 straps over the banks, which land on the banks' M6
-pins, and an M8 and M9 mesh fed at the bump positions. Each bump is modelled
-as source points spread over its pad, not as one point.
+The grid of the bank uses the M1 rails of the cells and straps on M5 and M6,
+with its supply pins on M6. The M4 supply stripes of the macros meet the M5
+straps over them. The top adds M7 straps over the banks, which land on the
+banks' M6 pins, and an M8 and M9 mesh fed at the bump positions. Each bump is
+modelled as source points spread over its pad, not as one point.
 
 The static drop may be 3% of the supply per rail. The bank gets 0.5% and the
 top 2.5% (3.5 mV and 17.5 mV of the 0.7 V nominal supply), because the drops
-add and the top's long path from the bumps dominates (Design review, row
-10). Each macro is taken at 1.2 mW, so the macros draw 86 mW. The slice is
-estimated at 0.15 to 0.2 W in all, or 1.2 to 1.5 W/mm2 over its
+add and the long path of the top from the bumps dominates (Design review, row
+10). Each macro is taken at 1.2 mW, which makes 86 mW for the macros. The
+slice is estimated at 0.15 to 0.2 W in all, or 1.2 to 1.5 W/mm2 over its
 0.130 mm2. These power figures are estimates until the sustained workload
 gives the activity.
 
