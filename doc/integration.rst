@@ -473,7 +473,7 @@ The top reads the bank views, and a changed bank therefore reruns the top
 from synthesis once its views are written again. The top targets make the
 bank views only when they are missing. After a change to the bank, run
 ``make bank-gds bank-views`` before them. The final stage of the top reads
-the detailed route, not the timing ECO (``make slice-eco``), which is not yet
-in the chain. ``ROUTE_END_ITER`` and ``SLICE_ROUTE_END_ITER`` stop the
-detailed router after a number of iterations, as the runs so far have done
-(README, Status).
+the timing ECO on the detailed route (``make slice-eco``), one round by
+default and two with ``SLICE_ECO_ROUNDS=2``. ``ROUTE_END_ITER`` and
+``SLICE_ROUTE_END_ITER`` stop the detailed router after a number of
+iterations, and ``SLICE_ECO_END_ITER`` (20 by default) stops the ECO's.

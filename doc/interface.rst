@@ -249,8 +249,8 @@ A request waits before issue, while the ingress buffer holds it, when:
 
 * the other port holds an older request to the same bank, issued in this
   cycle or still waiting (of two accepted at one edge, port 0's is older),
-* the bank holds all access for a cycle so that its drain walker gets the SRAM
-  read port, or
+* the bank holds all access (``hold``) until its drain walker has claimed the
+  SRAM read port, or
 * it is a write or evict, and the bank's snapshot queue could not take a
   split.
 
@@ -408,8 +408,8 @@ Offset  Name          Access Fields
 
 The oldest live epoch is the epoch of the scope's oldest release not yet
 completed, or the open epoch when there is none. Counters are 32 bits wide,
-wrap, and are cleared by a core reset. Core registers (all but ``ID``) are
-cleared by a core reset.
+wrap, and are cleared by a core reset. A core reset also returns ``CONTROL``
+to 32 and clears ``ERROR``.
 
 When the walker of a bank has waited for the SRAM read port for the
 starvation limit, it holds all access to the bank until it has claimed its

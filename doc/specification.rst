@@ -90,7 +90,7 @@ Fills and evicts
 A fill reads the mask at t + 4 and writes only the bytes under ``be`` that the
 merged old mask shows clean (all of ``be`` if the sector is clean). It changes
 no flag, mask or tag. The dirty check is a guard only. The tag pipeline must
-send fills whose ``be`` covers bytes it holds invalid, because after a split,
+send fills whose ``be`` covers only bytes it holds invalid, because after a split,
 evict or walker writeback the newest bytes are clean and a fill from memory
 may be older.
 
@@ -509,7 +509,8 @@ The 56% is the floorplan figure, fixed at RTL freeze with the outline. It is
 the area of the cells of the placed, scan-inserted netlist over the area left
 by the macros and their halos, and it was 55.8% in run bank-place-3. The
 routed figure is higher because it also counts the clock tree and the hold
-buffers. The README reports it beside the floorplan figure.
+buffers. Both figures are given in the status table of Tonguefish-L2S
+(Status).
 
 Slice
 ~~~~~
