@@ -144,6 +144,32 @@ proc read_corners {corners macro_view} {
   }
 }
 
+# Port nets held out of hold repair
+# A hold buffer on a port net delays every branch behind it, and the repair then buffers the
+# branches that miss hold one by one. With all set, every port net is held, and otherwise only
+# those that reach no register directly, so that a port wired straight to registers can still
+# take its delay cell. Returns the nets that it held.
+proc hold_port_nets {all} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$all || $registers == 0} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # One line of setup and hold slack at a corner, in ps
 proc slack_line {corner} {
   set scene [sta::find_scene $corner]

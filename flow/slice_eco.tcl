@@ -76,14 +76,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buff
 # registers, changed those nets; routed again, they left M7 and took detours of up to 2.4 times
 # their length on M2 to M5, with slews of up to 0.50 ns at SS. Behind the port's input buffer the
 # net is short.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
+set port_nets [hold_port_nets 1]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 foreach net $port_nets {
   $net setDoNotTouch 0

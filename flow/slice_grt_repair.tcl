@@ -55,7 +55,15 @@ if {$step eq "setup"} {
   repair_design -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 } else {
+  # In make-signoff-2 two hold buffers sat on the req1_valid port net, ahead of its branch to the
+  # ingress slot clock gates, whose clock arrives 195 ps before the register mean. They cost that
+  # enable path 104 ps, and it read -48.8 ps after the route. Held port nets send the buffers to
+  # the branches that miss hold.
+  set port_nets [hold_port_nets 0]
   repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
 }
 foreach timing_corner {SS FF} {
   puts $report "after $step repair: [slack_line $timing_corner]"
