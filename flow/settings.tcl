@@ -144,6 +144,29 @@ proc read_corners {corners macro_view} {
   }
 }
 
+# Wire capacitance of the top at global route
+# Extraction of make-signoff-2's route read more capacitance a micron than the platform's layer
+# values on M2 to M6 and less on M7 (the median over the nets that keep 70% of their length on
+# one layer), and paths lost up to 85 ps from the global route to extraction. The top's
+# global-route sessions scale the layer values by these factors.
+set slice_capacitance_factors {M2 1.04 M3 1.13 M4 1.10 M5 1.03 M6 1.19 M7 0.88}
+proc scale_layer_capacitance {factors} {
+  global platform_dir
+  set rc_file [open $platform_dir/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {set_layer_rc -layer (M[0-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]
+        && [dict exists $factors $layer]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * [dict get $factors $layer]}]
+      incr scaled
+    }
+  }
+  close $rc_file
+  if {$scaled != [dict size $factors]} {
+    error "scale_layer_capacitance: $scaled of [dict size $factors] layers found in setRC.tcl"
+  }
+}
+
 # Port nets held out of hold repair
 # A hold buffer on a port net delays every branch behind it, and the repair then buffers the
 # branches that miss hold one by one. With all set, every port net is held, and otherwise only

@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+scale_layer_capacitance $slice_capacitance_factors
 set_dont_use $dont_use
 estimate_parasitics -global_routing
 set report [open $out_dir/5_1_grt_report.txt [expr {$step eq "setup" ? "w" : "a"}]]
