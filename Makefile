@@ -84,6 +84,8 @@ ci-flow:
 # Sign-off
 # Every step runs even when one before it fails, so that one run gives every result, and the
 # target fails at the end if any step failed. Only SIGNOFF PASS counts as a pass of a level.
+# When the top's flow fails, only the bank's views are handed off, because the hand-off target would
+# otherwise start the failed stage again, at the default thread count and over the failed log.
 # Independent steps run side by side: the bench from the start, since it reads only the RTL;
 # the bank's sign-off beside the top's flow, which needs only the bank's views; the hand-off
 # views, the scan shift and reset simulations and the clock reports beside the top's sign-off;
@@ -117,7 +119,8 @@ signoff:
 	$(MAKE) slice-gds SLICE_THREADS=8 SLICE_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS) || failed="$$failed slice-flow"; step "slice flow"; \
 	wait $$bank_run; step "bank sign-off"; \
 	tail -1 $(SIGNOFF_OUT)/l2s_bank.log; tail -1 $(SIGNOFF_OUT)/l2s_bank.log | grep -q '^SIGNOFF PASS' || failed="$$failed bank-signoff"; \
-	$(MAKE) handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 & handoff_run=$$!; \
+	handoff_target=handoff; case "$$failed" in *slice-flow*) handoff_target=bank-handoff; failed="$$failed slice-handoff";; esac; \
+	$(MAKE) $$handoff_target > $(SIGNOFF_OUT)/handoff.log 2>&1 & handoff_run=$$!; \
 	mkdir -p $(SIGNOFF_NETLISTS); for level in l2s_bank l2s_slice; do \
 	  cp build/$$level/6_final.v $(SIGNOFF_NETLISTS)/$$level.v; cp build/$$level/scan_chains.txt $(SIGNOFF_NETLISTS)/$${level}_chains.txt; \
 	done; \

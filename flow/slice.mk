@@ -118,13 +118,26 @@ $(SLICE_DIR)/5_3_eco.stamp $(SLICE_DIR)/5_4_eco.stamp:
 	@STAMP_EXTRA=$(SLICE_ECO_END_ITER) $(SLICE_STAMP) $@ flow/extract.tcl flow/slice_eco.tcl flow/eco_procs.tcl constraints/l2s_slice.sdc \
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
+# A session that stops on DRT-1231 is started again on its repaired database, with the named pins'
+# nets routed from scratch (ECO_RETRY_PINS, flow/slice_eco.tcl), at most twice. The log of each
+# stopped session is kept as NAME_stopped_N.log.
 slice_eco_in = $(if $(filter 5_3_eco,$(1)),5_2_route,5_3_eco)
 $(SLICE_DIR)/5_3_eco.odb $(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.stamp
 	EXTRACT_DB=$(SLICE_DIR)/$(call slice_eco_in,$*).odb EXTRACT_SPEF=$(SLICE_DIR)/$*_route.spef \
 	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/$*_extract.log flow/extract.tcl > /dev/null
-	ECO_IN=$(call slice_eco_in,$*) ECO_NAME=$* ROUTE_THREADS=$(SLICE_ROUTE_THREADS) ROUTE_END_ITER=$(SLICE_ECO_END_ITER) \
-	  $(SLICE_OPENROAD) -log $(SLICE_DIR)/$*.log flow/slice_eco.tcl > /dev/null \
-	  || { test ! -f $@ || mv -f $@ $(SLICE_DIR)/$*_failed.odb; exit 1; }
+	@status=0; pins=""; attempt=0; \
+	while :; do \
+	  echo "ECO session $$attempt$${pins:+, routing again the nets of$$pins}"; \
+	  ECO_IN=$(call slice_eco_in,$*) ECO_NAME=$* ECO_RETRY_PINS="$$pins" ROUTE_THREADS=$(SLICE_ROUTE_THREADS) \
+	    ROUTE_END_ITER=$(SLICE_ECO_END_ITER) $(SLICE_OPENROAD) -log $(SLICE_DIR)/$*.log flow/slice_eco.tcl > /dev/null \
+	    && { status=0; break; } || status=$$?; \
+	  cp $(SLICE_DIR)/$*.log $(SLICE_DIR)/$*_stopped_$$attempt.log; \
+	  new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SLICE_DIR)/$*.log); \
+	  attempt=$$((attempt + 1)); \
+	  if [ -z "$$new" ] || [ $$attempt -gt 2 ] || [ ! -f $(SLICE_DIR)/$*_placed.odb ]; then break; fi; \
+	  pins="$$pins $$new"; \
+	done; \
+	if [ $$status -ne 0 ]; then test ! -f $@ || mv -f $@ $(SLICE_DIR)/$*_failed.odb; exit 1; fi
 	@cat $(SLICE_DIR)/$*_report.txt
 
 $(SLICE_DIR)/6_final.stamp: $(SLICE_ECO_LAST) SLICE_FORCE

@@ -16,86 +16,126 @@ set eco_in $::env(ECO_IN)
 set eco_name $::env(ECO_NAME)
 
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
-read_db $out_dir/$eco_in.odb
+
+# Route again after DRT-1231
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did not
+# touch, as on rsp1_rdata[175]_reg/SE after the second round in make-signoff-2. make then starts
+# the session again with ECO_RETRY_PINS, which routes the repaired database once more, with the
+# nets of the named pins stripped of their wires as well.
+set retry_pins {}
+if {[info exists ::env(ECO_RETRY_PINS)]} {
+  set retry_pins [lsearch -all -inline -not -exact [split [string trim $::env(ECO_RETRY_PINS)]] {}]
+}
+if {[llength $retry_pins]} {
+  read_db $out_dir/${eco_name}_placed.odb
+} else {
+  read_db $out_dir/$eco_in.odb
+}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
-# Parasitics
-# Nets that the repair changes are estimated from placement, and every other net keeps the
-# values that flow/extract.tcl wrote in a session before this one, since extraction drops the
-# router's patches, so the placement estimate goes first and the SPEF overwrites it.
-#
-# The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
-# clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
-# slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
-# after its route than the estimate had given.
-#
-# Clock leaf drivers are sized in the clock stage and not here. slice-eco-3 made one larger and
-# routed its net again, and the global router keeps only clock nets that drive no register on the
-# clock layers, so the leaf went from M6 to 49.5 um of M2 and from 67.7 to 106.7 ps at TT.
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layers {M2 M3}
-estimate_parasitics -placement
-foreach timing_corner {SS FF} {
-  read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
-}
-set report [open $out_dir/${eco_name}_report.txt w]
-foreach timing_corner {SS FF} {
-  puts $report "routed: [slack_line $timing_corner]"
-}
-flush $report
-report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_electrical_before.txt
-record_design
+if {[llength $retry_pins]} {
+  set report [open $out_dir/${eco_name}_report.txt a]
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+  foreach pin $retry_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slice_eco: no net found for pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "routed again after DRT-1231: net [$net getName] of pin $pin"
+  }
+  flush $report
+  global_route -end_incremental -allow_congestion
+  global_connect
+} else {
+  # Parasitics
+  # Nets that the repair changes are estimated from placement, and every other net keeps the
+  # values that flow/extract.tcl wrote in a session before this one, since extraction drops the
+  # router's patches, so the placement estimate goes first and the SPEF overwrites it.
+  #
+  # The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
+  # clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
+  # slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
+  # after its route than the estimate had given.
+  #
+  # Clock leaf drivers are sized in the clock stage and not here. slice-eco-3 made one larger and
+  # routed its net again, and the global router keeps only clock nets that drive no register on the
+  # clock layers, so the leaf went from M6 to 49.5 um of M2 and from 67.7 to 106.7 ps at TT.
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layers {M2 M3}
+  estimate_parasitics -placement
+  foreach timing_corner {SS FF} {
+    read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
+  }
+  set report [open $out_dir/${eco_name}_report.txt w]
+  foreach timing_corner {SS FF} {
+    puts $report "routed: [slack_line $timing_corner]"
+  }
+  flush $report
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/${eco_name}_electrical_before.txt
+  record_design
 
-# Repair
-# Slew is repaired first, timing after it, and hold last. Nets that the repair leaves alone keep
-# their wires and their extracted slews, so the slew margin is small and covers only the new
-# nets' estimate. In make-signoff-1 a margin of 20% took 228 nets, where 46 pins were over the
-# limit, and with the cells that legalization moved for them 2,439 nets were routed again.
-#
-# The global router's incremental mode is open from here on, because the resizer reports each
-# changed net to it, and without it repair_timing stopped with a segmentation fault
-# (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
-# route that a routed database does not hold, so it is left out.
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-foreach timing_corner {SS FF} {
-  puts $report "after repair_design: [slack_line $timing_corner]"
-}
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
-# Hold buffers stay off the port nets. Those run straight over the banks on M7, and in
-# slice-route-7 the first round's hold buffers on request inputs, placed beside the ingress
-# registers, changed those nets; routed again, they left M7 and took detours of up to 2.4 times
-# their length on M2 to M5, with slews of up to 0.50 ns at SS. Behind the port's input buffer the
-# net is short.
-set port_nets [hold_port_nets 1]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
-foreach timing_corner {SS FF} {
-  puts $report "after repair_timing: [slack_line $timing_corner]"
-}
-flush $report
-legalize_changed
+  # Repair
+  # Slew is repaired first, timing after it, and hold last. Nets that the repair leaves alone keep
+  # their wires and their extracted slews, so the slew margin is small and covers only the new
+  # nets' estimate. In make-signoff-1 a margin of 20% took 228 nets, where 46 pins were over the
+  # limit, and with the cells that legalization moved for them 2,439 nets were routed again.
+  #
+  # The global router's incremental mode is open from here on, because the resizer reports each
+  # changed net to it, and without it repair_timing stopped with a segmentation fault
+  # (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
+  # route that a routed database does not hold, so it is left out.
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M6 0.25
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
+  global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
+  foreach timing_corner {SS FF} {
+    puts $report "after repair_design: [slack_line $timing_corner]"
+  }
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+  # Hold buffers stay off the port nets. Those run straight over the banks on M7, and in
+  # slice-route-7 the first round's hold buffers on request inputs, placed beside the ingress
+  # registers, changed those nets; routed again, they left M7 and took detours of up to 2.4 times
+  # their length on M2 to M5, with slews of up to 0.50 ns at SS. Behind the port's input buffer the
+  # net is short.
+  set port_nets [hold_port_nets 1]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
+  foreach timing_corner {SS FF} {
+    puts $report "after repair_timing: [slack_line $timing_corner]"
+  }
+  flush $report
+  legalize_changed
 
-# Changed nets lose their wires and are routed again
-lassign [reroute_changed 1] changed_cells changed_nets
-puts $report "cells new, resized or moved: $changed_cells; nets routed again: $changed_nets"
-flush $report
+  # Changed nets lose their wires and are routed again
+  lassign [reroute_changed 1] changed_cells changed_nets
+  puts $report "cells new, resized or moved: $changed_cells; nets routed again: $changed_nets"
+  flush $report
 
-# Route
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${eco_name}_congestion.rpt
-global_connect
-write_db $out_dir/${eco_name}_placed.odb
+  # Route
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${eco_name}_congestion.rpt
+  global_connect
+  write_db $out_dir/${eco_name}_placed.odb
+}
 
 clear_tree_rules
 
