@@ -28,19 +28,23 @@ bank sign-off run (-j 6)        93       about 30 SIGNOFF PASS, beside the top's
 top synthesis to global route   93       38       SS setup -0.4 ps, FF hold -0.1 ps after repair
 top detailed route              131      62       clean in 6 rounds (router 60.8 min)
 top ECO in make                 193      30       ended with an error (below)
-top ECO again, outside make     223      over 79  second router round running at the end
+top ECO again, by hand-off       223      over 79  third router round running at the end
 =============================== ======== ======== ================================================
 
 make's ECO session ended with an error at 223 minutes, and the log of that
-session was overwritten by the second one, so its cause is not recorded. make
+session was overwritten by the second one, so its cause is not recorded.
+make-signoff-2 later stopped at the same point with ``DRT-1231`` (a pin
+without an access point), which is the likely cause here too. make
 signoff went on with the steps that did not need the top's final database and
 ended at 302 minutes with ``failed: slice-flow slice-signoff handoff
 scan-shift reset-sim clock-reports flat-timing targets``. The top's sign-off
 run found no final database (``SIGNOFF FAIL l2s_slice (not signed off): 5
 passed``), and the scripts stopped on missing inputs.
 
-We ran the ECO once more outside make, at the slice flow's default of four
-threads. It found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
+The hand-off step, which runs beside the top's sign-off, then started the
+ECO again through its own make, at the slice flow's default of four threads
+and over the stopped session's log. make signoff now hands off only the bank
+when the top's flow has failed. The second session found the route at -31.0 ps setup at SS and -19.0 ps hold at FF
 (TNS -795.9 ps), much as slice-route-7. Its repair reached +4.0 ps and +8.0 ps
 on estimates, resized one clock leaf driver (clknet_leaf_20), and changed
 1,229 cells and 2,439 nets. Repair and legalization took about four minutes.

@@ -68,8 +68,8 @@ sources. The bank's flow took 93 minutes, its route 75 minutes at 12 threads
 (clean in 12 rounds, as bank-route-9 at six), and its whole run again gave
 SIGNOFF PASS. The top reached its routed ECO after 193 minutes, with a clean
 route in 6 rounds and 62 minutes. make's ECO session ended with an error 30
-minutes later, and a second ECO run outside make at four threads was in its
-router's third round when the session ended, so the run's total time and the
+minutes later, and a second ECO, which the hand-off step started at four
+threads, was in its router's third round when the session ended, so the run's total time and the
 top's verdict are not known. Its record gives the stage times so far.
 
 Three causes of the top's open items were found on that run's databases.
@@ -123,7 +123,7 @@ yet.
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top not signed off: 26 passed, hold, slew and clock slew open | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; slice-signoff-8, fabccbc |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
-| `make signoff` time | within six hours from a clean checkout | not measured to the end: the bank's flow took 93 min and the top reached its ECO at 193 min; make's ECO ended with an error at 223 min, and a rerun outside make did not finish | make-signoff-1, 8d76fa8 |
+| `make signoff` time | within six hours from a clean checkout | not measured to the end: the bank's flow took 93 min and the top reached its ECO at 193 min; make's ECO ended with an error at 223 min, and a second ECO started by the hand-off step did not finish | make-signoff-1, 8d76fa8 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
