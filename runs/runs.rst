@@ -91,6 +91,8 @@ slice-signoff-8     fabccbc   l2s_slice sign-off    +2.3     0.0       -0.9     
 bank-mutants-5      ae0efe9*  both      mutants     n/a      n/a       n/a       n/a       n/a         0, 23 move walker hold and claims; 96 equivalent
 make-signoff-1      8d76fa8   both      full run    +13.2    0.0       +7.2      0         both        bank PASS; top route clean, ECO unfinished
 ci-dry-run-15       7e1b98f   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 8.9 min, clean clone, beside the run
+make-signoff-2      d94d729   both      full run    -9.8     -22.9     -1.0      0         both        bank PASS; top ECO DRT-1231, 4 open
+ci-dry-run-16       ff3df69   both      CI          n/a      n/a       n/a       n/a       n/a         flow branch only, passed
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

@@ -67,14 +67,23 @@ clone of 8d76fa8 with an empty build folder) rebuilt both levels from their
 sources. The bank's flow took 93 minutes, its route 75 minutes at 12 threads
 (clean in 12 rounds, as bank-route-9 at six), and its whole run again gave
 SIGNOFF PASS. The top reached its routed ECO after 193 minutes, with a clean
-route in 6 rounds and 62 minutes. make's ECO session ended with an error 30
-minutes later, and a second ECO, which the hand-off step started at four
-threads, was in its router's third round when the session ended, so the run's total time and the
-top's verdict are not known. Its record gives the stage times so far.
+route in 6 rounds and 62 minutes. make's ECO session stopped with an error 30
+minutes later, so the run's total time and the top's verdict are not known.
 
-Three causes of the top's open items were found on that run's databases.
-Two were fixed in the flow after it, and neither fix has been through a run
-yet.
+make-signoff-2 ran `make signoff` again on that build folder (d94d729), with
+the bank's views changed as below, so the bank's ECO and views and the whole
+top ran again. The bank again gave SIGNOFF PASS (29 passed, the lock check
+included). The top's ECO stopped in the same place, on `DRT-1231` (a pin
+without an access point, on a net that the ECO had not touched), which is the
+likely cause in make-signoff-1 too. We finished that ECO by hand through
+the retry path that the flow now has, and ran the top's sign-off on the
+result. It passed hold at every corner, lvs, IR drop and the other timing and
+function checks, and left setup (-9.8 ps at SS on 7 endpoints), slew (80 pins
+up to 0.404 ns, far loads of high-fanout placement buffers), clock slew
+(106.6 ps at TT on two bank reset registers) and one M2 routing marker open.
+The DRC deck's result was not in when this was written.
+
+Causes found on those runs' databases, each fixed in the flow:
 
 * The bank's Liberty models hold the late delay of each arc with the bank's
   derates in it, and the top derated them early by 0.95 once more, so the
@@ -82,22 +91,29 @@ yet.
   top's constraints now derate the bank models early by 0.905 (0.95 / 1.05).
   The late derate stays at 1.05, as sign-off's constraint check requires.
 * The clock tree left leaf drivers of 88.8 ps at SS (BUFx8 over far-apart
-  registers). The routed-database ECO made one of them larger, and the global
-  router then routed that leaf on M2, because it keeps only clock nets that
-  drive no register on the clock layers. The clock stage now sizes the leaf
-  drivers to 60 ps at SS, and the ECO no longer resizes clock cells.
-* The bank's models give its input constraints as single values, computed
-  with an ideal input slew. A model written with a driving cell on the data
-  inputs read up to 19 ps more setup and 18 ps less hold, because it also
-  counts the driving cell's delay. This is the likely cause of the flat setup
-  miss into the walker, and it is open.
+  registers). The clock stage now sizes the leaf drivers to 60 ps at SS, and
+  the ECO no longer resizes clock cells.
+* The bank's models computed their input constraints at an ideal input slew,
+  while the top gave the bank pins 95 ps in the median and up to 437 ps at
+  SS, with no limit. A constraint moves by about a third of the slew. The
+  views now limit every data input to 150 ps and write setup at that slew and
+  hold at an ideal slew (make-signoff-2).
+* The top's hold repair at global route put hold buffers on a port net ahead
+  of a clock gate's enable (-48.8 ps after the route). It now holds the port
+  nets, as the ECO does. Not yet run.
+* The global route read 4 to 19% less wire capacitance on M2 to M6 than
+  extraction, and paths lost up to 73 ps to the route. The top's global-route
+  sessions scale the layer values to the extracted ones. Not yet run.
+* The ECO's router can stop on `DRT-1231`. The stage now routes the repaired
+  database again with the named pins' nets from scratch, and `make signoff`
+  no longer lets the hand-off step start a failed ECO again.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-11, f3245a8 |
-| Core clock at SS, top | 943.4 ps, no negative slack | met: +2.3 ps in sign-off timing (+118.6 ps at TT, +162.8 ps at FF) | slice-signoff-7, 0fe2426 |
+| Core clock at SS, top | 943.4 ps, no negative slack | met in slice-signoff-7: +2.3 ps in sign-off timing (+118.6 ps at TT, +162.8 ps at FF); **missed** in make-signoff-2's run: -9.8 ps on 7 endpoints (TNS -35.4 ps) | slice-signoff-7, 0fe2426; make-signoff-2, d94d729 (ECO finished by hand) |
 | Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-11, f3245a8; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | **missed**: -0.9 ps at FF on 2 of 20,568 endpoints (request inputs); +12.4 ps at SS, +7.2 ps at TT | slice-signoff-7, 0fe2426 |
+| Hold, top | no negative slack at SS and FF | met in make-signoff-2's run at every corner; slice-signoff-7 missed by 0.9 ps at FF on 2 request inputs | make-signoff-2, d94d729 (ECO finished by hand); slice-signoff-7, 0fe2426 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-11, f3245a8 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | slice-signoff-7 (`make targets`), 0fe2426 |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | slice-signoff-7, 0fe2426 |
@@ -115,15 +131,15 @@ yet.
 | Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top 2.20% | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.587 W in the drop analysis | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker in the deck's sampled windows | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
-| Clock slew | 60 ps at TT | bank met; top **missed**: 106.7 ps on the four registers of one leaf | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
+| Clock slew | 60 ps at TT | bank met; top **missed**: 106.6 ps on 2 of 8,881 register clock pins (one leaf over the bank reset registers) | bank-signoff-11, f3245a8; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 33,890 after synthesis | bank-depth-sweep, 3e2853c; slice-signoff-7, 0fe2426 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record; 0 and 23 change only the walker's `hold` edges and claim cycles, 96 is proved to change no output | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, also under the release bars; top not signed off: 26 passed, hold, slew and clock slew open | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; slice-signoff-8, fabccbc |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 29 passed (make-signoff-2, lock included); top not signed off: in make-signoff-2's run setup, slew, clock slew and routing (one marker) open, hold met | bank-signoff-11, f3245a8; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
-| `make signoff` time | within six hours from a clean checkout | not measured to the end: the bank's flow took 93 min and the top reached its ECO at 193 min; make's ECO ended with an error at 223 min, and a second ECO started by the hand-off step did not finish | make-signoff-1, 8d76fa8 |
+| `make signoff` time | within six hours from a clean checkout | not measured to the end: in make-signoff-1 the bank's flow took 93 min and the top reached its ECO at 193 min, where the ECO stopped on an error at 223 min; make-signoff-2 (not from a clean checkout) stopped in the same place on `DRT-1231` | make-signoff-1, 8d76fa8; make-signoff-2, d94d729 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
