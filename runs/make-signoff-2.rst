@@ -172,8 +172,11 @@ corner. Open or failed::
 
 The clock slew miss is one leaf over the bank reset registers, which stand
 beside far-apart banks. The clock stage's leaf sizing had left three pins
-over 60 ps at SS on this tree. The DRC deck was still running when the
-session's results were written, and its verdict is not recorded here.
+over 60 ps at SS on this tree. The DRC deck passed (302 of 1,508 windows,
+no judged marker), and levels passed. The record check failed on the cell
+area (7,250.5 um2 against 7,057.4 um2 in runs/signoff.csv, from
+slice-signoff-8). The verdict was ``SIGNOFF FAIL l2s_slice (not signed off):
+25 passed; failed: routing, record; open: slack, clocks, electrical``.
 
 What was not run
 ----------------

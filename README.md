@@ -81,7 +81,8 @@ result. It passed hold at every corner, lvs, IR drop and the other timing and
 function checks, and left setup (-9.8 ps at SS on 7 endpoints), slew (80 pins
 up to 0.404 ns, far loads of high-fanout placement buffers), clock slew
 (106.6 ps at TT on two bank reset registers) and one M2 routing marker open.
-The DRC deck's result was not in when this was written.
+The DRC deck passed. The record check failed on the grown cell area
+(7,250.5 against 7,057.4 um2).
 
 Causes found on those runs' databases, each fixed in the flow:
 
