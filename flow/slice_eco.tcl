@@ -36,13 +36,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
 
 if {[llength $retry_pins]} {
   set report [open $out_dir/${eco_name}_report.txt a]
-  set_routing_layers -signal M2-M8 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M6 0.25
-  set_global_routing_layer_adjustment M7 0.0
-  set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
   foreach pin $retry_pins {
     set iterm [$block findITerm $pin]
@@ -100,10 +100,6 @@ if {[llength $retry_pins]} {
   # changed net to it, and without it repair_timing stopped with a segmentation fault
   # (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
   # route that a routed database does not hold, so it is left out.
-  set_routing_layers -signal M2-M8 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M6 0.25
-  set_global_routing_layer_adjustment M7 0.0
-  set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
   foreach timing_corner {SS FF} {
