@@ -320,16 +320,27 @@ puts [format "top scan chains restitched by clock leaf: %d links into a later le
 # BUFx8 drivers gave up to 88.8 ps of slew at SS on this estimate (88 ps routed in slice-route-7,
 # and 67.7 ps at TT against sign-off's 60 ps). Their drivers are made larger here, before the
 # route, and not in the routed-database ECO: the global router keeps only clock nets that drive
-# no register on the clock layers, so a leaf resized there was routed again on M2.
-set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# no register on the clock layers, so a leaf resized there was routed again on M2. A driver that
+# also feeds tree buffers keeps its size.
 set leaf_slew_limit 60
+
+proc upper_net {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaf_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set leaves_resized 0
 for {set pass 1} {$pass < [llength $leaf_sizes]} {incr pass} {
   set drivers [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] > $leaf_slew_limit} {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-      if {[llength $driver] == 1} {
+      if {[llength $driver] == 1 && ![upper_net [[sta::sta_to_db_pin $pin] getNet]]} {
         dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
       }
     }
@@ -349,14 +360,37 @@ for {set pass 1} {$pass < [llength $leaf_sizes]} {incr pass} {
   incr leaves_resized $step
   estimate_parasitics -placement
 }
+
+# A register far from its leaf driver, or one that the tree builder left on an upper net, is not
+# helped by a larger driver. In make-signoff-2, bank_rst_n[3]_reg hung 165 um from a level-2
+# BUFx24 and read 106.6 ps at TT, and bank_rst_n[6]_reg sits 100 um from its leaf's BUFx24.
+# Each register still over the limit gets a buffer of its own beside it.
+set local_count 0
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $leaf_slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set input_net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    incr local_count
+    set local_net [clock_net clk_core_local_$local_count]
+    $iterm disconnect
+    clock_buffer $leaf_master clk_core_local_$local_count $x $y $input_net $local_net
+    $iterm connect $local_net
+  }
+}
+if {$local_count > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set leaves_over 0
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $leaf_slew_limit} {
     incr leaves_over
   }
 }
-puts [format "clock leaf drivers made larger: %d; register clock pins still over %d ps at SS: %d" \
-  $leaves_resized $leaf_slew_limit $leaves_over]
+puts [format "clock leaf drivers made larger: %d; registers given a buffer of their own: %d; register clock pins still over %d ps at SS: %d" \
+  $leaves_resized $local_count $leaf_slew_limit $leaves_over]
 
 # Repair
 # The first full pass found about 5,000 hold misses of up to 98 ps, most of them on scan inputs
@@ -391,7 +425,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "clock buffers $buffers"
-puts $report "clock leaf drivers made larger: $leaves_resized; register clock pins over $leaf_slew_limit ps at SS: $leaves_over"
+puts $report "clock leaf drivers made larger: $leaves_resized; registers given a buffer of their own: $local_count; register clock pins over $leaf_slew_limit ps at SS: $leaves_over"
 puts $report [format "run time %d s" [expr {[clock seconds] - $start_time}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format end > $out_dir/5_cts_paths.txt
