@@ -78,26 +78,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Die edge strips
-# Between the bank rows and the north and south die edges lies a 3 um strip with no rows. In
-# make-signoff-2, 210 of the 1,088 north data port nets whose pins lie within about 30 um of a
-# channel left their M7 pin on M4 along that strip and ran down the channel on M3 or M5, where
-# they broke the slew limit (rsp0_rdata[27], req0_wdata[38]) and left the one routing marker
-# beside bank 1 (req0_wdata[243]). M1 to M6 are blocked in both strips, which hold no grid metal
-# below M7, so these nets cross the banks on M7 like the others.
+# Channels between the banks
+# In make-signoff-2, 210 of the 1,088 north data port nets whose pins lie within about 30 um of
+# a channel left their M7 pin on M4 along the die edge and ran down the channel on M3 or M5,
+# where they broke the slew limit (rsp0_rdata[27], req0_wdata[38]) and left the one routing
+# marker beside bank 1 (req0_wdata[243]). No bank pin faces a channel, so M1 to M6 are blocked
+# in each channel and beside the outer banks over the height of the row. The 3 um strip along
+# the die edge stays open, since the port nets need it to step sideways to their buffers (with
+# it blocked too, the global route overflowed by 17,891 over the banks).
 set die [$block getDieArea]
-set row_top [$die yMin]
-set row_bottom [$die yMax]
+set row_banks [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
-    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+    set box [$inst getBBox]
+    dict lappend row_banks [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
   }
 }
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $row_top [$die xMax] [$die yMax]
-  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] $row_bottom
+set channels 0
+dict for {row spans} $row_banks {
+  lassign $row row_low row_high
+  set left [$die xMin]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]] {
+    lassign $span bank_left bank_right
+    if {$bank_left > $left} {
+      foreach layer {M1 M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $left $row_low $bank_left $row_high
+      }
+      incr channels
+    }
+    set left [expr {max($left, $bank_right)}]
+  }
 }
+puts "channels blocked on M1 to M6: $channels"
 
 # North and south pins clear of the M7 straps, as the floorplan placed them
 set dbu [$block getDbUnitsPerMicron]

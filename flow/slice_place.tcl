@@ -44,14 +44,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -signal -layers {M2 M3}
 set_dont_use $dont_use
 
-# Fanout
-# In make-signoff-2 one ingress select buffer (BUFx10) fed 111 AO32 inputs in a 17 by 27 um
-# cluster. Its routed net added 300 ps of slew between driver and far load (404 ps at SS
-# against 320 ps), while the estimates at every stage read it within the limit. In such a
-# cluster the wire's RC grows about as the square of the load count, so the repair here keeps
-# every net to 50 loads. The limit is the flow's own and is not in the SDC.
-set_max_fanout 50 [current_design]
-
 set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == l2s_bank" *] -filter "name == clk_core"]
 set_clock_latency [expr {-$clock_latency}] $bank_clock_pins
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
