@@ -102,6 +102,57 @@ if {[llength $retry_pins]} {
   # route that a routed database does not hold, so it is left out.
   global_route -start_incremental
   repair_design -slew_margin 5 -cap_margin 5
+
+  # Far loads on extracted wires
+  # repair_design judges each net on its own estimate. On make-signoff-2's route it read 120 ps at
+  # the far loads of a 111-load select net (net22230) whose extracted slew was 415 ps at FF, and
+  # it left the net as it was. The loads over the limit of a signal net with four or more of them
+  # are taken over by BUFx4 cells, one at the centre of every 24 loads in order of height, and the
+  # net is routed again with the others.
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits > $out_dir/${eco_name}_far_loads.txt
+  set slew_file [open $out_dir/${eco_name}_far_loads.txt]
+  set far_loads [dict create]
+  foreach line [split [read $slew_file] \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      error "slice_eco: slew report line not read: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "slice_eco: no pin or port named $name"
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [get_property $pin direction] ne "input" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend far_loads [get_nets -of_objects $pin] $pin
+  }
+  close $slew_file
+  set far_count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $far_loads {
+    if {[llength $pins] < 4} {
+      continue
+    }
+    set placed {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      lappend placed [list $pin $pin_x $pin_y]
+    }
+    set placed [lsort -integer -index 2 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first 24} {
+      set group [lrange $placed $first [expr {$first + 23}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / double([llength $group]) / $dbu}]
+      incr far_count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [lmap entry $group {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name eco_far_$far_count -net_name eco_far_net_$far_count
+    }
+    puts $report "far loads: [llength $pins] loads of [get_full_name $net] over the slew limit, taken over in groups of up to 24"
+  }
+
   foreach timing_corner {SS FF} {
     puts $report "after repair_design: [slack_line $timing_corner]"
   }
