@@ -251,32 +251,27 @@ at the slice registers, the chip clock tree must balance the registers of
 neighbouring blocks against those of the slice, that is, against its clock
 pin plus the insertion below.
 
-The insertion delays below come from the clock reports on the routed bank of
-bank-route-2 and the routed top of slice-route-2, as ``make targets`` read
-them in final-checks-1 and final-checks-2. The reports use extracted
-parasitics and nominal delays without derates, and no report exists at TT.
-``make bank-clock-report`` writes them again into
+The insertion delays below come from the clock reports on the final
+databases of both levels in make-signoff-3 (``make clock-reports``). The
+reports use extracted parasitics and nominal delays without derates, and no
+report exists at TT. ``make bank-clock-report`` writes them again into
 ``build/l2s_bank/clock_report.txt``, and with ``CLOCK_LEVEL=l2s_slice`` into
 ``build/l2s_slice/clock_report.txt``.
 
 =============================== =============== ======================== ========================
 Clock pin, to                   Sinks           SS min / mean / max (ps) FF min / mean / max (ps)
 =============================== =============== ======================== ========================
-bank ``clk_core``, registers    5,046           189.0 / 230.7 / 276.0    107.7 / 133.0 / 159.7
+bank ``clk_core``, registers    5,046           211.6 / 229.9 / 253.5    121.1 / 132.6 / 148.9
 bank ``clk_core``, SRAM pins    18              160.1                    90.2
-slice ``clk_core``, registers   8,790           387.3 / 409.7 / 472.6    222.1 / 235.5 / 277.0
-slice ``clk_core``, bank pins   8               131.9                    77.3
+slice ``clk_core``, registers   8,814           308.3 / 379.4 / 434.0    188.6 / 226.4 / 261.1
+slice ``clk_core``, bank pins   8               129.4                    76.7
 slice ``clk_fabric``            67 registers    no figure                no figure
 =============================== =============== ======================== ========================
 
 The clock report leaves the 67 registers on ``clk_fabric`` out, and no other
 report gives their insertion. Through a bank pin the bank registers are
-reached at 362.6 ps at SS (131.9 + 230.7), which is 47.1 ps ahead of the top
-mean, while the targets allow 30 ps (pending row ``clock_balance``). At FF
-they are 25.2 ps ahead. The bank Liberty views of bank-route-2 give its clock
-pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` (rise) of 182.6 and
-308.2 ps at SS, 135.3 and 227.5 ps at TT and 108.5 and 183.8 ps at FF, with
-derates.
+reached at 359.3 ps at SS (129.4 + 229.9), which is 20.1 ps ahead of the top
+mean, within the 30 ps that the targets allow. At FF they are 17.1 ps ahead.
 
 The views step of each level also writes the mean register arrival of
 ``clk_core`` at each corner beside the Liberty models, in

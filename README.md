@@ -20,6 +20,19 @@ and south pins. The routed bank alone is in `runs/l2s_bank_route.png`.
 
 ## Status
 
+The latest full run is make-signoff-3: `make signoff` on a clean checkout of
+639a242, which took 4 h 59 min. The bank gave SIGNOFF PASS (29 passed, the
+lock check included). The top routed clean and gave SIGNOFF FAIL with 25
+checks passed, hold met at every corner, and DRC, LVS and IR drop passed.
+Open on the top: setup at SS (-48.7 ps on the `wb_data` and `wb_mask`
+outputs, -12.6 ps into the writeback arbiter), slew on 4 port pins (up to
+0.341 ns), clock slew on one bank reset register (116.3 ps at TT) and the
+record of `runs/signoff.csv`. Flat timing misses by -40.0 ps setup and -1.0 ps
+hold. Scan shift, reset and the targets script pass. Fixes for the clock slew,
+the port nets that ran down the channels and the ECO's far loads came after
+that commit and are not yet through make (runs/slice-trials-1). `v1.0` is not
+tagged. The paragraphs below describe the runs before it.
+
 The bank is signed off and the top is not, so the slice as a whole is not
 signed off. The RTL was frozen at commit 7d82ab7. Since then simulation
 checks changed, and the top's writeback arbiter changed twice for timing
@@ -112,9 +125,9 @@ Causes found on those runs' databases, each fixed in the flow:
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps extracted (`acc_sector[1]` to `wr_hold`) | bank-signoff-11, f3245a8 |
-| Core clock at SS, top | 943.4 ps, no negative slack | met in slice-signoff-7: +2.3 ps in sign-off timing (+118.6 ps at TT, +162.8 ps at FF); **missed** in make-signoff-2's run: -9.8 ps on 7 endpoints (TNS -35.4 ps) | slice-signoff-7, 0fe2426; make-signoff-2, d94d729 (ECO finished by hand) |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in make-signoff-3: -48.7 ps on 194 output endpoints (`wb_mask[28]`), -12.6 ps on 58 register endpoints; met in slice-signoff-7: +2.3 ps in sign-off timing (+118.6 ps at TT, +162.8 ps at FF); **missed** in make-signoff-2's run: -9.8 ps on 7 endpoints (TNS -35.4 ps) | make-signoff-3, 639a242; slice-signoff-7, 0fe2426; make-signoff-2, d94d729 (ECO finished by hand) |
 | Hold, bank | no negative slack at SS and FF | met: +7.2 ps at FF after the ECO (-2.2 ps on the route alone), 991 hold buffers | bank-signoff-11, f3245a8; bank-route-9 |
-| Hold, top | no negative slack at SS and FF | met in make-signoff-2's run at every corner; slice-signoff-7 missed by 0.9 ps at FF on 2 request inputs | make-signoff-2, d94d729 (ECO finished by hand); slice-signoff-7, 0fe2426 |
+| Hold, top | no negative slack at SS and FF | met in make-signoff-3 (+4.9 ps at FF in the flow) and in make-signoff-2's run at every corner; slice-signoff-7 missed by 0.9 ps at FF on 2 request inputs | make-signoff-2, d94d729 (ECO finished by hand); slice-signoff-7, 0fe2426 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | bank-signoff-11, f3245a8 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | slice-signoff-7 (`make targets`), 0fe2426 |
 | Sustained throughput | 67.8 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | slice-signoff-7, 0fe2426 |
@@ -124,7 +137,7 @@ Causes found on those runs' databases, each fixed in the flow:
 | Channels between partitions | at most 10 um | 8.21 um | slice-signoff-7 (`make targets`), 0fe2426 |
 | Partition orientation | mirrored, not rotated | north row R0, south row MX | slice-signoff-7 (`make targets`), 0fe2426 |
 | SLVT share | at most 35% of cells | bank 9.6%, top 7.8%, routed | slice-signoff-7 (`make targets`), 0fe2426 |
-| Clock balance between levels | banks' registers within 30 ps of the top's mean | met: 22.4 ps ahead at SS, 10.9 ps at FF | slice-signoff-7 (`make targets`), 0fe2426 |
+| Clock balance between levels | banks' registers within 30 ps of the top's mean | met: 20.1 ps ahead at SS, 17.1 ps at FF | make-signoff-3 (`make targets`), 639a242 |
 | Spine routing | no overflow (design review row 9) | none anywhere at global route (394 in slice-route-6, at pins beside M7 straps) | slice-route-7, 8b2a0ab |
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | slice-signoff-7 (`make targets`), 0fe2426 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262, top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | slice-signoff-7 (`make scan-shift`), 0fe2426 |
@@ -132,15 +145,15 @@ Causes found on those runs' databases, each fixed in the flow:
 | Static IR drop | 0.5% bank, 2.5% top | met: bank VDD 0.387%, VSS 0.372%; top 2.20% | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, about 63 mW of it the macros; top 0.587 W in the drop analysis | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker in the deck's sampled windows | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
-| Clock slew | 60 ps at TT | bank met; top **missed**: 106.6 ps on 2 of 8,881 register clock pins (one leaf over the bank reset registers) | bank-signoff-11, f3245a8; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
+| Clock slew | 60 ps at TT | bank met; top **missed**: 116.3 ps on 2 of 8,881 register clock pins (`bank_rst_n[3]_reg`, on a level-2 tree net) | make-signoff-3, 639a242; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,218, top 33,890 after synthesis | bank-depth-sweep, 3e2853c; slice-signoff-7, 0fe2426 |
 | Testbench | `BENCH PASS` on every run | slice testbench 15 of 15 items through the bank and 16 of 16 at the top on RTL; gatesim 24 of 24 on each level's netlist | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426 |
 | Mutants | 85% of 30, 70% of 20 | bank: 90% with its own testbench, survivors 0 and 23; slice: only 96 survives (a clock gate's enable); each survivor explained in its record; 0 and 23 change only the walker's `hold` edges and claim cycles, 96 is proved to change no output | bank-signoff-11, f3245a8; slice-signoff-7, 0fe2426; bank-mutants-4, 67c0805; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 29 passed (make-signoff-2, lock included); top not signed off: in make-signoff-2's run setup, slew, clock slew and routing (one marker) open, hold met | bank-signoff-11, f3245a8; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
-| Flat timing | no negative slack across both levels | **missed**: func SS setup -28.4 ps (TNS -287.5 ps, a top issue register into bank 7's walker wait count), hold -5.7 ps at FF (TNS -329.8 ps, bank response registers into the top's capture registers) | slice-signoff-7 (`make flat-timing`), 0fe2426 |
-| `make signoff` time | within six hours from a clean checkout | not measured to the end: in make-signoff-1 the bank's flow took 93 min and the top reached its ECO at 193 min, where the ECO stopped on an error at 223 min; make-signoff-2 (not from a clean checkout) stopped in the same place on `DRT-1231` | make-signoff-1, 8d76fa8; make-signoff-2, d94d729 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 29 passed (make-signoff-3 from a clean checkout, lock included); top not signed off: SIGNOFF FAIL in make-signoff-3 with setup, slew, clock slew and record open; in make-signoff-2's run setup, slew, clock slew and routing (one marker) open, hold met | bank-signoff-11, f3245a8; make-signoff-2, d94d729; slice-signoff-7, 0fe2426 |
+| Flat timing | no negative slack across both levels | **missed**: func SS setup -40.0 ps, hold -1.0 ps at FF in func and shift | make-signoff-3 (`make flat-timing`), 639a242 |
+| `make signoff` time | within six hours from a clean checkout | 4 h 59 min (bank flow 86 min, top flow to GDS 156 min, top sign-off 44 min), but without SIGNOFF PASS at the top | make-signoff-3, 639a242 |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
