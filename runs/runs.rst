@@ -94,6 +94,7 @@ ci-dry-run-15       7e1b98f   both      CI          n/a      n/a       n/a      
 make-signoff-2      d94d729   both      full run    -9.8     -22.9     -1.0      0         both        bank PASS; top ECO DRT-1231, 4 open
 ci-dry-run-16       ff3df69   both      CI          n/a      n/a       n/a       n/a       n/a         flow branch only, passed
 make-signoff-3      639a242   both      full run    -48.7    -3,332.2  +4.9      0         both        clean, 4 h 59 min; bank PASS, top 4 open
+ci-dry-run-17       ce43661   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 in 9.7 min, clean clone
 slice-trials-1a     a8f7d8d*  l2s_slice clock tree  -101.5   -1,063.3  -39.6     n/a       575.4x256.5 own leaf buffers: 0 pins over 60 ps
 slice-trials-1b     e6845e0   l2s_slice global rte  -297.9   -196,712  -66.1     17,891    575.4x256.5 edge strips blocked: overflow
 slice-trials-1c     7bec722   l2s_slice global rte  -17.0    -480.7    0.0       0         575.4x256.5 channels blocked: no port net in them
