@@ -520,9 +520,9 @@ Four banks make a row, with 8 um plain channels between them (the limit is
 of each bank faces the spine. The spine is 70 um tall and holds all the top
 logic and the horizontal buses. The channels carry no signal wire. M1 to M6
 are blocked in them, so the port buses cross the banks on M7 and step sideways
-only in the 3 um margin at the die edge. With a 3 um margin at each edge the slice is
-4 x 124 + 3 x 8 + 6 = 526 um wide and 2 x 86 + 70 + 6 = 248 um tall, which is
-130,450 um2 and 2.1:1.
+only in the margin at the die edge. With a 3 um margin at each edge the slice
+is 4 x 124 + 3 x 8 + 6 = 526 um wide and 2 x 86 + 70 + 6 = 248 um tall,
+which is 130,450 um2 and 2.1:1.
 
 The height of the spine is set by its tracks, not by its cells. The busiest
 cut, beside the spine centre, serves four banks and carries the nets below.

@@ -127,21 +127,17 @@ if {[llength $retry_pins]} {
     if {$db_pin eq "NULL" || [get_property $pin direction] ne "input" || [[$db_pin getNet] getSigType] eq "CLOCK"} {
       continue
     }
-    dict lappend far_loads [get_nets -of_objects $pin] $pin
+    lassign [$db_pin getAvgXY] found pin_x pin_y
+    dict lappend far_loads [get_nets -of_objects $pin] [list $pin $pin_x $pin_y]
   }
   close $slew_file
   set far_count 0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {net pins} $far_loads {
-    if {[llength $pins] < 4} {
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net loads} $far_loads {
+    if {[llength $loads] < 4} {
       continue
     }
-    set placed {}
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      lappend placed [list $pin $pin_x $pin_y]
-    }
-    set placed [lsort -integer -index 2 $placed]
+    set placed [lsort -integer -index 2 $loads]
     for {set first 0} {$first < [llength $placed]} {incr first 24} {
       set group [lrange $placed $first [expr {$first + 23}]]
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / double([llength $group]) / $dbu}]
@@ -150,7 +146,7 @@ if {[llength $retry_pins]} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [lmap entry $group {lindex $entry 0}] \
         -location [list $x $y] -buffer_name eco_far_$far_count -net_name eco_far_net_$far_count
     }
-    puts $report "far loads: [llength $pins] loads of [get_full_name $net] over the slew limit, taken over in groups of up to 24"
+    puts $report "far loads: [llength $loads] loads of [get_full_name $net] over the slew limit, taken over in groups of up to 24"
   }
 
   foreach timing_corner {SS FF} {
