@@ -87,3 +87,8 @@ What was not run
 * ``signoff run --release`` on the bank, and the ``v1.0`` tag: the top is not
   signed off, and the flow has changed since 639a242.
 * ``runs/signoff.csv`` was not written again with ``--record``.
+
+The layout pictures in ``runs/`` (``l2s_slice_route.png``, ``l2s_bank_route.png``)
+were drawn from this run's final GDS of each level by
+``scripts/layout_picture.py``. The bank's is unchanged, since its build
+repeats exactly.

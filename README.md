@@ -12,11 +12,11 @@ and OpenROAD Tcl, one script per stage, driven by make.
 ![Routed slice](runs/l2s_slice_route.png)
 
 The picture is the routed top level with the banks' GDS merged in (run
-slice-eco-3, commit 0fe2426, on the signed bank's views), drawn from its GDS
+make-signoff-3, commit 639a242, after its ECO), drawn from its GDS
 by `scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs
 across the middle between the two rows of four banks, and the request,
 response and writeback buses cross the middle banks on M7 (teal) to the north
-and south pins. The routed bank alone is in `runs/l2s_bank_route.png`.
+and south pins. The routed bank alone, from the same run, is in `runs/l2s_bank_route.png`.
 
 ## Status
 
