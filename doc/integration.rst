@@ -66,8 +66,8 @@ level's ``views/`` folder.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the views target, one session a corner
      - extracted parasitics at each corner (because ASAP7 has one set of
-       extraction rules, the three hold the same parasitics, as in the bank
-       views of bank-route-2)
+       extraction rules, the three hold the same parasitics, and in the
+       bank views of make-signoff-3 they differ only in the date line)
    * - ``LEVEL_func.sdc``
      - the views target, SS session
      - the constraints of the ``func`` mode
@@ -232,8 +232,8 @@ and the inputs from the spine 400 ps. The constraints give ``hold`` and
 ``wr_hold`` 600 ps and the rest the 150 ps of a register beside the bank.
 Their comment says that the top registers all bank signals beside the bank,
 which holds only for ``acc_*``, ``rst_n`` and ``rd_*``. The bank is built and
-signed off against the constraints. In its SS view of bank-route-2 the
-outputs that cross the spine leave the clock pin 400 to 580 ps after the edge
+signed off against the constraints. In its SS view of make-signoff-3 the
+outputs that cross the spine leave the clock pin 400 to 585 ps after the edge
 at 4 fF, of which the bank clock tree takes about 230 ps (the register mean
 at SS, see Clocks). These outputs therefore use more than the 150 ps inside
 that the Specification leaves them. The top is timed with the bank views and
@@ -278,8 +278,8 @@ The views step of each level also writes the mean register arrival of
 ``build/l2s_bank/views/l2s_bank_clock_<corner>.txt`` for the bank. The clock
 stage of the top reads the SS file and balances the top registers against the
 bank clock pins plus that figure (Specification, Clocking). The views of
-the routed bank of bank-route-9, with its ECO, give 278.7 ps at SS, 208.1 ps
-at TT and 167.9 ps at FF.
+the routed bank of make-signoff-3, with its ECO, give 278.7 ps at SS,
+208.1 ps at TT and 167.9 ps at FF.
 
 ``make slice-views`` gives the insertion that the slice presents to the chip
 in the same two forms, as the ``min_clock_tree_path`` and
@@ -338,8 +338,8 @@ functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]``. All scan pins are on M4 at the west edge, with chains 0 to
 38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (see Pins). In
 ``shift`` both clocks run at 10 ns. The lengths are those of the final
-netlists of bank-route-2 and slice-route-2, which ``make scan-shift``
-shifted through at their lengths and polarities (final-checks-1).
+netlists of make-signoff-3, which ``make scan-shift`` shifted through at
+their lengths and polarities in the same run.
 
 =============== ========================== ============== =========================
 Chains          Through                    Clock          Flops
@@ -347,7 +347,7 @@ Chains          Through                    Clock          Flops
 0 to 31         bank b holds 4b to 4b + 3  ``clk_core``   1,262, 1,262, 1,262 and
                 (its ``scan_in[3:0]`` and                 1,260 in each bank
                 ``scan_out[3:0]``)
-32 to 37        top core registers         ``clk_core``   1,256 each
+32 to 37        top core registers         ``clk_core``   1,260 each
 38              top core registers         ``clk_core``   1,252
 39              top fabric registers       ``clk_fabric`` 65
 =============== ========================== ============== =========================
@@ -366,14 +366,13 @@ Power
      - Supply pins
      - Grid
    * - ``l2s_bank``
-     - VDD and VSS on M6, the horizontal M6 straps across the bank (5.4 um
-       pitch in bank-route-2, 2.7 um in the current flow)
+     - VDD and VSS on M6, the horizontal M6 straps across the bank (2.7 um
+       pitch)
      - M1 rails, M5 straps and M6 straps, with the macros' M4 stripes
        meeting the M5 straps over them
    * - ``l2s_slice``
      - VDD and VSS on M9, vertical straps over the whole height, 1.6 um wide
-       at 10.8 um pitch in slice-route-2 (53 each) and at 5.4 um in the
-       current flow (slice-route-4)
+       at 5.4 um pitch (105 VDD and 106 VSS pin shapes in make-signoff-3)
      - M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over the
        whole die that land on the banks' M6 pins, and the M8 and M9 mesh
 
@@ -387,28 +386,33 @@ ahead of the mesh, is outside this split and belongs to the chip budget.
 ======================================= ===== ===== ==================================
 Level and grid                          VDD   VSS   Run
 ======================================= ===== ===== ==================================
-bank, grid of bank-route-2 (signed)     1.85% 1.72% bank-signoff-4
-bank, M6 at 2.7 um, stock rail stacks   0.43% 0.38% bank-route-4 (``--only``)
-bank, one-cut rail stacks               0.63% 0.85% bank-signoff-5
+bank, current grid                      0.39% 0.37% make-signoff-3
+slice, current grid                     2.33% 2.19% make-signoff-3
+bank, grid of bank-route-2              1.85% 1.72% bank-signoff-4
 slice, on the bank of bank-route-2      3.70% 3.72% slice-signoff-2 (``--only``)
 ======================================= ===== ===== ==================================
 
-The current bank flow adds strap pairs in the pin channels, whose top rows
-set the worst drop of the bank. That grid has not yet been checked at
-sign-off.
-
-The worst points of the top lie inside banks (``u_bank2`` and ``u_bank1``),
-and its run record attributes most of the 3.7% to the old bank grid. The top
-check therefore holds a drop that includes the bank share to the 2.5% of the
-top grid (``ir_drop_pct`` of ``signoff/l2s_slice.limits.toml``), not to the 3%
-flat.
+The bank figure is measured from the bank's own M6 pins, with its worst
+point in make-signoff-3 at a clock buffer of the register tree
+(``clkbuf_4_11_0_clk_core_regs``, at 120.5 um, 21.3 um). The top figure
+covers the cells of the top, with each bank drawing its current at its M6
+pins, and its worst point in make-signoff-3 is a cell in the spine
+(``place23280``, at 313.6 um, 145.3 um). Each check holds its own share
+(``ir_drop_pct`` of the two limit files). The top solution gives each bank's pins
+a drop of up to 1.78% on VDD (``u_bank6``) and 1.72% on VSS (``u_bank1``), so a
+bank cell sees about 2.2% in all, adding the bank figure. The worst flat
+drop is therefore the spine's 2.33%, under the 3% of the Specification. No
+flat analysis of both levels together has been run.
 
 The Specification estimates the slice at 0.15 to 0.2 W with each macro at
-1.2 mW (86 mW for 72). The sign-off power check of bank-signoff-3 estimates
-one bank at 70.4 mW on the sustained workload with the typical-only SRAM
-view, of which the macros take 63.3 mW (7.0 mW a macro). Eight banks alone
-therefore come to about 0.56 W. No power figure of the whole slice has been
-recorded.
+1.2 mW (86 mW for 72). The sign-off power check of make-signoff-3 estimates
+one bank at 70.5 mW on the sustained workload at TT with the typical-only
+SRAM view, of which the macros take 63.3 mW (7.0 mW a macro), and the whole
+slice at 586.7 mW, of which the eight banks take 563.8 mW. These are
+estimates, since the SRAM view has one corner, and they are about three
+times the Specification's figure because the SRAM view draws about six times
+the 1.2 mW a macro. The IR checks above draw the same currents, so they
+assume more than the Specification does.
 
 Rules for the surroundings
 --------------------------

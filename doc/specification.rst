@@ -614,9 +614,10 @@ clock pin of each bank. All banks therefore see the same path. The flops of
 each bank sit a whole bank tree below that pin, and the registers of the top
 must then be clocked that much later. The figure is the mean register
 insertion that the view step of the bank writes beside each Liberty model
-(272.4 ps at SS for the bank of bank-route-2). The ``max_clock_tree_path`` of
-the model is the latest flop, 77 ps past the mean at SS, and balancing against
-it left the banks 47 ps ahead of the registers of the top (final-checks-1).
+(278.7 ps at SS for the bank of make-signoff-3). The ``max_clock_tree_path``
+of the model is the latest flop (316.8 ps, 38 ps past the mean), and an
+earlier flow that balanced against it left the banks 47 ps ahead of the
+registers of the top (final-checks-1).
 
 The pin drives one strong buffer, which feeds the trunk of the banks and a
 second buffer for the tree of the top, so that delay added on one side does
