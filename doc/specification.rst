@@ -289,15 +289,22 @@ entry a cycle, round robin, to a bank with entries not yet granted, and
 reserves a slot in its output buffer for each grant. The bank samples the
 grant at the next edge and loads the entry into its ``wbq_*`` registers at
 that edge, and the entry reaches the buffer through an AND-OR chain along each
-half of the spine one edge later. Each bank gates its entry with its
-``wbq_valid``, which is high in the cycle after its grant and in no other.
-The chain therefore needs nothing from the centre.
+half of the spine one edge later. Each stage of the chain gates its bank's
+entry with its own copy of the arbiter's ``sending`` register, a register
+beside the stage that is loaded from the grant. It is high in the cycle after
+the grant and in no other, exactly as the bank's ``wbq_valid``, and an
+assertion compares the two in every bench run. The bank's own ``wbq_valid``
+leaves the bank late in the cycle, and its buffer tree of 300 loads made the
+outer stages the slowest path into the buffer in make-signoff-3.
 
 Two grants are thus in flight (the grant register and the bank's ``wbq_*``
 registers) and one entry sits at the port. The grant does not count a pop of
 the same cycle, to keep ``wb_ready`` out of the grant loop. The buffer
 therefore has four entries, and one bank alone drains its queued entries at
-one a cycle. A new entry can be granted two edges after the bank counts it.
+one a cycle. Its read pointer is one-hot, so that the port's select is one
+AND-OR gate a bit, and each group of 32 data bits with their four mask bits
+has its own copy of the pointer, as do the other fields. One pointer register
+drove the whole port through 13 buffers in make-signoff-3. A new entry can be granted two edges after the bank counts it.
 A bank fed by a stream of splits cycles its four reserved entries around a loop
 of nine edges (count, grant, the bank's count, ``wr_hold``, issue, input,
 lookup, the queue write and the next count), and it thus drains at 4/9 of an

@@ -67,7 +67,7 @@ global_placement -timing_driven -routability_driven -density $spine_density -pad
 # to the spine centre after global placement, and the legalizer and the repair below take them
 # from there. A placement region for them made the placer diverge (GPL-0304), and so did placing
 # their fan-in cones again in incremental mode (GPL-0305).
-set names {queue_count wbq_grant sending sending_bank last_bank count write_slot head_select valid_q outstanding}
+set names {queue_count wbq_grant sending sending_bank last_bank count write_slot valid_q outstanding}
 set arbiter {}
 set found {}
 foreach inst [$block getInsts] {

@@ -42,9 +42,11 @@ module l2s_wb_arbiter (
   // a bank draining alone at one entry a cycle.
   localparam int DEPTH = 4;
   localparam logic [8:0] LIMIT = 9'd256;
+  localparam int GROUPS = 9;
 
   logic [23:0]      queue_count;
   logic [7:0]       sending;
+  logic [7:0]       sending_copy;
   logic [2:0]       sending_bank;
   logic [2:0]       last_bank;
   logic [7:0]       available;
@@ -55,7 +57,7 @@ module l2s_wb_arbiter (
   logic [2:0]       count;
   logic [2:0]       count_next;
   logic [1:0]       write_slot;
-  logic [3:0]       head_select;
+  logic [GROUPS-1:0][3:0] head_select;
   logic             write;
   logic             pop;
   logic             valid_q;
@@ -125,12 +127,10 @@ module l2s_wb_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wbq_grant <= '0;
-      sending <= '0;
       sending_bank <= 3'd0;
       last_bank <= 3'd7;
     end else begin
       wbq_grant <= grant_next;
-      sending <= wbq_grant;
       // While wbq_grant is set, last_bank is the bank that it names.
       sending_bank <= last_bank;
       if (grant_next != 8'd0) begin
@@ -139,17 +139,40 @@ module l2s_wb_arbiter (
     end
   end
 
+  // Stage selects
+  // Each stage selects its bank's entry with its own copy of sending, placed beside the stage.
+  // The bank's wbq_valid is the same signal, but it leaves the bank late and its tree of 300 loads
+  // made the outer stages the slowest path into the buffer (make-signoff-3). Both registers are
+  // kept, since synthesis would merge the copies into sending.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= '0;
+    end else begin
+      sending <= wbq_grant;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_sending_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sending_copy[b] <= 1'b0;
+      end else begin
+        sending_copy[b] <= wbq_grant[b];
+      end
+    end
+  end
+
   // Entry from the sending bank
-  // The bank's own wbq_valid selects its entry, so each stage of the chain needs
-  // nothing from the spine centre. Stage s of a side takes column s / 2 counted
-  // from that side's outer end, north bank first.
+  // Stage s of a side takes column s / 2 counted from that side's outer end, north bank first.
   for (genvar side = 0; side < 2; side++) begin : g_side
     localparam int OUTER = side == 0 ? 0 : 3;
 
     logic [3:0][299:0] chain;
 
     assign chain[0] = {wbq_sector[8*OUTER +: 8], wbq_scope[OUTER], wbq_epoch[3*OUTER +: 3],
-                       wbq_mask[32*OUTER +: 32], wbq_data[256*OUTER +: 256]} & {300{wbq_valid[OUTER]}};
+                       wbq_mask[32*OUTER +: 32], wbq_data[256*OUTER +: 256]} & {300{sending_copy[OUTER]}};
 
     for (genvar step = 1; step < 4; step++) begin : g_stage
       localparam int COLUMN = side == 0 ? step / 2 : 3 - step / 2;
@@ -161,7 +184,7 @@ module l2s_wb_arbiter (
         .upstream (chain[step-1]),
         .data     ({wbq_sector[8*BANK +: 8], wbq_scope[BANK], wbq_epoch[3*BANK +: 3],
                     wbq_mask[32*BANK +: 32], wbq_data[256*BANK +: 256]}),
-        .select   (wbq_valid[BANK]),
+        .select   (sending_copy[BANK]),
         .merged   (chain[step])
       );
     end
@@ -230,7 +253,6 @@ module l2s_wb_arbiter (
     if (!rst_n) begin
       count <= 3'd0;
       write_slot <= 2'd0;
-      head_select <= 4'b0001;
       valid_q <= 1'b0;
       outstanding <= 9'd0;
     end else begin
@@ -238,16 +260,28 @@ module l2s_wb_arbiter (
       if (write) begin
         write_slot <= write_slot + 2'd1;
       end
-      if (pop) begin
-        head_select <= {head_select[2:0], head_select[3]};
-      end
       valid_q <= pop ? valid_popped : valid_kept;
       outstanding <= outstanding_next;
     end
   end
 
+  // Read pointer
+  // The pointer is one-hot, so that the output select is a plain AND-OR. Each group of output bits
+  // has its own copy of it, because one register drove 1,200 gates along the south pins through
+  // 13 buffers (make-signoff-3). Group g serves wb_data[32g +: 32] and wb_mask[4g +: 4], and the
+  // last group the other fields.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_head_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_select[group] <= 4'b0001;
+      end else if (pop) begin
+        head_select[group] <= {head_select[group][2:0], head_select[group][3]};
+      end
+    end
+  end
+
   // Writeback port
-  // The read pointer is one-hot, so that the output select is a plain AND-OR.
   assign wb_valid = valid_q & rst_n;
 
   always_comb begin
@@ -258,12 +292,14 @@ module l2s_wb_arbiter (
     wb_mask = '0;
     wb_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      wb_bank = wb_bank | (entry_bank[3*entry +: 3] & {3{head_select[entry]}});
-      wb_sector = wb_sector | (entry_sector[8*entry +: 8] & {8{head_select[entry]}});
-      wb_scope = wb_scope | (entry_scope[entry] & head_select[entry]);
-      wb_epoch = wb_epoch | (entry_epoch[3*entry +: 3] & {3{head_select[entry]}});
-      wb_mask = wb_mask | (entry_mask[32*entry +: 32] & {32{head_select[entry]}});
-      wb_data = wb_data | (entry_data[256*entry +: 256] & {256{head_select[entry]}});
+      wb_bank = wb_bank | (entry_bank[3*entry +: 3] & {3{head_select[GROUPS-1][entry]}});
+      wb_sector = wb_sector | (entry_sector[8*entry +: 8] & {8{head_select[GROUPS-1][entry]}});
+      wb_scope = wb_scope | (entry_scope[entry] & head_select[GROUPS-1][entry]);
+      wb_epoch = wb_epoch | (entry_epoch[3*entry +: 3] & {3{head_select[GROUPS-1][entry]}});
+      for (int group = 0; group < GROUPS - 1; group++) begin
+        wb_mask[4*group +: 4] = wb_mask[4*group +: 4] | (entry_mask[32*entry + 4*group +: 4] & {4{head_select[group][entry]}});
+        wb_data[32*group +: 32] = wb_data[32*group +: 32] | (entry_data[256*entry + 32*group +: 32] & {32{head_select[group][entry]}});
+      end
     end
   end
 
@@ -289,6 +325,14 @@ module l2s_wb_arbiter (
 
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(write && !pop && count == 3'(DEPTH)));
+
+  a_sending_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    sending_copy == sending);
+
+  for (genvar group = 1; group < GROUPS; group++) begin : g_pointer_check
+    a_pointer_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      head_select[group] == head_select[0]);
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_check
     a_grant_counted: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
