@@ -228,8 +228,14 @@ Other results
 With the live check (``WALKER_READ`` 0) the walker claims within 3 cycles of
 ``hold`` rising when an entry is free, and a bound of 2 fails. The RTL's form
 (``WALKER_READ`` 2) passes with a bound of 4, as above. The bank testbench
-prints how long ``hold`` stays high in each walker trial but does not check it
-against this bound. With the walker allowed to claim the sector of the input register
+checks this bound in its starvation trials, where an entry is always free. It
+measures the first unbroken run of ``hold``, which stays high through the claim
+cycle, and saw 4, 4, 2, 4 and 3 cycles in the five trials that raise ``hold``
+(seed 4). At a starvation limit of 1 the bank raises ``hold`` once more for one
+cycle after the claim, while its candidate is still stale, which costs an
+access slot but breaks no rule.
+
+With the walker allowed to claim the sector of the input register
 (``WALKER_SKIPS_INPUT`` false) the bank model still passes (8,706,288 states,
 159 s), and that exclusion is therefore a margin in the modelled pipeline. It
 is needed in the specification's pipeline, which reads the flags in the input

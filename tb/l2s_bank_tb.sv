@@ -174,6 +174,7 @@ module l2s_bank_tb;
   logic [2:0] previous_count = '0;
   int hold_cycles = 0;
   int first_hold = -1;
+  int hold_run = 0;
   int serial = 0;
   logic [3:0] open_tags [$];
   int pool [$];
@@ -411,6 +412,8 @@ module l2s_bank_tb;
       hold_cycles++;
       if (first_hold < 0)
         first_hold = cycle;
+      if (cycle == first_hold + hold_run)
+        hold_run++;
     end
   endtask
 
@@ -702,6 +705,9 @@ module l2s_bank_tb;
     drain();
   endtask
 
+  // cycles from hold to claim (Protocol models, Other results)
+  localparam int CLAIM_BOUND = 4;
+
   // A walker candidate under reads of its own sector in every cycle. Only the
   // starvation hold gives it the SRAM read port, and not before starve_limit
   // cycles have passed. Writes elsewhere are mixed in from the third trial.
@@ -722,6 +728,7 @@ module l2s_bank_tb;
 
       first_hold = -1;
       hold_cycles = 0;
+      hold_run = 0;
       writes = 0;
       next_closed = closed | (16'h1 << tag);
       idle(1);
@@ -746,6 +753,15 @@ module l2s_bank_tb;
                        first_hold - closed_at, limits[trial]));
       if (writes == 0 && hold_cycles == 0)
         fail("walker claimed under reads of its sector without hold");
+
+      // The claim shows at the ports as the fall of hold, since hold stays up
+      // through the claim cycle and drops at the next edge. Only the first run
+      // of hold is measured: at limit 1 the bank raises hold again for one
+      // cycle after the claim, while its candidate is still stale.
+      if (first_hold >= 0 && hold_run - 1 > CLAIM_BOUND)
+        fail($sformatf("hold stayed high %0d cycles after it rose, above the claim bound %0d (limit %0d)",
+                       hold_run - 1, CLAIM_BOUND, limits[trial]));
+
       $display("trial %0d: limit %0d, hold after %0d cycles for %0d, claimed after %0d",
                trial, limits[trial], first_hold - closed_at, hold_cycles, cycle - closed_at);
       idle(6);
