@@ -98,6 +98,8 @@ ci-dry-run-17       ce43661   both      CI          n/a      n/a       n/a      
 slice-trials-1a     a8f7d8d*  l2s_slice clock tree  -101.5   -1,063.3  -39.6     n/a       575.4x256.5 own leaf buffers: 0 pins over 60 ps
 slice-trials-1b     e6845e0   l2s_slice global rte  -297.9   -196,712  -66.1     17,891    575.4x256.5 edge strips blocked: overflow
 slice-trials-1c     7bec722   l2s_slice global rte  -17.0    -480.7    0.0       0         575.4x256.5 channels blocked: no port net in them
+ci-dry-run-18       4485921   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3, flow branch run again (env)
+slice-trials-2      4485921   l2s_slice global rte  -72.2    -438.2    -0.2      156       575.4x256.5 select copies: no arbiter path in worst 10
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
