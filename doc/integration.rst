@@ -284,11 +284,11 @@ the routed bank of make-signoff-3, with its ECO, give 278.7 ps at SS,
 ``make slice-views`` gives the insertion that the slice presents to the chip
 in the same two forms, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``l2s_slice_<corner>.lib`` and as the mean register
-arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. Its
-commands on the final database of slice-eco-3 (run record slice-signoff-7)
-gave a mean register arrival of 612.4 ps at SS, 468.6 ps at TT and 386.4 ps
-at FF, with no derates. These are estimates, since the top was timed on the
-bank's views. The arrival files and the clock report cover ``clk_core`` only.
+arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. On the
+final database of make-signoff-3 they gave a mean register arrival of
+570.2 ps at SS, 445.5 ps at TT and 375.9 ps at FF. These are estimates,
+since the top was timed on the bank's views. The arrival files and the clock
+report cover ``clk_core`` only.
 
 Resets
 ------
