@@ -2,21 +2,21 @@ Integration notes
 =================
 
 The slice is delivered as one hard block, ``l2s_slice``, of 575.424 x
-256.500 um (the outline frozen with the RTL, Specification, Outlines at RTL
-freeze). It contains eight placed copies of the hardened bank ``l2s_bank`` in
-two rows of four, with the top logic in a 70 um spine between the rows. The
-block routes signals on M1 to M7 and uses M8 and M9 for its power mesh only.
-Its ports and their behaviour are given in Interface, and its floorplan and
-budgets in the Specification. Figures below name the run of ``runs/`` that
-made them.
+256.500 um (the outline frozen with the RTL, see Specification, Outlines at
+RTL freeze). It contains eight placed copies of the hardened bank
+``l2s_bank`` in two rows of four, with the top logic in a 70 um spine between
+the rows. The block routes signals on M1 to M7 and uses M8 and M9 for its
+power mesh only. Its ports and their behaviour are given in Interface, and
+its floorplan and budgets in the Specification. Figures below name the run of
+``runs/`` that made them.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels, ``make bank-handoff`` and
-``make slice-handoff`` those of one level. Each level gets a folder,
-``build/handoff/l2s_bank/`` and ``build/handoff/l2s_slice/``, with the files
-below (LEVEL is the name of the level). Chip integration needs only the
+``make handoff`` writes the views of both levels, and ``make bank-handoff``
+and ``make slice-handoff`` each write those of one level. Each level gets a
+folder, ``build/handoff/l2s_bank/`` and ``build/handoff/l2s_slice/``, with the
+files below (LEVEL is the name of the level). Chip integration needs only the
 slice views, whose LEF and Liberty describe ``l2s_slice`` as a block for the
 chip. The bank views are included because the slice netlist, SPEF and flat
 timing refer to them.
@@ -51,7 +51,7 @@ level's ``views/`` folder.
        late) already in it. An early derate of 0.905 (0.95 / 1.05) gives
        the early delay back, as the slice constraints do for the bank
        models. A late derate applied again counts twice, which is
-       pessimistic only. Every data input has a ``max_transition`` of
+       pessimistic only. Each data input has a ``max_transition`` of
        150 ps. Its setup constraint is computed at that slew and its hold
        constraint at an ideal slew, because the model holds one value per
        check and a bank's constraints move by about a third of the input
@@ -65,9 +65,9 @@ level's ``views/`` folder.
      - netlist with all cells and the supply pins, for LVS
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - the views target, one session a corner
-     - extracted parasitics at each corner (because ASAP7 has one set of
-       extraction rules, the three hold the same parasitics, and in the
-       bank views of make-signoff-3 they differ only in the date line)
+     - extracted parasitics at each corner. Because ASAP7 has one set of
+       extraction rules, the three files hold the same parasitics. In the
+       bank views of make-signoff-3 they differ only in the date line
    * - ``LEVEL_func.sdc``
      - the views target, SS session
      - the constraints of the ``func`` mode
@@ -79,7 +79,7 @@ The views step also writes ``LEVEL_clock_SS.txt``, ``LEVEL_clock_TT.txt``
 and ``LEVEL_clock_FF.txt`` beside the Liberty models, each with the mean
 register clock arrival of ``clk_core`` at its corner (see Clocks). The
 hand-off targets do not copy them. No run in ``runs/`` has made the hand-off
-folders or the slice's views yet.
+folders or the slice views yet.
 
 The SRAM macros (``fakeregfile_128x64``) are empty in the GDS, as the PDK
 ships them, and the stream-out allows empty cells for them alone. Paths
@@ -99,9 +99,9 @@ north        above the two middle banks, port 0 over the      M7     1,154
              byte together)
 south        centred on the middle channel, control first,    M7     313
              then ``wb_mask`` and ``wb_data`` by byte lane
-west         at the end of the spine, release, core clock,    M4     179
-             reset and scan, fabric clock, reset and scan,
-             AHB-Lite, from north to south
+west         at the end of the spine, from north to south:    M4     179
+             release, core clock, reset and scan, then
+             fabric clock, reset and scan, then AHB-Lite
 ============ ================================================ ====== ========
 
 The positions of all pins of both levels are in the Pin order tables, which
@@ -142,10 +142,10 @@ of ``signoff/l2s_bank.toml``, counted from the mean clock arrival at the bank
 registers. Inside is the period (943.4 ps) less the outside part and the
 28 ps setup uncertainty. All minimum delays are zero. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The Wire column gives the figure
-of the Specification (for ``hold`` and ``wr_hold``, that of the constraints)
-and, in brackets, the longest distance along x and y between a bank pin and
-the top register on its path in the placed top of slice-route-2, as read from
-its DEF.
+of the Specification (for ``hold`` and ``wr_hold``, that of the constraints).
+The figure in brackets is the longest distance along x and y between a bank
+pin and the top register on its path, as read from the DEF of the placed top
+of slice-route-2.
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +230,15 @@ The rows of ``acc_*``, ``rst_n`` and ``rd_*`` agree with the Specification
 outside (150 ps inside, each driven straight from a register at the pin),
 and the inputs from the spine 400 ps. The constraints give ``hold`` and
 ``wr_hold`` 600 ps and the rest the 150 ps of a register beside the bank.
-Their comment says that the top registers all bank signals beside the bank,
-which holds only for ``acc_*``, ``rst_n`` and ``rd_*``. The bank is built and
-signed off against the constraints. In its SS view of make-signoff-3 the
-outputs that cross the spine leave the clock pin 400 to 585 ps after the edge
-at 4 fF, of which the bank clock tree takes about 230 ps (the register mean
-at SS, see Clocks). These outputs therefore use more than the 150 ps inside
-that the Specification leaves them. The top is timed with the bank views and
-flat timing with the bank netlist, and both time these paths as built. The
-disagreement is not yet resolved.
+A comment in the constraints says that the top registers all bank signals
+beside the bank, but this holds only for ``acc_*``, ``rst_n`` and ``rd_*``.
+The bank is built and signed off against the constraints. In its SS view of
+make-signoff-3 the outputs that cross the spine leave the clock pin 400 to
+585 ps after the edge at 4 fF. The bank clock tree takes about 230 ps of this
+(the register mean at SS, see Clocks). These outputs therefore use more than
+the 150 ps inside that the Specification leaves them. The top is timed with
+the bank views and flat timing with the bank netlist, and both time these
+paths as built. The disagreement is not yet resolved.
 
 Clocks
 ------
@@ -270,8 +270,9 @@ slice ``clk_fabric``            67 registers    no figure                no figu
 
 The clock report leaves the 67 registers on ``clk_fabric`` out, and no other
 report gives their insertion. Through a bank pin the bank registers are
-reached at 359.3 ps at SS (129.4 + 229.9), which is 20.1 ps ahead of the top
-mean, within the 30 ps that the targets allow. At FF they are 17.1 ps ahead.
+reached at 359.3 ps at SS (129.4 + 229.9). This is 20.1 ps ahead of the top
+mean and within the 30 ps that the targets allow. At FF they are 17.1 ps
+ahead.
 
 The views step of each level also writes the mean register arrival of
 ``clk_core`` at each corner beside the Liberty models, in
@@ -286,8 +287,8 @@ in the same two forms, as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``l2s_slice_<corner>.lib`` and as the mean register
 arrival in ``build/l2s_slice/views/l2s_slice_clock_<corner>.txt``. On the
 final database of make-signoff-3 they gave a mean register arrival of
-570.2 ps at SS, 445.5 ps at TT and 375.9 ps at FF. These are estimates,
-since the top was timed on the bank's views. The arrival files and the clock
+570.2 ps at SS, 445.5 ps at TT and 375.9 ps at FF. These are estimates
+because the top was timed on the bank views. The arrival files and the clock
 report cover ``clk_core`` only.
 
 Resets
@@ -308,8 +309,9 @@ Reset                        Effect
                              ``rel_ready``, ``wb_valid``, ``rsp{p}_valid`` and
                              ``rel_done_valid`` stay low. ``req{p}_ready`` and
                              ``rel_ready`` rise at most eight edges after the rise,
-                             ``rel_ready`` one edge after ``req{p}_ready``. The AHB side
-                             keeps running and answers a core-register access with ERROR.
+                             with ``rel_ready`` one edge after ``req{p}_ready``. The AHB
+                             side keeps running and answers a core-register access with
+                             ERROR.
 ``rst_fabric_n`` alone       Only the AHB-Lite side is cleared, and the core keeps
                              running with its registers. The fabric logic leaves reset
                              four ``clk_fabric`` edges after the rise (five when the
@@ -320,8 +322,8 @@ both, at power-up            Assert both together, hold them low for at least fo
                              of their clocks, and release them in either order.
 ============================ ============================================================
 
-After a core reset, memory must drop every acknowledge still owed for a
-writeback sent before the reset. Because the epochs restart at 0, a late
+After a core reset, memory must drop all acknowledges still owed for
+writebacks sent before the reset. Because the epochs restart at 0, a late
 acknowledge would count against a new writeback of the same bank, scope and
 epoch and could complete a release before its data has reached memory. An
 acknowledge that finds nothing outstanding is ignored and sets the bit of the
@@ -338,8 +340,8 @@ functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
 ``scan_out[c]``. All scan pins are on M4 at the west edge, with chains 0 to
 38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (see Pins). In
 ``shift`` both clocks run at 10 ns. The lengths are those of the final
-netlists of make-signoff-3, which ``make scan-shift`` shifted through at
-their lengths and polarities in the same run.
+netlists of make-signoff-3. In the same run, ``make scan-shift`` shifted
+through each chain at its length and polarity.
 
 =============== ========================== ============== =========================
 Chains          Through                    Clock          Flops
@@ -353,7 +355,7 @@ Chains          Through                    Clock          Flops
 =============== ========================== ============== =========================
 
 The four flops of the reset synchronizers have an asynchronous clear and are
-left out of the chains, and no chain ends on the first stage of a synchronizer.
+left out of the chains. No chain ends on the first stage of a synchronizer.
 
 Power
 -----
@@ -374,7 +376,8 @@ Power
      - VDD and VSS on M9, vertical straps over the whole height, 1.6 um wide
        at 5.4 um pitch (105 VDD and 106 VSS pin shapes in make-signoff-3)
      - M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over the
-       whole die that land on the banks' M6 pins, and the M8 and M9 mesh
+       whole die that land on the M6 pins of the banks, and the M8 and M9
+       mesh
 
 The block has one supply pair. The chip feeds it at M9, at the bump
 positions over the block. The static drop is limited to 3% of the supply per
@@ -392,27 +395,27 @@ bank, grid of bank-route-2              1.85% 1.72% bank-signoff-4
 slice, on the bank of bank-route-2      3.70% 3.72% slice-signoff-2 (``--only``)
 ======================================= ===== ===== ==================================
 
-The bank figure is measured from the bank's own M6 pins, with its worst
+The bank figure is measured from the M6 pins of the bank, with its worst
 point in make-signoff-3 at a clock buffer of the register tree
 (``clkbuf_4_11_0_clk_core_regs``, at 120.5 um, 21.3 um). The top figure
 covers the cells of the top, with each bank drawing its current at its M6
-pins, and its worst point in make-signoff-3 is a cell in the spine
-(``place23280``, at 313.6 um, 145.3 um). Each check holds its own share
-(``ir_drop_pct`` of the two limit files). The top solution gives each bank's pins
-a drop of up to 1.78% on VDD (``u_bank6``) and 1.72% on VSS (``u_bank1``), so a
-bank cell sees about 2.2% in all, adding the bank figure. The worst flat
-drop is therefore the spine's 2.33%, under the 3% of the Specification. No
-flat analysis of both levels together has been run.
+pins. Its worst point in make-signoff-3 is a cell in the spine
+(``place23280``, at 313.6 um, 145.3 um). Each check is held to its share
+(``ir_drop_pct`` of the two limit files). In the top solution the bank pins
+see a drop of up to 1.78% on VDD (``u_bank6``) and 1.72% on VSS
+(``u_bank1``). Adding the bank figure, a bank cell sees about 2.2% in all.
+The worst flat drop is therefore the 2.33% in the spine, under the 3% of the
+Specification. No flat analysis of both levels together has been run.
 
 The Specification estimates the slice at 0.15 to 0.2 W with each macro at
 1.2 mW (86 mW for 72). The sign-off power check of make-signoff-3 estimates
 one bank at 70.5 mW on the sustained workload at TT with the typical-only
-SRAM view, of which the macros take 63.3 mW (7.0 mW a macro), and the whole
-slice at 586.7 mW, of which the eight banks take 563.8 mW. These are
-estimates, since the SRAM view has one corner, and they are about three
-times the Specification's figure because the SRAM view draws about six times
-the 1.2 mW a macro. The IR checks above draw the same currents, so they
-assume more than the Specification does.
+SRAM view. The macros take 63.3 mW of this (7.0 mW a macro). It estimates
+the whole slice at 586.7 mW, of which the eight banks take 563.8 mW. These
+are estimates because the SRAM view has one corner. They are about three
+times the figure of the Specification because the SRAM view draws about six
+times the 1.2 mW a macro. The IR checks above draw the same currents and
+therefore assume more than the Specification does.
 
 Rules for the surroundings
 --------------------------
@@ -422,8 +425,8 @@ The following must hold outside the slice.
 * Memory applies two writebacks of the same bank and sector in the order in
   which the ``wb`` port sent them, because the later one carries the newer
   bytes. It may acknowledge them in any order.
-* Memory acknowledges every writeback once, with the bank, scope and epoch
-  that it carried, and drops every acknowledge still owed for a writeback
+* Memory acknowledges each writeback once, with the bank, scope and epoch
+  that it carried, and drops all acknowledges still owed for writebacks
   sent before a core reset.
 * At most 256 writebacks are unacknowledged at any time. The slice keeps to
   this limit, and memory therefore needs room for no more than 256.
@@ -475,4 +478,5 @@ bank views only when they are missing. After a change to the bank, run
 the timing ECO on the detailed route (``make slice-eco``), one round by
 default and two with ``SLICE_ECO_ROUNDS=2``. ``ROUTE_END_ITER`` and
 ``SLICE_ROUTE_END_ITER`` stop the detailed router after a number of
-iterations, and ``SLICE_ECO_END_ITER`` (20 by default) stops the ECO's.
+iterations, and ``SLICE_ECO_END_ITER`` (20 by default) stops those of the
+ECO.

@@ -173,7 +173,7 @@ walker writeback the newest bytes are clean, and a fill from memory may be
 older than them.
 
 Data that a write or fill does not touch keeps its value. The data of a clean
-sector that has never been written since power-up is unknown. Dirty flags are
+sector that has not been written since power-up is unknown. Dirty flags are
 cleared by a core reset, but data is not.
 
 Writebacks
@@ -188,7 +188,7 @@ that tag, and marks the sector clean. The sector's data stays.
 Writebacks of one bank leave the ``wb`` port in the order in which the bank
 created them. Writebacks of different banks are interleaved round-robin.
 
-Every dirty byte reaches memory exactly once for each tag under which it was
+Each dirty byte reaches memory exactly once for each tag under which it was
 written, in a writeback that carries that tag. A byte can go out more than
 once only when it was written under two tags.
 
@@ -203,9 +203,9 @@ A write of scope s accepted at edge t is stamped with epoch e if
 t <= r + 1, and with epoch e + 1 if t >= r + 2. The one-cycle stamp lag is
 the time that the release takes from its west pins to the ingress buffers.
 
-The release of (s, e) completes when every byte dirtied by a write stamped
-(s, e) has been sent in a writeback and that writeback has been acknowledged,
-and every older release has completed. Completions come on ``rel_done_*``
+The release of (s, e) completes when all bytes dirtied by writes stamped
+(s, e) have been sent in writebacks, those writebacks have been acknowledged,
+and all older releases have completed. Completions come on ``rel_done_*``
 strictly in the order in which the releases were accepted, across both
 scopes. A release of an epoch that no write used still waits for all older
 releases.
@@ -294,11 +294,12 @@ Fill over dirty bytes                              Those bytes are kept and the 
                                                    filled.
 Fill over bytes cleaned by a split or walker       The fill writes them. The tag pipeline must
                                                    not send such a fill.
-Walker and a write to the same sector              The walker never claims a sector that an
-                                                   access in flight in the bank will touch.
-                                                   The write either lands first and its bytes
-                                                   leave with the walker's writeback, or it
-                                                   lands after and its bytes stay dirty.
+Walker and a write to the same sector              The walker does not claim a sector that
+                                                   an access in flight in the bank will
+                                                   touch. The write either lands first and
+                                                   its bytes leave with the walker's
+                                                   writeback, or it lands after and its
+                                                   bytes stay dirty.
 Walker and a split of the same sector              Either comes first. The old bytes leave
                                                    once under their tag, in the walker's
                                                    writeback or the split's, and the new
@@ -438,8 +439,8 @@ normally.
 
 ``rst_fabric_n`` clears the AHB-Lite side alone, and the core registers keep
 their values. The fabric logic leaves reset four edges of ``clk_fabric``
-after ``rst_fabric_n`` rises (five when the synchronizer resolves late), and
-an address phase before then is ignored with ``ahb_hreadyout`` high. The
+after ``rst_fabric_n`` rises (five when the synchronizer resolves late). An
+address phase before then is ignored, with ``ahb_hreadyout`` high. The
 fabric logic is held in reset from just after the second rising edge of
 ``clk_fabric`` that follows the fall of ``rst_fabric_n``. An address phase
 sampled at the first such edge is still taken, and a write to a core register
@@ -518,10 +519,10 @@ Port                     Dir   Meaning
 ``scan_out[3:0]``        out
 ======================== ===== ============================================================
 
-An access on ``acc_*`` sampled at edge t is in the bank's lookup register at
-edge t + 1, and a read or evict gives ``rd_valid`` at edge t + 3 (the input
-register of the bank is loaded at t, and the bank therefore adds four
-registers). ``hold`` and ``wr_hold`` are bank registers. The top reads them in
+An access on ``acc_*`` sampled at edge t is in the lookup register of the
+bank at edge t + 1. A read or evict gives ``rd_valid`` at edge t + 3. The
+input register of the bank is loaded at t, and the bank therefore adds four
+registers. ``hold`` and ``wr_hold`` are bank registers. The top reads them in
 the cycle after they change and loads no access, or no write or evict, into the
 issue register at the end of that cycle.
 
