@@ -100,6 +100,8 @@ slice-trials-1b     e6845e0   l2s_slice global rte  -297.9   -196,712  -66.1    
 slice-trials-1c     7bec722   l2s_slice global rte  -17.0    -480.7    0.0       0         575.4x256.5 channels blocked: no port net in them
 ci-dry-run-18       4485921   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3, flow branch run again (env)
 slice-trials-2      4485921   l2s_slice global rte  -72.2    -438.2    -0.2      156       575.4x256.5 select copies: no arbiter path in worst 10
+make-signoff-4      4485921   both      full run    -40.6    -78.5     +5.8      156       both        bank PASS; top stopped at sign-off
+bank-release-1      4485921   l2s_bank  release     +13.2    0.0       +7.2      0         136.1x90.2  --release: SIGNOFF PASS, 29 passed
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
