@@ -244,12 +244,13 @@ Clocks
 ------
 
 ``clk_core`` runs at 1.06 GHz (943.4 ps) and ``clk_fabric`` at 400 MHz
-(2.5 ns). The two are asynchronous, and all crossings between them inside
-the slice are synchronized. In scan shift both run at 100 MHz (10 ns). Both
-enter at the west edge. Because the port budgets count from the mean arrival
-at the slice registers, the chip clock tree must balance the registers of
-neighbouring blocks against those of the slice, that is, against its clock
-pin plus the insertion below.
+(2.5 ns). The two are asynchronous, and all crossings between them inside the slice
+are synchronized. In scan shift both run at 100 MHz (10 ns). Both enter at the
+west edge. ``clk_fabric`` may stop outside a reset. The core side does not use
+it, and register accesses wait until it runs. Because the port budgets count
+from the mean arrival at the slice registers, the chip clock tree must balance
+the registers of neighbouring blocks against those of the slice, that is,
+against its clock pin plus the insertion below.
 
 The insertion delays below come from the clock reports on the final
 databases of both levels in make-signoff-3 (``make clock-reports``). The
@@ -301,23 +302,26 @@ synchronizer (asynchronous assertion) and two more flops at the west end.
 ============================ ============================================================
 Reset                        Effect
 ============================ ============================================================
-``rst_core_n`` alone         The core side is in reset from two to four ``clk_core``
-                             edges after the fall until the same delay after the rise.
-                             Dirty flags, tags, counters, queues, epochs and core
-                             registers are cleared, but the SRAM data is not. Dirty data
-                             and unsent writebacks are lost. ``req{p}_ready``,
-                             ``rel_ready``, ``wb_valid``, ``rsp{p}_valid`` and
-                             ``rel_done_valid`` stay low. ``req{p}_ready`` and
-                             ``rel_ready`` rise at most eight edges after the rise,
-                             with ``rel_ready`` one edge after ``req{p}_ready``. The AHB
-                             side keeps running and answers a core-register access with
-                             ERROR.
-``rst_fabric_n`` alone       Only the AHB-Lite side is cleared, and the core keeps
-                             running with its registers. The fabric logic leaves reset
-                             four ``clk_fabric`` edges after the rise (five when the
-                             synchronizer resolves late). A core-register access cut by
-                             the reset takes effect once or not at all, and the first
-                             access after it waits until the cut handshake has ended.
+``rst_core_n`` alone         Hold ``rst_core_n`` low for at least four cycles of
+                             ``clk_core``, alone as at power-up. The core side is in
+                             reset from two to four ``clk_core`` edges after the fall
+                             until the same delay after the rise. Dirty flags, tags,
+                             counters, queues, epochs and core registers are cleared, but
+                             the SRAM data is not. Dirty data and unsent writebacks are
+                             lost. ``req{p}_ready``, ``rel_ready``, ``wb_valid``,
+                             ``rsp{p}_valid`` and ``rel_done_valid`` stay low.
+                             ``req{p}_ready`` and ``rel_ready`` rise at most eight edges
+                             after the rise, with ``rel_ready`` one edge after
+                             ``req{p}_ready``. The AHB side keeps running and answers a
+                             core-register access with ERROR.
+``rst_fabric_n`` alone       Hold ``rst_fabric_n`` low for at least four cycles of
+                             ``clk_fabric``, alone as at power-up. Only the AHB-Lite side
+                             is cleared, and the core keeps running with its registers.
+                             The fabric logic leaves reset four ``clk_fabric`` edges
+                             after the rise (five when the synchronizer resolves late). A
+                             core-register access cut by the reset takes effect once or
+                             not at all, and the first access after it waits until the
+                             cut handshake has ended.
 both, at power-up            Assert both together, hold them low for at least four cycles
                              of their clocks, and release them in either order.
 ============================ ============================================================

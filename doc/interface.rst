@@ -71,6 +71,9 @@ Port                       Dir   Meaning
 ``wb_ack_epoch[2:0]``      in    its epoch
 ========================== ===== ==================================================
 
+Once ``wb_valid`` is high it stays high, with ``wb_*`` unchanged, until
+``wb_ready`` takes the writeback. A core reset drops it.
+
 Memory acknowledges each writeback once, with the bank, scope and epoch that
 the writeback carried, in any order and after any delay. It must apply two
 writebacks of the same bank and sector in the order in which the port sent
@@ -91,6 +94,9 @@ Port                       Dir   Meaning
 ``rel_done_scope``         out   its scope
 ``rel_done_epoch[2:0]``    out   the epoch that it closed
 ========================== ===== ==================================================
+
+The tag pipeline may drop ``rel_valid`` or change ``rel_scope`` before the
+release is taken.
 
 AHB-Lite port
 ~~~~~~~~~~~~~
@@ -188,9 +194,9 @@ that tag, and marks the sector clean. The sector's data stays.
 Writebacks of one bank leave the ``wb`` port in the order in which the bank
 created them. Writebacks of different banks are interleaved round-robin.
 
-Each dirty byte reaches memory exactly once for each tag under which it was
-written, in a writeback that carries that tag. A byte can go out more than
-once only when it was written under two tags.
+Each byte that a write dirties reaches memory in a writeback of the write's
+tag. A byte written again after its sector's writeback goes out again, under
+the same tag or another.
 
 Release and completion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,12 +287,12 @@ Write and release of its scope at one edge         The write belongs to the rele
 Write one cycle after the release                  Released epoch (stamp lag).
 Write two or more cycles after the release         The new open epoch.
 Release while its scope's counts are at zero       Completes with no writeback once all older
-                                                   releases have completed. This is 4 edges
-                                                   after it is taken when none is older, or
-                                                   at the edge after the older one completes
-                                                   (current RTL). Writes of its scope taken
-                                                   from r + 2 on carry the new epoch and do
-                                                   not hold it.
+                                                   releases have completed.
+                                                   ``rel_done_valid`` is high at edge r + 4
+                                                   when no release is older, or at the edge
+                                                   after the older one's. Writes of its
+                                                   scope taken from r + 2 on carry the new
+                                                   epoch and do not hold it.
 Writes of both scopes to one sector                The second splits the sector, and the
                                                    bytes of the first scope leave under their
                                                    tag.
@@ -310,6 +316,9 @@ Walker and an evict of the same sector             Either comes first. The bytes
                                                    (``SPLITS``), and the evict returns them.
 Evict of a clean sector                            Only the response, and no writeback.
 Acknowledge with nothing outstanding               Ignored. The bank's bit in ``ERROR`` is set.
+                                                   An acknowledge error that arrives while a
+                                                   write to ``ERROR`` clears its bit may be
+                                                   cleared or kept.
 Acknowledge and a split of its tag at one edge     Both count when both reach the counts of
                                                    the bank at one edge. The acknowledge
                                                    retires a writeback already sent, and the
@@ -317,7 +326,12 @@ Acknowledge and a split of its tag at one edge     Both count when both reach th
                                                    acknowledge of the new one.
 Two writebacks of one sector outstanding           Sent in creation order. Memory applies them
                                                    in port order, and may acknowledge in any.
-AHB access to a core register during core reset    ERROR response, nothing written.
+AHB access to a core register during core reset    ERROR response, nothing written. An
+                                                   access whose address phase is sampled at
+                                                   one of the first four edges of
+                                                   ``clk_fabric`` after ``rst_core_n`` falls
+                                                   may instead be served normally once the
+                                                   core side leaves reset.
 AHB access to a core register as core reset ends   ERROR, nothing written, when its address
                                                    phase is sampled at one of the first two
                                                    edges of ``clk_fabric`` after the core
@@ -329,6 +343,9 @@ AHB access during fabric reset                     Not taken.
 
 The slice testbench checks each row. The table below names its runs by
 their ``+test=`` argument, and in quotes the cases that a run prints by name.
+No run is known to drive two of the clauses: an acknowledge error that arrives
+during a clear of ``ERROR``, and an access at the first edges of
+``clk_fabric`` of a short core reset.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +397,13 @@ Registers
 The registers are mapped on the AHB-Lite port at the addresses below. Each
 access to a core register crosses into the core clock domain and back, and
 therefore has four or five wait states (``ahb_hreadyout`` low), or up to seven
-when it closely follows another core-register access. ``ID`` is in the fabric
+when its address phase is sampled at the edge that ends another core-register
+access. ``ID`` is in the fabric
 domain and answers with no wait state. Unmapped addresses also answer with no
 wait state and an OKAY response. Their reads return zero and their writes are
 ignored. Writes to read-only registers are ignored, and only ``hwdata[7:0]``
-reaches ``CONTROL``. Event counters count one cycle after the event.
+reaches ``CONTROL``. Bits outside the listed fields read as zero. Event
+counters count one cycle after the event.
 
 ======= ============= ====== ==============================================================
 Offset  Name          Access Fields
@@ -403,7 +422,7 @@ Offset  Name          Access Fields
 0x024   ``WALKS``     RO     writebacks made by the drain walker
 0x028   ``RELEASES``  RO     releases accepted
 0x02C   ``HOLDS``     RO     cycles in which a port's oldest request waited on ``hold`` or
-                             ``wr_hold`` of its bank
+                             ``wr_hold`` of its bank (one a cycle, however many ports wait)
 0x030   ``ERROR``     W1C    [7:0] bank b received an acknowledge with nothing outstanding
 ======= ============= ====== ==============================================================
 
@@ -414,7 +433,9 @@ to 32 and clears ``ERROR``.
 
 When the walker of a bank has waited for the SRAM read port for the
 starvation limit, it holds all access to the bank until it has claimed its
-sector. Completion is therefore bounded under any traffic.
+sector. The walker counts the cycles in which it has a candidate and does not
+claim. The count restarts at a claim or when no candidate is left, not when
+the candidate changes. Completion is therefore bounded under any traffic.
 
 Resets
 ------

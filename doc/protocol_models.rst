@@ -215,7 +215,9 @@ one writeback of scope 0 (mask 0x1) may appear for sector 0, and the scope 1
 bytes must stay dirty until a release of scope 1. The smallest fix is to also
 skip the sector of the access in the data stage and the sector that the walker
 claimed in the cycle before. With that (``WALKER_READ`` 2) the model passes,
-and the walker then needs up to 4 cycles under ``hold`` instead of 3. The run
+and the walker then needs up to 4 cycles under ``hold`` instead of 3 in the
+model, which leaves out reads (see Other results for the bound at the bank's
+ports). The run
 took 208 s for 12,608,502 states. The bank RTL makes the walker's decision in
 the cycle of the read, against the pins, the input and lookup registers and its
 claim of that cycle. At the claim these are the input, lookup and data stages
@@ -227,13 +229,17 @@ Other results
 
 With the live check (``WALKER_READ`` 0) the walker claims within 3 cycles of
 ``hold`` rising when an entry is free, and a bound of 2 fails. The RTL's form
-(``WALKER_READ`` 2) passes with a bound of 4, as above. The bank testbench
-checks this bound in its starvation trials, where an entry is always free. It
-measures the first unbroken run of ``hold``, which stays high through the claim
-cycle, and saw 4, 4, 2, 4 and 3 cycles in the five trials that raise ``hold``
-(seed 4). At a starvation limit of 1 the bank raises ``hold`` once more for one
-cycle after the claim, while its candidate is still stale, which costs an
-access slot but breaks no rule.
+(``WALKER_READ`` 2) passes with a bound of 4 in the model, which has no reads.
+At the bank's ports ``hold`` stays high for at most five cycles once an entry
+is free for the walker, and four unless the last access taken before it names
+the candidate sector. The bank testbench checks this in its starvation trials,
+where an entry is always free and the candidate is read in every cycle that
+carries no write elsewhere. It measures the first unbroken run of ``hold`` less
+the claim cycle, through which ``hold`` stays high, fails above 4, and saw 4,
+4, 2, 4 and 3 cycles in the five trials that raise ``hold`` (seed 4). At a
+starvation limit of 1 the bank raises ``hold`` once more for one cycle after
+the claim, while its candidate is still stale, which costs an access slot but
+breaks no rule.
 
 With the walker allowed to claim the sector of the input register
 (``WALKER_SKIPS_INPUT`` false) the bank model still passes (8,706,288 states,

@@ -164,9 +164,13 @@ that.
 The walker cannot be disabled. When its candidate has waited
 ``starve_limit`` cycles (``CONTROL``, reset 32), the walker reserves a
 snapshot entry (W above), and the bank asserts ``hold`` as soon as an entry is
-free for it and keeps it asserted until the claim is done. ``hold`` stops
-all new accesses. The accesses in flight then leave the lookup stage within
-three cycles, and the walker gets the slot. This bounds release completion
+free for it and keeps it asserted until the claim is done. The walker counts
+the cycles in which it has a candidate and does not claim. The count restarts
+at a claim or when no candidate is left, not when the candidate changes.
+``hold`` stops all new accesses, and the walker gets the slot once the
+accesses in flight have left the lookup stage. ``hold`` stays high for at
+most five cycles once an entry is free for the walker, and four unless the
+last access taken before it names the candidate sector. This bounds release completion
 under any traffic, including a steady stream of reads of the candidate
 sector (Design review, row b).
 
