@@ -23,64 +23,62 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Scan shift
-# scan_en is left free in func, so the chains get hold repair with the functional paths. In
-# shift it is held high.
-if {$constraint_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is held low in func and timed as an input in shift, where it changes between the
+# shift and capture cycles. The chains' SI checks have no condition on SE, so the flow's hold
+# repair still sees them in func.
+if {$constraint_mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port electrical
-# The top drives every input from a register or clock buffer beside the bank and loads every
-# output with a register.
+# The top drives every input from a register or buffer. The access, the response and rst_n
+# meet a register beside the bank, so an output there drives 4 fF. The outputs that cross the
+# spine drive up to 260 um of wire to the spine centre: 45 fF at the kit's mean signal wire of
+# 0.173 fF/um (Specification, Bank ports and budgets).
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set spine_outputs [get_ports {hold wr_hold wbq_count* wbq_valid wbq_sector* wbq_scope wbq_epoch* wbq_mask* wbq_data* epoch_idle* ev_split ev_walk err_ack}]
+set spine_inputs [get_ports {wbq_grant ack_* closed* starve_limit*}]
 set_load 4 [all_outputs]
+set_load 45 $spine_outputs
 
-# Port budgets
-# The top registers each bank signal in the spine right beside the bank, so a port leaves
-# about 150 ps outside for that register's clock-to-output (or setup) and a few microns of
-# wire. Hold counts from the edge itself, because the top register may be clocked 30 ps
-# before the bank's mean and that uses up its fastest clock-to-output.
+# Port budgets (Specification, Bank ports and budgets)
+# The access, the response and rst_n meet a register in the spine right beside the bank, so
+# such a port leaves 150 ps outside for that register's clock-to-output (or setup) and a few
+# microns of wire. The spine outputs cross up to 260 um to logic or a register at the spine
+# centre in the same cycle and leave 765 ps outside, so the bank drives each straight from a
+# register at the pin within 150 ps. The spine inputs come from a register at the spine centre
+# over the same wire and leave 400 ps outside. Hold counts from the edge itself, because the top
+# register may be clocked 30 ps before the bank's mean and that uses up its fastest
+# clock-to-output.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set beside 150
+set spine_output_outside 765
+set spine_input_outside 400
 
 # Access
 set_input_delay {*}$outside -max $beside [get_ports acc_*]
 set_input_delay {*}$outside -min 0 [get_ports acc_*]
 
-# Access holds
-# hold and wr_hold are not registered by the top. They reach its issue decision in the
-# same cycle over about 200 ps of wire, so the bank must drive them straight from their
-# registers and leaves the top 600 ps.
-set_output_delay {*}$outside -max 600 [get_ports {hold wr_hold}]
-set_output_delay {*}$outside -min 0 [get_ports {hold wr_hold}]
-
 # Response
 set_output_delay {*}$outside -max $beside [get_ports rd_*]
 set_output_delay {*}$outside -min 0 [get_ports rd_*]
 
-# Writeback link
-set_input_delay {*}$outside -max $beside [get_ports wbq_grant]
-set_input_delay {*}$outside -min 0 [get_ports wbq_grant]
-set_output_delay {*}$outside -max $beside [get_ports {wbq_count* wbq_valid wbq_sector* wbq_scope wbq_epoch* wbq_mask* wbq_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {wbq_count* wbq_valid wbq_sector* wbq_scope wbq_epoch* wbq_mask* wbq_data*}]
+# Spine outputs: access holds, writeback link, epoch idle and events
+set_output_delay {*}$outside -max $spine_output_outside $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
 
-# Acknowledge
-set_input_delay {*}$outside -max $beside [get_ports ack_*]
-set_input_delay {*}$outside -min 0 [get_ports ack_*]
-
-# Epochs and events
-set_input_delay {*}$outside -max $beside [get_ports {closed* starve_limit*}]
-set_input_delay {*}$outside -min 0 [get_ports {closed* starve_limit*}]
-set_output_delay {*}$outside -max $beside [get_ports {epoch_idle* ev_split ev_walk err_ack}]
-set_output_delay {*}$outside -min 0 [get_ports {epoch_idle* ev_split ev_walk err_ack}]
+# Spine inputs: writeback grant, acknowledge, closed epochs and starvation limit
+set_input_delay {*}$outside -max $spine_input_outside $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
 
 # Reset
 set_input_delay {*}$outside -max $beside [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
+# In func only scan_in and scan_out are timed, since scan_en is held low.
 set_input_delay {*}$outside -max $beside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $beside [get_ports scan_out*]

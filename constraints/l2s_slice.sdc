@@ -49,9 +49,12 @@ if {[llength $bank_cells]} {
 }
 
 # Scan enable
-# scan_en is held low in func and high in shift. The chains' SI checks have no condition on
-# SE, so the flow's hold repair still sees them in func.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+# scan_en is held low in func and timed as an input in shift, where it changes between the
+# shift and capture cycles (see Scan ports). The chains' SI checks have no condition on SE, so
+# the flow's hold repair still sees them in func.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -101,6 +104,7 @@ set_output_delay {*}$fabric_outside -min 0 $register_outputs
 # Scan ports
 # Chains 0 to 38 shift on clk_core and chain 39 on clk_fabric. The tester gets a fifth of each
 # period, which leaves the chains through the far banks their wire across the spine in func.
+# scan_en reaches the registers and clock gates of both clocks, so it has a delay against each.
 set scan_share 0.2
 set core_scan_inputs [get_ports {scan_in[*]}]
 set core_scan_inputs [lsearch -all -inline -not -exact $core_scan_inputs [get_ports {scan_in[39]}]]
@@ -110,6 +114,10 @@ set_input_delay {*}$core_outside -max [expr {$core_period * $scan_share}] $core_
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {$core_period * $scan_share}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$core_outside -max [expr {$core_period * $scan_share}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_in[39]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_out[39]}]

@@ -72,7 +72,9 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=random +case=random_a",
-      "+test=random +case=random_b"
+      "+test=random +case=random_b",
+      "+test=requeue",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

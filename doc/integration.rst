@@ -141,8 +141,10 @@ The table gives the figures of ``constraints/l2s_bank.sdc``, which equal those
 of ``signoff/l2s_bank.toml``, counted from the mean clock arrival at the bank
 registers. Inside is the period (943.4 ps) less the outside part and the
 28 ps setup uncertainty. All minimum delays are zero. Inputs are driven by a
-``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The Wire column gives the figure
-of the Specification (for ``hold`` and ``wr_hold``, that of the constraints).
+``BUFx4_ASAP7_75t_R``. The outputs to a register beside the bank load 4 fF.
+The outputs that cross the spine load 45 fF, the 260 um of wire to the spine
+centre at the kit's mean signal wire of 0.173 fF/um. The Wire column gives
+the figure of the Specification.
 The figure in brackets is the longest distance along x and y between a bank
 pin and the top register on its path, as read from the DEF of the placed top
 of slice-route-2.
@@ -179,66 +181,63 @@ of slice-route-2.
      - no register. In the same cycle they gate the issue decision of the
        top at the spine centre (the valid bit of the issue register beside
        the bank and the ingress pops)
-     - about 200 ps
+     - up to 260 um
      - output delay
-     - 600 ps
-     - 315 ps
+     - 765 ps
+     - 150 ps
    * - ``wbq_count``
      - the arbiter's ``queue_count`` register at the spine centre
      - up to 260 um (310 um)
      - output delay
-     - 150 ps
      - 765 ps
+     - 150 ps
    * - ``wbq_valid`` and the entry
      - AND-OR chain along the half spine into the arbiter's output buffer
        at the spine centre
      - up to 260 um (354 um)
      - output delay
-     - 150 ps
      - 765 ps
+     - 150 ps
    * - ``epoch_idle``, ``ev_split``, ``ev_walk``, ``err_ack``
      - the release sequencer's idle register (an AND of the eight banks)
        and the input registers of the event counters and ``ERROR``, in the
        spine
      - up to 260 um (437 um)
      - output delay
-     - 150 ps
      - 765 ps
+     - 150 ps
    * - ``wbq_grant``, ``ack_*``
      - the arbiter's grant and acknowledge registers at the spine centre
      - up to 260 um (374 um)
      - input delay
-     - 150 ps
-     - 765 ps
+     - 400 ps
+     - 515 ps
    * - ``closed``, ``starve_limit``
      - the release sequencer's closed register and ``CONTROL``, in the
        spine west of the centre
      - up to 260 um (476 um)
      - input delay
-     - 150 ps
-     - 765 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the slice's west pins with no register, timed in ``shift`` at 10 ns
+     - 400 ps
+     - 515 ps
+   * - ``scan_in``, ``scan_out``
+     - the slice's west pins with no register
      - (613 um, pin to pin)
      - both
      - 150 ps
      - 765 ps
+   * - ``scan_en``
+     - the slice's west pin with no register. Held low in ``func`` and timed
+       in ``shift`` only, at 10 ns
+     - (613 um, pin to pin)
+     - input delay
+     - 150 ps
+     - 9,822 ps
 
-The rows of ``acc_*``, ``rst_n`` and ``rd_*`` agree with the Specification
-(Bank ports and budgets), and the others do not. The Specification leaves
-``hold``, ``wr_hold`` and the other outputs that cross the spine 765 ps
-outside (150 ps inside, each driven straight from a register at the pin),
-and the inputs from the spine 400 ps. The constraints give ``hold`` and
-``wr_hold`` 600 ps and the rest the 150 ps of a register beside the bank.
-A comment in the constraints says that the top registers all bank signals
-beside the bank, but this holds only for ``acc_*``, ``rst_n`` and ``rd_*``.
-The bank is built and signed off against the constraints. In its SS view of
-make-signoff-3 the outputs that cross the spine leave the clock pin 400 to
-585 ps after the edge at 4 fF. The bank clock tree takes about 230 ps of this
-(the register mean at SS, see Clocks). These outputs therefore use more than
-the 150 ps inside that the Specification leaves them. The top is timed with
-the bank views and flat timing with the bank netlist, and both time these
-paths as built. The disagreement is not yet resolved.
+All rows agree with the Specification (Bank ports and budgets). The bank
+drives each output that crosses the spine from a register at the pin (an
+``SDFHx4``). The holds and the queue count have copies of their own for the
+pins, because the originals also feed logic in the bank. The top times these
+paths with the bank views, and flat timing with the bank netlist.
 
 Clocks
 ------
@@ -339,9 +338,9 @@ Interface, Resets.
 Scan
 ----
 
-The design is full scan, with one ``scan_en`` (high in shift, low in
-functional operation) and 40 chains. Chain c runs from ``scan_in[c]`` to
-``scan_out[c]``. All scan pins are on M4 at the west edge, with chains 0 to
+The design is full scan, with one ``scan_en`` (high while shifting, low in
+functional operation and for the capture cycle) and 40 chains. Chain c runs
+from ``scan_in[c]`` to ``scan_out[c]``. All scan pins are on M4 at the west edge, with chains 0 to
 38 beside ``clk_core`` and chain 39 beside ``clk_fabric`` (see Pins). In
 ``shift`` both clocks run at 10 ns. The lengths are those of the final
 netlists of make-signoff-3. In the same run, ``make scan-shift`` shifted

@@ -179,7 +179,9 @@ Counters and idle report
 
 For each of the 16 scope and epoch pairs the bank keeps a dirty-sector count
 (at most 256) and an unacknowledged-writeback count. The second can exceed 256
-by the entries still in the queue, and both counts are therefore 9 bits wide. A
+by the entries claimed and not yet sent, at most ``DEPTH`` in the bank and four
+in the writeback arbiter's output buffer, and both counts are therefore 9 bits
+wide. A
 write with a nonzero ``be`` to a clean sector adds one to the dirty count of
 its tag. A split moves one sector of the old tag from its dirty count to its
 writeback count and adds one to the dirty count of the new tag. An evict of a
@@ -206,7 +208,8 @@ and the skew, with margin.
 The writeback entry and the narrow control signals instead cross the spine
 in one cycle between a bank register and logic or a register at the spine
 centre, over up to 260 um of wire (about 200 ps). The bank must drive those
-outputs straight from a register at the pin, within 150 ps of its clock. Those
+outputs straight from a register at the pin, within 150 ps of its clock, into
+the 45 fF of that wire (0.173 fF/um, the kit's mean signal wire). Those
 inputs arrive from a register in the spine, which takes about 400 ps with the
 wire, and the bank captures them within the rest.
 
@@ -680,8 +683,11 @@ Modes and scan
 Mode             ``scan_en`` ``clk_core``     ``clk_fabric``
 ================ =========== ================ ================
 ``func``         0           943.4 ps         2.5 ns
-``shift``        1           10 ns            10 ns
+``shift``        timed input 10 ns            10 ns
 ================ =========== ================ ================
+
+In ``shift`` mode ``scan_en`` is high while the chains shift and falls for the
+capture cycle, so it is timed as an input at both levels.
 
 The design is full scan. Each bank has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``) of about 1,100 flops at the estimated flop count. The slice

@@ -70,6 +70,9 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+# One model serves both modes. func holds scan_en low, so it is freed here and the model keeps
+# its setup and hold checks for the level above to time in shift.
+unset_case_analysis [get_ports scan_en]
 if {$view_stage ne "6_final"} {
   estimate_parasitics -placement
 }

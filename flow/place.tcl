@@ -39,7 +39,7 @@ estimate_parasitics -placement
 if {$place_mode eq "full"} {
   buffer_ports
   input_delay_buffers
-  repair_design
+  repair_design_with_scan_en
   repair_tie_fanout -separation 1.0 $tie_low/L
   repair_tie_fanout -separation 1.0 $tie_high/H
   detailed_placement

@@ -30,6 +30,41 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Spine port registers
+# The writeback entry, the holds and the epoch reports cross the spine into 45 fF of wire and
+# must leave the pin within 150 ps of the clock. SDFHx1 takes about 105 ps to the inverter
+# behind it at SS, and SDFHx4 in its place gained about 25 ps on a placed bank, so every flop
+# that drives such a port directly or through one inverter or buffer becomes an SDFHx4.
+set spine_port_flops 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp $spine_output_pattern [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp {^SDFHx\d+(_ASAP7_75t_\w+)$} $master_name -> flavour]} {
+      $driver swapMaster [$tech_db findMaster SDFHx4$flavour]
+      incr spine_port_flops
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master_name]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "scan swap: $spine_port_flops spine port flops made SDFHx4"
+
 # Clock gate test enables
 # Synthesis ties SE low on the gates it adds. In shift every gate must pass the clock. The tie
 # cells left without loads go when the chains are stitched.

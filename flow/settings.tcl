@@ -60,6 +60,10 @@ set corner SS
 # turns into SDFH.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
+# Outputs that cross the spine to its centre (Specification, Bank ports and budgets), as one
+# regular expression
+set spine_output_pattern {^(hold|wr_hold|wbq_.*|epoch_idle.*|ev_split|ev_walk|err_ack)$}
+
 # Cells the flow inserts
 set clock_gate ICGx1_ASAP7_75t_R
 set tie_high TIEHIx1_ASAP7_75t_L
@@ -241,3 +245,14 @@ if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
 # Plain fillers only, because decap cells placed after routing can break spacing to wires.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Electrical repair with scan_en free
+# func holds scan_en low, and repair_design leaves a net at a constant as it is. Its net of
+# thousands of pins is timed in shift, so each electrical repair frees it for its own run and
+# holds it low again after.
+proc repair_design_with_scan_en {args} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  repair_design {*}$args
+  set_case_analysis 0 $scan_enable
+}

@@ -310,7 +310,7 @@ source flow/unloaded_cells.tcl
 # Links between leaves can be long, and 152 pins broke the slew limit at the first global route
 # of slice-route-5, scan inputs the worst of them.
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_en
 estimate_parasitics -placement
 puts [format "top scan chains restitched by clock leaf: %d links into a later leaf; hold WNS SS %.1f ps, FF %.1f ps" \
   $links_later [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]

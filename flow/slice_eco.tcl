@@ -101,7 +101,7 @@ if {[llength $retry_pins]} {
   # (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
   # route that a routed database does not hold, so it is left out.
   global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design_with_scan_en -slew_margin 5 -cap_margin 5
 
   # Far loads on extracted wires
   # repair_design judges each net on its own estimate. On make-signoff-2's route it read 120 ps at

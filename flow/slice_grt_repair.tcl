@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 # At the first route, 152 pins broke the slew limit (up to 0.66 ns), and the worst setup paths
 # ran through weak drivers of long spine nets.
 if {$step eq "setup"} {
-  repair_design -slew_margin $route_slew_margin
+  repair_design_with_scan_en -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 } else {
   # In make-signoff-2 two hold buffers sat on the req1_valid port net, ahead of its branch to the

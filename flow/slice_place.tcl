@@ -178,11 +178,7 @@ if {$place_mode eq "full"} {
   buffer_ports
   input_delay_buffers
 
-  # func holds scan_en low, and the repair would then leave its net of some 9,000 pins
-  # unbuffered, so it is freed for the electrical repair.
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  repair_design_with_scan_en
   repair_tie_fanout -separation 1.0 $tie_low/L
   repair_tie_fanout -separation 1.0 $tie_high/H
   detailed_placement

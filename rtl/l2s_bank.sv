@@ -97,6 +97,7 @@ module l2s_bank #(
   logic [3:0]   move_tag;
   logic         read_enable;
   logic [6:0]   read_row;
+  logic [2:0]   queue_count;
 
   logic         data_write;
   logic         data_fill;
@@ -230,9 +231,9 @@ module l2s_bank #(
     .data_push         (data_push),
     .data_push_tag     (data_push_tag),
     .data_push_walker  (data_push_walker),
-    .queue_count       (wbq_count),
-    .hold              (hold),
-    .wr_hold           (wr_hold)
+    .queue_count       (queue_count),
+    .hold_pin          (hold),
+    .wr_hold_pin       (wr_hold)
   );
 
   // Data stage and response
@@ -278,7 +279,8 @@ module l2s_bank #(
     .push_mask  (entry_mask),
     .push_sector(data_reader_sector),
     .push_tag   (data_push_tag),
-    .count      (wbq_count),
+    .count      (queue_count),
+    .count_pin  (wbq_count),
     .grant      (wbq_grant),
     .out_valid  (wbq_valid),
     .out_data   (wbq_data),
@@ -323,7 +325,7 @@ module l2s_bank #(
   );
 
   // Counters
-  l2s_epoch_counters counters (
+  l2s_epoch_counters #(.DEPTH(DEPTH)) counters (
     .clk       (clk_core),
     .rst_n     (rst_n),
     .add_valid (add_valid),

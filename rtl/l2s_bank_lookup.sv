@@ -69,9 +69,12 @@ module l2s_bank_lookup #(
 
   // Snapshot queue and holds
   input  logic [2:0] queue_count,
-  output logic       hold,
-  output logic       wr_hold
+  output logic       hold_pin,
+  output logic       wr_hold_pin
 );
+
+  logic hold;
+  logic wr_hold;
 
   localparam logic [1:0] OP_READ = 2'd0;
   localparam logic [1:0] OP_WRITE = 2'd1;
@@ -227,6 +230,7 @@ module l2s_bank_lookup #(
   assign outcome_split = reservation(base + 5'd1);
   assign room = access_reserve ? outcome_split[0] : outcome_clear[0];
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_hold <= 1'b0;
@@ -236,6 +240,26 @@ module l2s_bank_lookup #(
       hold <= access_reserve ? outcome_split[1] : outcome_clear[1];
     end
   end
+
+  // Pin copies
+  // The holds cross the spine in the same cycle, so each pin has a register of its own that
+  // drives nothing else and can sit at the pin. Both pairs are kept, or synthesis merges them.
+  logic hold_copy;
+  logic wr_hold_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_hold_copy <= 1'b0;
+      hold_copy <= 1'b0;
+    end else begin
+      wr_hold_copy <= access_reserve ? outcome_split[2] : outcome_clear[2];
+      hold_copy <= access_reserve ? outcome_split[1] : outcome_clear[1];
+    end
+  end
+
+  assign hold_pin = hold_copy;
+  assign wr_hold_pin = wr_hold_copy;
 
   // Walker slot in the next cycle
   assign port_free = !input_valid || (input_op == OP_WRITE && !input_likely);
@@ -252,6 +276,7 @@ module l2s_bank_lookup #(
       assert (!(split || evict_dirty || claim) || used < 5'(DEPTH));
       assert (!(claim && lookup_valid && (!is_write || lookup_likely)));
       assert (!(claim && (split || evict_dirty)));
+      assert (hold_copy == hold && wr_hold_copy == wr_hold);
     end
   end
 `endif

@@ -2,7 +2,7 @@
 // Index 8 * scope + epoch is the tag itself. A pair is idle when both of its
 // counts are zero, and the idle vector is registered once more. An acknowledge
 // that finds its count at zero is dropped and reported.
-module l2s_epoch_counters (
+module l2s_epoch_counters #(parameter int DEPTH = 4) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -86,7 +86,9 @@ module l2s_epoch_counters (
       for (int i = 0; i < 16; i++) begin
         assert (!(move_valid && move_tag == 4'(i) && !(add_valid && add_tag == 4'(i)) && dirty_count[i] == 9'd0));
         assert (dirty_count[i] <= 9'd256);
-        assert (unacknowledged_count[i] <= 9'd256);
+        // At most 256 writebacks are out unacknowledged. Up to DEPTH more are claimed and
+        // still in the bank, and up to 4 wait in the top's writeback output buffer.
+        assert (unacknowledged_count[i] <= 9'(256 + DEPTH + 4));
       end
     end
   end

@@ -19,6 +19,7 @@ module l2s_snapshot_queue #(
 
   // Pull link
   output logic [2:0]   count,
+  output logic [2:0]   count_pin,
   input  logic         grant,
   output logic         out_valid,
   output logic [255:0] out_data,
@@ -74,6 +75,22 @@ module l2s_snapshot_queue #(
     end
   end
 
+  // Pin copy
+  // The count crosses the spine in the same cycle, so its pin has a register of its own that
+  // drives nothing else and can sit at the pin.
+  logic [2:0] count_copy;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_copy <= 3'd0;
+    end else begin
+      count_copy <= count_copy + 3'(push) - 3'(grant);
+    end
+  end
+
+  assign count_pin = count_copy;
+
   // Granted entry
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,6 +121,7 @@ module l2s_snapshot_queue #(
     if (rst_n && checks_armed) begin
       assert (!(push && count >= 3'(DEPTH)));
       assert (!(grant && count == 3'd0));
+      assert (count_copy == count);
     end
   end
 `endif

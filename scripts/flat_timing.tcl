@@ -299,6 +299,23 @@ lassign [worst_path min] hold_start hold_end hold_sram
 report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
+# Scan enable
+# In shift, scan_en changes between the shift and capture cycles, so its paths to the scan flops
+# and clock gates of both levels must be timed. A case analysis on it would leave them out.
+set scan_enable_setup none
+set scan_enable_hold none
+if {$flat_mode eq "shift"} {
+  foreach side {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      fail "no $side path from scan_en is timed in shift mode"
+    }
+    set scan_enable_[expr {$side eq "max" ? "setup" : "hold"}] [picoseconds [[lindex $ends 0] slack]]
+  }
+  report_checks -from [get_ports scan_en] -path_delay min_max -fields {fanout cap slew} -digits 1
+  puts "scan_en in shift: setup slack $scan_enable_setup ps, hold slack $scan_enable_hold ps"
+}
+
 # Result
 set result [open $result_file.tmp w]
 foreach {key value} [list \
@@ -306,6 +323,7 @@ foreach {key value} [list \
     setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns hold_tns_ps $hold_tns \
     setup_start $setup_start setup_end $setup_end setup_sram $setup_sram \
     hold_start $hold_start hold_end $hold_end hold_sram $hold_sram \
+    scan_enable_setup_ps $scan_enable_setup scan_enable_hold_ps $scan_enable_hold \
     parasitics $annotation development $development tree_built $tree_built widest_clock_net $widest_clock_net \
     problems [expr {[llength $problems] ? [join $problems "; "] : "none"}] \
     slice_netlist $slice_netlist bank_netlist $bank_netlist \

@@ -25,19 +25,61 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into chains after placement, and the RTL ties scan_out low"
 
-# Port budgets of the partition
-# The top registers acc_* and rd_* beside the bank and the rest at the spine centre; every
-# port leaves 150 ps outside except hold and wr_hold, which feed the top's issue decision in the
-# same cycle. An entry after "*" can only tighten it, so those two come first.
+# Port budgets of the partition (Specification, Bank ports and budgets)
+# The access, the response and rst_n meet a register beside the bank and leave 150 ps outside.
+# The spine outputs leave 765 ps outside and drive 45 fF of spine wire, and the spine inputs
+# leave 400 ps outside. An entry after "*" can only tighten it, so the spine ports come first.
+[[timing.port]]
+name = "wbq_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.765]
+load_ff = 45
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "closed*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "starve_limit*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = "hold"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.765]
+load_ff = 45
 
 [[timing.port]]
 name = "wr_hold"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.765]
+load_ff = 45
+
+[[timing.port]]
+name = "epoch_idle*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.765]
+load_ff = 45
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.765]
+load_ff = 45
+
+[[timing.port]]
+name = "err_ack"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.765]
+load_ff = 45
 
 [[timing.port]]
 name = "*"
@@ -46,6 +88,11 @@ input_ns = [0.0, 0.15]
 output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Spine budgets planted back at 150 ps
+[[fault]]
+patch = "tests/cases/bank_spine_budgets.patch"
+fails = "sdc"
 
 # The bank at its own ports, for what no slice port shows (response registers between responses)
 [[extra_bench]]
@@ -68,5 +115,6 @@ plusargs = [
   "+test=traffic +seed=2",
   "+test=walker +seed=3",
   "+test=starve +seed=4",
-  "+test=pressure +seed=5"
+  "+test=pressure +seed=5",
+  "+test=requeue +seed=6"
 ]

@@ -808,6 +808,76 @@ module l2s_bank_tb;
     end
   endtask
 
+  // A closed tag past 256 unacknowledged writebacks
+  // With acknowledges held, the walker sends all 256 sectors of a closed tag
+  // and then claims DEPTH of them again after writes stamped with that tag.
+  // The bench grants those entries as well, as the top's output buffer takes
+  // them while memory holds 256.
+  task automatic run_requeue();
+    logic [3:0] tag = open_tags[3];
+    int total = SECTORS + DEPTH;
+    int given = 0;
+    int last_given = -1;
+    int limit;
+
+    // whole bank dirty under one tag
+    for (int s = 0; s < SECTORS; s++)
+      issue(OP_WRITE, s, tag, random_be() | 32'h1, '0);
+    idle(8);
+
+    // walker drain with acknowledges held
+    acks_on = 1'b0;
+    grant_on = 1'b1;
+    grant_percent = 100;
+    next_closed = closed | (16'h1 << tag);
+    idle(2);
+    limit = cycle + 4 * SECTORS + 100;
+    while (lowest_target() >= 0 && cycle < limit)
+      step();
+    if (lowest_target() >= 0 || owed[tag] != SECTORS)
+      fail($sformatf("walker sent %0d of %0d writebacks of %s", owed[tag], SECTORS, tag_name(tag)));
+
+    // cleaned sectors dirty again under the closed tag
+    for (int s = 0; s < DEPTH; s++)
+      issue(OP_WRITE, s, tag, random_be() | 32'h1, '0);
+    limit = cycle + 200;
+    while ((lowest_target() >= 0 || wbq_count != 0 || wbq_grant) && cycle < limit)
+      step();
+    idle(4);
+    if (owed[tag] != total)
+      fail($sformatf("%0d writebacks of %s unacknowledged, expected %0d", owed[tag], tag_name(tag), total));
+    if (epoch_idle[tag])
+      fail($sformatf("epoch_idle of %s high with %0d writebacks unacknowledged", tag_name(tag), owed[tag]));
+
+    // acknowledges, then the idle bit
+    // An acknowledge driven in cycle c passes the pin register and the count,
+    // so the idle register shows it from cycle c + 3.
+    acks_on = 1'b1;
+    limit = cycle + 2 * total + 100;
+    while (cycle < limit && (given < total || cycle < last_given + 3)) begin
+      step();
+      if (ack_valid && {ack_scope, ack_epoch} == tag) begin
+        given++;
+        last_given = cycle;
+      end
+      if (epoch_idle[tag] && (given < total || cycle < last_given + 3)) begin
+        fail($sformatf("epoch_idle of %s rose with %0d of %0d acknowledges given, the last in cycle %0d",
+                       tag_name(tag), given, total, last_given));
+        break;
+      end
+    end
+    if (given != total)
+      fail($sformatf("%0d of %0d acknowledges of %s given", given, total, tag_name(tag)));
+    else if (!epoch_idle[tag])
+      fail($sformatf("epoch_idle of %s low 3 cycles after the last acknowledge", tag_name(tag)));
+    $display("requeue: %0d writebacks of %s unacknowledged at once, idle in cycle %0d after the last acknowledge in %0d",
+             total, tag_name(tag), cycle, last_given);
+
+    drain();
+    next_closed = closed & ~(16'h1 << tag);
+    idle(2);
+  endtask
+
   // Clock and run
 
   initial begin
@@ -850,6 +920,7 @@ module l2s_bank_tb;
       "walker": run_walker();
       "starve": run_starve();
       "pressure": run_pressure();
+      "requeue": run_requeue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d cycles, %0d responses, %0d split and evict writebacks, %0d walker writebacks",

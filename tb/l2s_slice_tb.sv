@@ -177,6 +177,8 @@ module l2s_slice_tb;
   int ack_delay_min = 1;
   int ack_delay_max = 8;
   bit ack_hold = 1'b0;
+  // bank whose acknowledges memory keeps back, or -1
+  int held_ack_bank = -1;
   bit ack_shuffle = 1'b1;
   ack_t ack_list [$];
   bit ack_present = 1'b0;
@@ -1158,7 +1160,7 @@ module l2s_slice_tb;
         int due [$];
         /* verilator unroll_disable */
         for (int k = 0; k < ack_list.size(); k++)
-          if (ack_list[k].due <= now)
+          if (ack_list[k].due <= now && int'(ack_list[k].bank) != held_ack_bank)
             due.push_back(k);
         if (due.size() != 0) begin
           int pick = ack_shuffle ? due[$urandom_range(due.size() - 1, 0)] : due[0];
@@ -1531,7 +1533,7 @@ module l2s_slice_tb;
     wait (started);
     start_up();
     if (!(test_name inside {"workload", "latency", "hazards", "splits", "release", "walker", "wblink", "reset_core",
-                            "reset_fabric", "registers", "random"})) begin
+                            "reset_fabric", "registers", "random", "requeue", "backlog"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -1628,6 +1630,22 @@ module l2s_slice_tb;
     wait (test_go);
     if (test_name == "random") begin
       test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "requeue") begin
+      test_requeue();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backlog") begin
+      test_backlog();
       test_done = 1'b1;
     end
   end
@@ -3476,6 +3494,178 @@ module l2s_slice_tb;
     if (wb_edges.size() - mark != BANKS * SECTORS)
       fail($sformatf("%0d splits over eight banks gave %0d writebacks", BANKS * SECTORS, wb_edges.size() - mark));
     drain(4000);
+  endtask
+
+  // A closed tag past 256 unacknowledged writebacks
+  // A write in the release's stamp lag waits behind an evict that a full queue
+  // holds back, and lands on sector 0 after the walker has claimed it. With
+  // bank 0's acknowledges held, the walker's 257th claim of the tag then stays
+  // in the slice while 256 are unacknowledged.
+  task automatic test_requeue();
+    int errors_before = errors;
+    int bank = 0;
+    int other = 3;
+    logic scope = 1'b1;
+    int tag = {scope, 3'(open_epoch(scope))};
+    logic [255:0] first_data;
+    logic [255:0] late_data;
+    logic [31:0] walks_before;
+    logic [31:0] walks_after;
+    logic [31:0] splits_before;
+    logic [31:0] splits_after;
+    int last_write;
+    int last_evict;
+    int late;
+    int r;
+    int mark;
+    int sent = 0;
+    int stable = 0;
+    int done_before;
+    longint completed;
+    longint acknowledged;
+    watchdog_edges = 10000;
+
+    reg_read(REG_WALKS, walks_before);
+    reg_read(REG_SPLITS, splits_before);
+    mark = wb_edges.size();
+    done_before = completions;
+
+    // memory stopped, one byte a sector dirty in bank
+    wb_ready_percent = 0;
+    first_data = fresh_data(bank, 0);
+    void'(send(0, OP_WRITE, bank, 0, scope, 32'h1, first_data));
+    /* verilator unroll_disable */
+    for (int s = 1; s < SECTORS; s++)
+      last_write = write(0, bank, s, scope, 32'h1 << (s % 32));
+
+    // bank other's queue and the output buffer full, the ninth evict waiting
+    /* verilator unroll_disable */
+    for (int s = 0; s < 12; s++)
+      void'(write(1, other, 40 + s, ~scope, 32'hFFFF_FFFF));
+    /* verilator unroll_disable */
+    for (int s = 0; s < 9; s++)
+      last_evict = evict(1, other, 40 + s);
+    wait_accepted(0, last_write);
+    wait_accepted(1, last_evict);
+    cycles(30);
+    if (latency_of[1].exists(last_evict))
+      fail($sformatf("requeue: the ninth evict of bank %0d was answered with memory stopped", other));
+    if (!latency_of[1].exists(last_evict - 1))
+      fail($sformatf("requeue: the eighth evict of bank %0d waited with memory stopped", other));
+
+    // release, and a write of sector 0 in its stamp lag
+    late_data = fresh_data(bank, 0);
+    r = release_scope(scope);
+    late = send(1, OP_WRITE, bank, 0, scope, 32'h100, late_data, 1);
+    wait_accepted(1, late);
+    if (accept_edge[1][late] != release_accept_edge[r] + 1)
+      fail($sformatf("requeue: write taken %0d edges after the release, intended 1",
+                     accept_edge[1][late] - release_accept_edge[r]));
+    cycles(20);
+
+    // memory takes writebacks and acknowledges bank other's alone
+    held_ack_bank = bank;
+    ack_delay_min = 3;
+    ack_delay_max = 3;
+    wb_ready_percent = 100;
+    while (stable < 100) begin
+      @(sampled);
+      if (wb_transfers == sent)
+        stable++;
+      else
+        stable = 0;
+      sent = wb_transfers;
+    end
+    reg_read(REG_WALKS, walks_after);
+    reg_read(REG_SPLITS, splits_after);
+
+    // The bank's count of the tag is at least its walker writebacks, since none
+    // of them has been acknowledged. One more than the 256 sent shows the case.
+    if (unacked_bank_tag[bank][tag] != MAX_UNACKED || walks_after - walks_before != SECTORS + 1)
+      fail($sformatf("requeue: case not reached, bank %0d has %0d writebacks of %s unacknowledged and WALKS moved by %0d, expected %0d and %0d",
+                     bank, unacked_bank_tag[bank][tag], tag_name(tag), walks_after - walks_before, MAX_UNACKED,
+                     SECTORS + 1));
+    if (splits_after - splits_before != 9)
+      fail($sformatf("requeue: SPLITS moved by %0d for 9 evicts of dirty sectors", splits_after - splits_before));
+    if (!latency_of[1].exists(last_evict))
+      fail("requeue: the ninth evict was not answered once memory took writebacks");
+    if (completions != done_before)
+      fail($sformatf("requeue: release of %s completed with its writebacks unacknowledged", tag_name(tag)));
+
+    // every acknowledge, then the completion
+    held_ack_bank = -1;
+    ack_delay_min = 1;
+    ack_delay_max = 20;
+    wait_completions();
+    drain();
+    completed = completion_edge[completions - 1];
+    acknowledged = last_ack_edge[bank][tag];
+    if (completions != done_before + 1 || completion_tag[completions - 1] != 4'(tag))
+      fail($sformatf("requeue: %0d completions, the last of %s, expected one of %s", completions - done_before,
+                     tag_name(completion_tag[completions - 1]), tag_name(tag)));
+    else if (acknowledged >= completed)
+      fail($sformatf("requeue: release of %s completed at edge %0d, its last writeback acknowledged at %0d",
+                     tag_name(tag), completed, acknowledged));
+    if (writebacks_of(mark, bank, 0, tag) != 2)
+      fail($sformatf("requeue: %0d writebacks of sector 0 under %s, expected two", writebacks_of(mark, bank, 0, tag),
+                     tag_name(tag)));
+    if (memory_data[bank][0][0] !== first_data[7:0] || memory_data[bank][0][8] !== late_data[71:64])
+      fail($sformatf("requeue: memory holds %02x and %02x in bytes 0 and 8 of sector 0, written %02x and %02x",
+                     memory_data[bank][0][0], memory_data[bank][0][8], first_data[7:0], late_data[71:64]));
+    case_result("walker claim past 256 unacknowledged writebacks of one tag", errors_before,
+                $sformatf("release at edge %0d, stamp-lag write at %0d, evict answered at %0d, completion at %0d after the last acknowledge at %0d",
+                          release_accept_edge[r], accept_edge[1][late],
+                          accept_edge[1][last_evict] + latency_of[1][last_evict], completed, acknowledged));
+    flush_all();
+  endtask
+
+  // Writebacks of one tag granted and not sent
+  // Memory takes every writeback and acknowledges none of bank 0's. Once 256 are
+  // out, the arbiter's output buffer and the bank's queue still fill, so the
+  // bank counts 256 + 4 + DEPTH writebacks of the tag unacknowledged.
+  task automatic test_backlog();
+    int errors_before = errors;
+    int bank = 0;
+    int pairs = MAX_UNACKED + 8;
+    logic scope = 1'b0;
+    int tag = {scope, 3'(open_epoch(scope))};
+    logic [31:0] splits_before;
+    logic [31:0] splits_after;
+    int last_evict;
+    int sent = 0;
+    int stable = 0;
+    watchdog_edges = 10000;
+
+    reg_read(REG_SPLITS, splits_before);
+    held_ack_bank = bank;
+    wb_ready_percent = 100;
+    /* verilator unroll_disable */
+    for (int k = 0; k < pairs; k++) begin
+      void'(write(0, bank, k % SECTORS, scope, 32'h1 << (k % 32)));
+      last_evict = evict(0, bank, k % SECTORS);
+    end
+    while (stable < 100) begin
+      @(sampled);
+      if (wb_transfers == sent)
+        stable++;
+      else
+        stable = 0;
+      sent = wb_transfers;
+    end
+    reg_read(REG_SPLITS, splits_after);
+
+    // Every evict made its writeback, and 256 of them are out.
+    if (unacked_bank_tag[bank][tag] != MAX_UNACKED || splits_after - splits_before != pairs)
+      fail($sformatf("backlog: case not reached, bank %0d has %0d writebacks of %s unacknowledged and SPLITS moved by %0d, expected %0d and %0d",
+                     bank, unacked_bank_tag[bank][tag], tag_name(tag), splits_after - splits_before, MAX_UNACKED,
+                     pairs));
+
+    held_ack_bank = -1;
+    wait_accepted(0, last_evict);
+    drain();
+    case_result("writebacks of one tag granted and queued past 256 unacknowledged", errors_before,
+                $sformatf("%0d write and evict pairs to bank %0d", pairs, bank));
+    flush_all();
   endtask
 
   // Core reset in mid-traffic
