@@ -61,9 +61,7 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=random +case=random_a",
-      "+test=random +case=random_b",
-      "+test=requeue",
-      "+test=backlog"
+      "+test=random +case=random_b"
     ]
   },
   "spec": "doc/specification.rst",

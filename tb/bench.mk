@@ -9,7 +9,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # one run per word, commas separate its plusargs
 BENCH_RUNS := test=workload test=latency test=hazards test=splits test=release test=walker \
 	test=wblink test=reset_core test=reset_fabric test=registers \
-	test=random,case=random_a test=random,case=random_b test=requeue test=backlog
+	test=random,case=random_a test=random,case=random_b
 
 .PHONY: bench bench-build cases
 

@@ -618,7 +618,10 @@ module l2s_bank_tb;
     next_rst_n = 1'b0;
     idle(1);
     reset_model();
-    idle(3);
+    idle(1);
+    if (hold || wr_hold || wbq_count != 0)
+      fail($sformatf("hold %0d, wr_hold %0d, wbq_count %0d after the first reset edge", hold, wr_hold, wbq_count));
+    idle(2);
     next_rst_n = 1'b1;
     idle(4);
     if (epoch_idle != '1)
@@ -806,6 +809,18 @@ module l2s_bank_tb;
           issue(OP_EVICT, s, new_tag, '0, '0);
       drain();
     end
+
+    // reset with the queue full
+    foreach (pool[i])
+      issue(OP_WRITE, pool[i], old_tag, random_be() | 32'h1, '0);
+    drain();
+    grant_on = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      issue(OP_WRITE, pool[i], new_tag, random_be(), '0);
+    idle(8);
+    if (!wr_hold || wbq_count != DEPTH)
+      fail($sformatf("wr_hold %0d, wbq_count %0d with %0d splits and no grant", wr_hold, wbq_count, DEPTH));
+    reset_pulse();
   endtask
 
   // A closed tag past 256 unacknowledged writebacks

@@ -1533,7 +1533,7 @@ module l2s_slice_tb;
     wait (started);
     start_up();
     if (!(test_name inside {"workload", "latency", "hazards", "splits", "release", "walker", "wblink", "reset_core",
-                            "reset_fabric", "registers", "random", "requeue", "backlog"})) begin
+                            "reset_fabric", "registers", "random"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       finish_run();
     end
@@ -1598,6 +1598,9 @@ module l2s_slice_tb;
     wait (test_go);
     if (test_name == "wblink") begin
       test_wblink();
+      flush_all();
+      test_requeue();
+      test_backlog();
       test_done = 1'b1;
     end
   end
@@ -1634,21 +1637,6 @@ module l2s_slice_tb;
     end
   end
 
-  initial begin
-    wait (test_go);
-    if (test_name == "requeue") begin
-      test_requeue();
-      test_done = 1'b1;
-    end
-  end
-
-  initial begin
-    wait (test_go);
-    if (test_name == "backlog") begin
-      test_backlog();
-      test_done = 1'b1;
-    end
-  end
 
   // Sustained workload
 
@@ -3523,7 +3511,7 @@ module l2s_slice_tb;
     int done_before;
     longint completed;
     longint acknowledged;
-    watchdog_edges = 10000;
+    watchdog_edges = sample_edge + 10000;
 
     reg_read(REG_WALKS, walks_before);
     reg_read(REG_SPLITS, splits_before);
@@ -3634,7 +3622,7 @@ module l2s_slice_tb;
     int last_evict;
     int sent = 0;
     int stable = 0;
-    watchdog_edges = 10000;
+    watchdog_edges = sample_edge + 10000;
 
     reg_read(REG_SPLITS, splits_before);
     held_ack_bank = bank;
