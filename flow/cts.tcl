@@ -338,7 +338,7 @@ puts [format "after restitching: hold WNS SS %.1f ps, FF %.1f ps" [sta::worst_sl
 
 # Timing repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 global_connect

@@ -48,7 +48,7 @@ dict for {layer adjustment} $routing_adjustments {
 global_route -start_incremental
 record_design
 repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
+with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 foreach timing_corner $corners {
   puts $report "repaired: [slack_line $timing_corner]"
 }

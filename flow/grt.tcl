@@ -28,9 +28,9 @@ puts [format "at global route: SS setup WNS %.1f ps; hold WNS SS %.1f ps, FF %.1
 # Repair on the global route
 # Incremental global routing stopped in this repair with GRT-0229 (an edge usage of 65535), so
 # the repaired placement is routed again from scratch.
-repair_design_with_scan_en -slew_margin $route_slew_margin
+with_scan_en_free { repair_design -slew_margin $route_slew_margin }
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 global_route -congestion_report_file $out_dir/5_2_congestion_repair.rpt -verbose
 check_placement -verbose

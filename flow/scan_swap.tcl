@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # must leave the pin within 150 ps of the clock. SDFHx1 takes about 105 ps to the inverter
 # behind it at SS, and SDFHx4 in its place gained about 25 ps on a placed bank, so every flop
 # that drives such a port directly or through one inverter or buffer becomes an SDFHx4.
-set spine_port_flops 0
+set spine_flops {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp $spine_output_pattern [$bterm getName]]} {
     continue
@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
     set master_name [[$driver getMaster] getName]
     if {[regexp {^SDFHx\d+(_ASAP7_75t_\w+)$} $master_name -> flavour]} {
       $driver swapMaster [$tech_db findMaster SDFHx4$flavour]
-      incr spine_port_flops
+      lappend spine_flops [list $driver $bterm]
       break
     }
     if {![regexp {^(INV|BUF)} $master_name]} {
@@ -63,7 +63,7 @@ foreach bterm [$block getBTerms] {
     set net [[$driver findITerm A] getNet]
   }
 }
-puts "scan swap: $spine_port_flops spine port flops made SDFHx4"
+puts "scan swap: [llength $spine_flops] spine port flops made SDFHx4"
 
 # Clock gate test enables
 # Synthesis ties SE low on the gates it adds. In shift every gate must pass the clock. The tie

@@ -246,13 +246,17 @@ if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Electrical repair with scan_en free
-# func holds scan_en low, and repair_design leaves a net at a constant as it is. Its net of
-# thousands of pins is timed in shift, so each electrical repair frees it for its own run and
-# holds it low again after.
-proc repair_design_with_scan_en {args} {
+# Repair with scan_en free
+# func holds scan_en low, and port buffering, electrical repair and hold repair leave a net at a
+# constant as it is. Its net of thousands of pins is timed in shift, where it changes between the
+# shift and capture cycles, so each of these steps frees it for its own run and holds it low
+# again after. Hold does not depend on the period, so func's hold repair covers shift's.
+proc with_scan_en_free {body} {
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
-  repair_design {*}$args
-  set_case_analysis 0 $scan_enable
+  try {
+    uplevel 1 $body
+  } finally {
+    set_case_analysis 0 $scan_enable
+  }
 }

@@ -310,7 +310,7 @@ source flow/unloaded_cells.tcl
 # Links between leaves can be long, and 152 pins broke the slew limit at the first global route
 # of slice-route-5, scan inputs the worst of them.
 estimate_parasitics -placement
-repair_design_with_scan_en
+with_scan_en_free { repair_design }
 estimate_parasitics -placement
 puts [format "top scan chains restitched by clock leaf: %d links into a later leaf; hold WNS SS %.1f ps, FF %.1f ps" \
   $links_later [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]
@@ -402,7 +402,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $out_dir/5_cts_b
 report_checks -path_delay min -group_path_count 5 -format end >> $out_dir/5_cts_before_repair.txt
 write_db $out_dir/5_cts_tree.odb
 repair_timing -setup -setup_margin $setup_margin
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+if {[catch {with_scan_en_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 }} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -101,7 +101,7 @@ if {[llength $retry_pins]} {
   # (GlobalRouter::addDirtyNet) in the bank's ECO. Buffer removal estimates its nets on a global
   # route that a routed database does not hold, so it is left out.
   global_route -start_incremental
-  repair_design_with_scan_en -slew_margin 5 -cap_margin 5
+  with_scan_en_free { repair_design -slew_margin 5 -cap_margin 5 }
 
   # Far loads on extracted wires
   # repair_design judges each net on its own estimate. On make-signoff-2's route it read 120 ps at
@@ -159,7 +159,7 @@ if {[llength $retry_pins]} {
   # their length on M2 to M5, with slews of up to 0.50 ns at SS. Behind the port's input buffer the
   # net is short.
   set port_nets [hold_port_nets 1]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  with_scan_en_free { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 }
   foreach net $port_nets {
     $net setDoNotTouch 0
   }

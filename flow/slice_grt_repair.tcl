@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 # At the first route, 152 pins broke the slew limit (up to 0.66 ns), and the worst setup paths
 # ran through weak drivers of long spine nets.
 if {$step eq "setup"} {
-  repair_design_with_scan_en -slew_margin $route_slew_margin
+  with_scan_en_free { repair_design -slew_margin $route_slew_margin }
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_last_gasp
 } else {
   # In make-signoff-2 two hold buffers sat on the req1_valid port net, ahead of its branch to the
@@ -61,7 +61,7 @@ if {$step eq "setup"} {
   # enable path 104 ps, and it read -48.8 ps after the route. Held port nets send the buffers to
   # the branches that miss hold.
   set port_nets [hold_port_nets 0]
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+  with_scan_en_free { repair_timing -hold -hold_margin 0 -max_buffer_percent 10 }
   foreach net $port_nets {
     $net setDoNotTouch 0
   }

@@ -175,10 +175,10 @@ estimate_parasitics -placement
 
 # Repair
 if {$place_mode eq "full"} {
-  buffer_ports
+  with_scan_en_free { buffer_ports }
   input_delay_buffers
 
-  repair_design_with_scan_en
+  with_scan_en_free { repair_design }
   repair_tie_fanout -separation 1.0 $tie_low/L
   repair_tie_fanout -separation 1.0 $tie_high/H
   detailed_placement
