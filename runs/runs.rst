@@ -102,6 +102,11 @@ ci-dry-run-18       4485921   both      CI          n/a      n/a       n/a      
 slice-trials-2      4485921   l2s_slice global rte  -72.2    -438.2    -0.2      156       575.4x256.5 select copies: no arbiter path in worst 10
 make-signoff-4      4485921   both      full run    -40.6    -78.5     +5.8      156       both        bank PASS; top stopped at sign-off
 bank-release-1      4485921   l2s_bank  release     +13.2    0.0       +7.2      0         136.1x90.2  --release: SIGNOFF PASS, 29 passed
+ci-dry-run-19       e67920c   both      CI          n/a      n/a       n/a       n/a       n/a         design: 14 bench runs (12 at most)
+ci-dry-run-20       713586b   both      function    n/a      n/a       n/a       n/a       n/a         both levels pass, mutants 2 of 2
+make-signoff-5      713586b   both      full run    -28.3    -461.3    -52.2     0         both        bank FAIL (spine outputs, scan_en); top func met, shift scan_en open
+bank-spine-trials-1 60e8baf   l2s_bank  global rte  -26.4    -521.7    -0.9      0         136.1x90.2  spine flops and buffers by the pins
+ci-dry-run-21       60e8baf   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (19 min 27 s)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

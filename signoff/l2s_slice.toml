@@ -35,8 +35,8 @@ reason = "scan flops are stitched into chains after placement, and the RTL ties 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
-modes = ["func"]
-reason = "both resets are asserted asynchronously from outside and released through their synchronizers"
+modes = ["func", "shift"]
+reason = "both resets are asserted asynchronously from outside and released through their synchronizers, in both modes"
 
 # The AHB side's core register access (Registers and clock crossing in the specification)
 [[crossing]]

@@ -20,51 +20,74 @@ and south pins. The routed bank alone, from the same run, is in `runs/l2s_bank_r
 
 ## Status
 
-The slice is not signed off. The bank is, and the top is not.
+Neither level is signed off.
 
-The latest `make signoff` to reach its end is make-signoff-3, on a clean
-checkout of 639a242, in 4 h 59 min. The bank gave SIGNOFF PASS (29 passed, the
-lock check included). The top routed clean and gave SIGNOFF FAIL with 25
-checks passed. Hold, DRC, LVS and IR drop passed there, and four items were
-open:
+The latest `make signoff` is make-signoff-5, in the project's checkout at
+713586b (runs/make-signoff-5). It is the first with the bank built and
+signed off against the port budgets of the Specification (765 ps outside and
+45 fF on the outputs that cross the spine, 400 ps outside on the inputs from
+it) and with `scan_en` timed in `shift` at both levels (e67920c). The bank
+gave SIGNOFF FAIL with 27 checks passed, and three items open:
 
-* setup at SS: -48.7 ps on 194 `wb_data` and `wb_mask` outputs and -12.6 ps
-  on 58 registers of the writeback arbiter;
-* slew: 4 port pins, up to 0.341 ns against 0.32 ns;
-* clock slew: 116.3 ps at TT on one bank reset register, against 60 ps;
-* record: the cell area and setup had moved from `runs/signoff.csv`.
+* setup at SS: -28.3 ps on 51 of the bank's outputs that cross the spine
+  (worst `wbq_data[43]`), against the 150 ps inside that the budget leaves;
+* hold in `shift`: -52.2 ps on 12 or 13 `scan_en` to SE endpoints;
+* `scan_en` has no port buffer (electrical), and the record rows are old.
 
-Flat timing missed by -40.0 ps setup and -1.0 ps hold. The scan shift,
-reset and target scripts passed.
+The top, on these bank views, gave SIGNOFF FAIL with 24 checks passed. Its
+func setup and hold pass at every corner for the first time (+9.9 ps setup at
+SS, +0.1 ps hold at FF), and DRC, LVS, routing and IR drop (2.13%) pass. Open
+at the top:
 
-make-signoff-4, on a clean checkout of 4485921 with the arbiter's select
-copies and the clock, channel and ECO fixes, ran while this status was
-written and had reached the top's sign-off run when it was stopped. Its bank
-again gave SIGNOFF PASS (identical netlist), and `signoff run --release`
-passed on that bank. The top routed clean in eight rounds. Its setup at SS
-was -22.0 ps after the route (make-signoff-3: -52.4 ps), with the writeback
-arbiter off the worst paths. After its ECO the flow read -40.6 ps on one
-issue register (9 endpoints, TNS -78.5 ps), hold +5.8 ps at FF, and 14 slew
-items over the limit at port buffers. Its reset simulation passed. The
-top's verdict, flat timing and the other scripts of that run were not
-recorded (runs/make-signoff-4).
+* `scan_en` in `shift`: setup -6.49 ns on 8,964 endpoints, because its input
+  delay against `clk_fabric` also reaches `clk_core` registers under the
+  943.4 ps bound between the clocks (and the reverse), and hold -53.5 ps on
+  18 to 20 endpoints;
+* slew: 15 port output buffers, up to 0.345 ns against 0.32 ns, and no
+  buffer on the `scan_en` port;
+* levels (the bank fails), the record rows, a stale pending row (clocks
+  now pass), and a reset crossing that the configuration listed for func only
+  (now listed for both modes, and `--only crossings` passes on this build).
 
-The RTL was frozen at commit 7d82ab7. Since then the top's writeback arbiter
-has changed three times for timing: a register for the banks' queue counts
-(25c476f, Design review row i), `wb_ready` selecting last (8b2a0ab, proven
-equivalent), and copies of the read pointer and of the stage selects
-(4485921, runs/slice-trials-2). The bank's logic has not changed. Every miss
-stands in `signoff/pending` with its figure and run. `v1.0` is not tagged.
-Figures on the SRAM paths rest on the macro's typical-only view, and at the
-top on the bank's views, so they are estimates. Earlier runs, and the causes
-found on them, are in `runs/runs.rst` and the records beside it.
+Flat timing across both levels (`make flat-timing`) misses by -6.1 ps in func
+at SS (`wb_ready` into the writeback arbiter's `outstanding` count, which the
+top's own sign-off timing meets through the bank views), meets func hold at
+FF (+3.4 ps), and in shift shows the same `scan_en` misses as the top
+(-6.76 ns setup, -35.3 ps hold at SS). The scan shift, reset simulation and
+clock reports passed.
+
+Commit 60e8baf, after the run, lifts func's case analysis on `scan_en`
+around port buffering, electrical repair and every hold repair of both
+levels, and places the bank's spine flops and port buffers by their pins. On
+a trial of the bank through global route (runs/bank-spine-trials-1) `scan_en`
+has its buffer and meets hold in shift, and the spine outputs read -26.4 ps
+(TNS -521.7 ps) against -31.6 ps (TNS -957.5 ps) at the same stage of
+make-signoff-5. It has not been routed or signed off. The spine budget has
+so far had two attempts (pin copies with SDFHx4 flops in e67920c, and that
+placement), and the bank's figure stands in `signoff/pending`.
+
+The assertion on the unacknowledged-writeback count now allows the 256
+writebacks out plus the entries claimed and not yet sent (up to `DEPTH` in the
+bank and 4 in the writeback arbiter's output buffer). The `wblink` run of the
+slice testbench reaches both cases, and the bank testbench the first.
+
+Since the RTL freeze at 7d82ab7 the top's writeback arbiter has changed three
+times for timing (25c476f, 8b2a0ab, 4485921), and the bank has pin copies of
+`hold`, `wr_hold` and `wbq_count` (e67920c). Every miss stands in
+`signoff/pending` with its figure and run. `v1.0` is not tagged. Figures on
+the SRAM paths rest on the macro's typical-only view, and at the top on the
+bank's views, so they are estimates. Earlier runs, and the causes found on
+them, are in `runs/runs.rst` and the records beside it. Rows of the table
+that make-signoff-5 has not measured again keep the figures of
+make-signoff-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack | met: +13.2 ps in sign-off timing | make-signoff-3, 639a242 |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in make-signoff-3: -48.7 ps on 194 `wb_data` and `wb_mask` outputs, -12.6 ps on 58 registers; make-signoff-4's flow read -22.0 ps after the route and -40.6 ps (9 endpoints) after the ECO, not yet signed | make-signoff-3, 639a242; make-signoff-4, 4485921 |
-| Hold, bank | no negative slack at SS, TT and FF | met: +7.2 ps at FF | make-signoff-3, 639a242 |
-| Hold, top | no negative slack at SS, TT and FF | met in make-signoff-3 at every corner (+4.9 ps at FF in the flow) | make-signoff-3, 639a242 |
+| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -28.3 ps on 51 outputs that cross the spine (TT +4.9 ps, FF +24.1 ps); every other path met | make-signoff-5, 713586b |
+| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, the rest 150 ps | **missed** on the spine outputs by up to 28.3 ps at SS; inputs and the other ports met | make-signoff-5, 713586b |
+| Core clock at SS, top | 943.4 ps, no negative slack | func met: +9.9 ps at SS; **missed** in shift on `scan_en` (-6.49 ns, the cross-clock bound, see Status) | make-signoff-5, 713586b |
+| Hold, bank | no negative slack at SS, TT and FF | func met (+8.0 ps at FF); **missed** in shift: -52.2 ps at SS on 12 `scan_en` to SE endpoints | make-signoff-5, 713586b |
+| Hold, top | no negative slack at SS, TT and FF | func met (+0.1 ps at FF); **missed** in shift: -53.5 ps at SS on 18 `scan_en` to SE endpoints | make-signoff-5, 713586b |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | make-signoff-3, 639a242 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | make-signoff-3 (`make targets`), 639a242 |
 | Sustained throughput | 68 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | make-signoff-3, 639a242 |
@@ -77,21 +100,21 @@ found on them, are in `runs/runs.rst` and the records beside it.
 | Clock balance between levels | banks' registers within 30 ps of the top's mean | met: 20.1 ps ahead at SS, 17.1 ps at FF | make-signoff-3 (`make targets`), 639a242 |
 | Spine routing | no overflow (Design review row 9) | none in make-signoff-3; 156 in one M7 column over bank 1 in make-signoff-4, which detailed routing cleared | make-signoff-3, 639a242; make-signoff-4, 4485921 |
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | make-signoff-3 (`make targets`), 639a242 |
-| Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 1,260 to 1,262; top 40 chains (32 through the banks, 7 of 1,252 to 1,260 core flops, 1 of 65 fabric flops); every chain shifts at its length and polarity on the final netlists | make-signoff-3 (`make scan-shift`), 639a242 |
-| Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | make-signoff-3 (`make reset-sim`), 639a242 |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.387% (VDD), 0.372% (VSS); top 2.33% (VDD), 2.19% (VSS) | make-signoff-3, 639a242 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.5 mW on the sustained workload, 63.3 mW of it the macros; slice 586.7 mW | make-signoff-3, 639a242 |
+| Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 5,051 flops in all; top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | make-signoff-5, 713586b (`make scan-shift`) |
+| Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | make-signoff-5, 713586b (`make reset-sim`) |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.435%, top 2.13% | make-signoff-5, 713586b |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.75 mW on the sustained workload, 63.29 mW of it the macros; slice 588.8 mW | make-signoff-5, 713586b |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
-| Clock slew | 60 ps at TT | bank met (24.0 ps); top **missed**: 116.3 ps on 2 of 8,881 register clock pins (`bank_rst_n[3]_reg`); the clock stage of make-signoff-4 left no pin over 60 ps at SS, not yet judged at TT | make-signoff-3, 639a242; make-signoff-4, 4485921 |
-| Slew | 320 ps at SS | bank met; top **missed**: 4 port pins up to 0.341 ns | make-signoff-3, 639a242 |
-| Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,158 after synthesis and 34,580 placed; top 33,890 after synthesis and 49,182 placed (make-signoff-3) | make-signoff-3, 639a242 |
-| Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-3, 639a242 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-3, 639a242 |
-| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control; slice 100% (30 of 30, one set aside) and 95% of control; each survivor is explained in its record | make-signoff-3, 639a242; bank-mutants-5, ae0efe9 |
+| Clock slew | 60 ps at TT | met at both levels: bank 44.1 ps, top 37.4 ps | make-signoff-5, 713586b |
+| Slew | 320 ps at SS | bank met; top **missed**: 15 port output buffers up to 0.345 ns | make-signoff-5, 713586b |
+| Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
+| Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-5, 713586b |
+| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control; slice 100% and 95% of control; each survivor is explained in its record | make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF PASS (29 passed, lock included); top SIGNOFF FAIL with setup, slew, clock slew and record open | make-signoff-3, 639a242 |
-| Flat timing | no negative slack across both levels | **missed**: func SS setup -40.0 ps, hold -1.0 ps at FF in func and shift | make-signoff-3 (`make flat-timing`), 639a242 |
-| `make signoff` time | within six hours from a clean checkout | 4 h 59 min, but without SIGNOFF PASS at the top | make-signoff-3, 639a242 |
+| Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF FAIL (27 passed; slack, electrical, record); top SIGNOFF FAIL (24 passed; crossings, clocks, levels; slack, electrical and record open) | make-signoff-5, 713586b |
+| Flat timing | no negative slack across both levels | **missed**: func SS setup -6.1 ps (`wb_ready` into `u_wb_arbiter.outstanding`); func FF hold +3.4 ps; shift setup -6.76 ns and hold -35.3 ps at SS on `scan_en` | make-signoff-5, 713586b (`make flat-timing`) |
+| `make signoff` time | within six hours from a clean checkout | 5 h 22 min in make-signoff-5 (bank stages 83 min in a make run before it, then 3 h 59 min of `make signoff`), not from a clean clone and without SIGNOFF PASS | make-signoff-5, 713586b |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
