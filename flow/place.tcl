@@ -82,6 +82,7 @@ if {$place_mode eq "full"} {
 
   # The spine ports' buffers fill the rows below the flops, each above its pin, because the 45 fF
   # of the pin costs about 3 ps for every micron of wire between them.
+  set width [expr {[[$tech_db findMaster BUFx16f_ASAP7_75t_SL] getWidth] + $site_width}]
   set spine_right [lrepeat $buffer_rows [$core xMin]]
   set index 0
   foreach entry $spine_order {
@@ -95,7 +96,6 @@ if {$place_mode eq "full"} {
     if {$buffer eq "" || $buffer eq $flop} {
       continue
     }
-    set width [expr {[[$tech_db findMaster BUFx16f_ASAP7_75t_SL] getWidth] + $site_width}]
     set spine_row [expr {$index % $buffer_rows}]
     set x [expr {max($pin_x - $width / 2, [lindex $spine_right $spine_row])}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
