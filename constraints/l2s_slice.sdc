@@ -118,10 +118,21 @@ set_input_delay {*}$core_outside -max [expr {$core_period * $scan_share}] [get_p
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
 set_input_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_in[39]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_out[39]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
+
+# The tester drives scan_en once for both clocks, so each of its two delays times only that
+# clock's registers. Without these, the delay against one clock reached the other clock's
+# registers under the 943.4 ps bound between the clocks, which is meant for the register port's
+# handshake. A -through on the net itself stops OpenROAD's timer, so the net's load pins are named.
+if {$mode eq "shift"} {
+    set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+    set_false_path -from [get_clocks clk_fabric] -through $scan_enable_loads -to [get_clocks clk_core]
+    set_false_path -from [get_clocks clk_core] -through $scan_enable_loads -to [get_clocks clk_fabric]
+}
 
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]

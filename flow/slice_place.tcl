@@ -175,7 +175,11 @@ estimate_parasitics -placement
 
 # Repair
 if {$place_mode eq "full"} {
-  with_scan_en_free { buffer_ports }
+  with_scan_en_free { buffer_ports -inputs }
+
+  # Output port buffers sit at the spine's edge, and the north and south pins are about 96 um of
+  # M7 away. In make-signoff-5 the default BUFx2 drove them with up to 0.345 ns of slew at SS.
+  buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
   input_delay_buffers
 
   with_scan_en_free { repair_design }
