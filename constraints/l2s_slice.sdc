@@ -124,14 +124,15 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric_outside -max [expr {$fabric_period * $scan_share}] [get_ports {scan_out[39]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[39]}]
 
-# The tester drives scan_en once for both clocks, so each of its two delays times only that
-# clock's registers. Without these, the delay against one clock reached the other clock's
-# registers under the 943.4 ps bound between the clocks, which is meant for the register port's
-# handshake. A -through on the net itself stops OpenROAD's timer, so the net's load pins are named.
+# In shift the tester changes scan_en only between clock pulses, and both clocks run at the
+# shift period, so the scan_en paths from one clock's delay to the other clock's registers are
+# bounded by one shift period. Without these, those paths fell under the 943.4 ps bound between
+# the clocks, which is meant for the register port's handshake. A -through on the net itself
+# stops OpenROAD's timer, so the net's load pins are named.
 if {$mode eq "shift"} {
     set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-    set_false_path -from [get_clocks clk_fabric] -through $scan_enable_loads -to [get_clocks clk_core]
-    set_false_path -from [get_clocks clk_core] -through $scan_enable_loads -to [get_clocks clk_fabric]
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -through $scan_enable_loads -to [get_clocks clk_core] $core_period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -through $scan_enable_loads -to [get_clocks clk_fabric] $fabric_period
 }
 
 # Resets

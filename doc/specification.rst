@@ -687,7 +687,10 @@ Mode             ``scan_en`` ``clk_core``     ``clk_fabric``
 ================ =========== ================ ================
 
 In ``shift`` mode ``scan_en`` is high while the chains shift and falls for the
-capture cycle, so it is timed as an input at both levels.
+capture cycle, so it is timed as an input at both levels. At the slice it
+has one delay against each clock. A path from one clock's delay to the other
+clock's registers is bounded by one shift period, because the tester changes
+``scan_en`` only between clock pulses.
 
 The design is full scan. Each bank has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``) of about 1,100 flops at the estimated flop count. The slice
