@@ -74,6 +74,62 @@ if {[llength $sram_pins] != 18} {
   error "expected 18 SRAM clock pins, found [llength $sram_pins]"
 }
 
+# Spine port flops off the tree
+# The flops behind the spine outputs must reach the pin within 150 ps of the register mean, and
+# the tree builder clocked some of them 45 ps after it (ev_split in bank-spine-trials-1). The
+# ungated ones are taken off the clock here and hung on an early branch of their own below, and
+# the clock gate of the others is tapped earlier. Each flop is found from its pin through the
+# port buffer and the cells behind it.
+set spine_pins {}
+set spine_gates {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp $spine_output_pattern [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set flop ""
+  for {set depth 0} {$depth < 4 && $flop eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      set flop $driver
+    } elseif {[regexp {^(INV|BUF)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$flop eq ""} {
+    error "no flop found behind spine output [$bterm getName]"
+  }
+  set iterm [$flop findITerm CLK]
+  set flop_clock [$iterm getNet]
+  if {$flop_clock eq $clock_net} {
+    $iterm disconnect
+    lappend spine_pins $iterm
+    continue
+  }
+  set gate ""
+  foreach gate_output [$flop_clock getITerms] {
+    if {[$gate_output isOutputSignal] && [string match ICG* [[[$gate_output getInst] getMaster] getName]]} {
+      set gate [$gate_output getInst]
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_net} {
+    error "[$flop getName] behind [$bterm getName] is neither on clk_core nor behind a gate on it"
+  }
+  dict lappend spine_gates $gate $iterm
+}
+puts "spine port flops taken off the tree: [llength $spine_pins]; behind clock gates: [join [lmap {gate iterms} $spine_gates {format "%s (%d)" [$gate getName] [llength [lsort -unique $iterms]]}] {, }]"
+
 # Register tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
@@ -123,33 +179,60 @@ lappend channels $channel
 
 # Tap on the register tree
 # The tap is the tree buffer whose output, plus the branch's own delay, comes closest to the
-# intended lead over the registers. Ties go to the one nearest the macro row's middle.
+# intended lead over the registers. Arrivals within one step count as equal, and ties go to the
+# one nearest the branch.
 set row_x [expr {([tcl::mathfunc::min {*}[lmap place $pin_places {lindex $place 0}]] + [tcl::mathfunc::max {*}[lmap place $pin_places {lindex $place 0}]]) / 2}]
 set row_y [tcl::mathfunc::min {*}[lmap place $pin_places {lindex $place 1}]]
-set target [expr {$register_mean - $sram_clock_lead - $sram_branch_delay}]
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[lsearch -exact $cts_buffers [$master getName]] < 0} {
-    continue
+# Taps are buffers fed from clk_core through buffers alone.
+proc on_ungated_tree {inst} {
+  global clock_net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
   }
-  set output [$inst getFirstOutput]
-  set net [$output getNet]
-  if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf* [$inst getName]])} {
-    continue
-  }
-  set arrival [late_arrival [pin_of $output]]
-  if {$arrival eq ""} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $row_x) + abs($y - $row_y)) / double($dbu)}]
-  lappend candidates [list [expr {round(abs($arrival - $target) / 10.0)}] $distance $net $arrival]
+  return 0
 }
-if {![llength $candidates]} {
-  error "no clock tree buffer to hang the SRAM branch on"
+proc tree_tap {target x y step} {
+  global block cts_buffers dbu
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $cts_buffers [$master getName]] < 0} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    if {$net eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf* [$inst getName]])} {
+      continue
+    }
+    if {[regexp {^(sram|spine)_clock_} [$inst getName]] || ![on_ungated_tree $inst]} {
+      continue
+    }
+    set arrival [late_arrival [pin_of $output]]
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double($dbu)}]
+    lappend candidates [list [expr {round(abs($arrival - $target) / $step)}] $distance $net $arrival]
+  }
+  if {![llength $candidates]} {
+    error "no clock tree buffer to tap at [format %.1f $target] ps"
+  }
+  return [lrange [lindex [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0] 1 3]
 }
-lassign [lindex [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0] -> tap_distance tap_net tap_arrival
+lassign [tree_tap [expr {$register_mean - $sram_clock_lead - $sram_branch_delay}] $row_x $row_y 10.0] tap_distance tap_net tap_arrival
 puts [format "SRAM branch tapped at %s: %.1f ps at SS, %.1f um from the macro row" [$tap_net getName] $tap_arrival $tap_distance]
 
 # Strap pairs
@@ -310,6 +393,109 @@ set sram_arrivals [lmap iterm $sram_pins {late_arrival [pin_of $iterm]}]
 set sram_mean [expr {[tcl::mathop::+ {*}$sram_arrivals] / [llength $sram_arrivals]}]
 puts [format "SRAM clock arrival at SS: mean %.1f ps, %.1f to %.1f ps, lead over the registers %.1f ps" $sram_mean \
   [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] [expr {$register_mean - $sram_mean}]]
+
+# Spine branch
+# A trunk buffer in the middle of the spine flops feeds leaves of up to 24 of them in pin order.
+# The flops lead the register mean by spine_clock_lead, which keeps them well inside the port
+# skew limit. spine_branch_delay is the branch's own delay (trunk and leaf) as first built. The
+# built branch is measured, and the trunk is tapped again, up to four times, while the flops'
+# mean lies more than 3 ps from its aim.
+set spine_clock_lead 30
+set spine_branch_delay 100
+set spine_places [lsort -integer -index 0 [lmap iterm $spine_pins {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}]]
+set spine_x [expr {[tcl::mathop::+ {*}[lmap place $spine_places {lindex $place 0}]] / [llength $spine_places]}]
+set spine_y [expr {[tcl::mathop::+ {*}[lmap place $spine_places {lindex $place 1}]] / [llength $spine_places]}]
+set spine_aim [expr {$register_mean - $spine_clock_lead}]
+lassign [tree_tap [expr {$spine_aim - $spine_branch_delay}] $spine_x $spine_y 2.0] -> spine_tap_net spine_tap_arrival
+proc branch_buffer {master name x y} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  set y [expr {$y / 270 * 270}]
+  if {[catch {on_strap_pair $master $x $y} place]} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  } else {
+    lassign $place x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  return $inst
+}
+set spine_trunk [branch_buffer $trunk_master spine_clock_trunk $spine_x $spine_y]
+set spine_trunk_net [odb::dbNet_create $block spine_clock_trunk_net]
+$spine_trunk_net setSigType CLOCK
+[$spine_trunk findITerm A] connect $spine_tap_net
+[$spine_trunk findITerm Y] connect $spine_trunk_net
+set index 0
+set leaf_count [expr {([llength $spine_places] + 23) / 24}]
+set group_size [expr {([llength $spine_places] + $leaf_count - 1) / $leaf_count}]
+for {set first 0} {$first < [llength $spine_places]} {incr first $group_size} {
+  set group [lrange $spine_places $first [expr {$first + $group_size - 1}]]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 0}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $group {lindex $place 1}]] / [llength $group]}]
+  set leaf [branch_buffer $leaf_master spine_clock_leaf_$index $x $y]
+  set leaf_net [odb::dbNet_create $block spine_clock_net_$index]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $spine_trunk_net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach place $group {
+    [lindex $place 2] connect $leaf_net
+  }
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+proc spine_mean {} {
+  global spine_pins
+  set arrivals [lmap iterm $spine_pins {late_arrival [pin_of $iterm]}]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set spine_first_mean [lindex [spine_mean] 0]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set spine_correction [expr {$spine_aim - [lindex [spine_mean] 0]}]
+  if {abs($spine_correction) <= 3} {
+    break
+  }
+  lassign [tree_tap [expr {$spine_tap_arrival + $spine_correction}] $spine_x $spine_y 2.0] -> spine_tap_net spine_tap_arrival
+  set trunk_input [$spine_trunk findITerm A]
+  $trunk_input disconnect
+  $trunk_input connect $spine_tap_net
+  estimate_parasitics -placement
+}
+
+# Spine gates
+# The writeback entry's 300 registers are the only loads of one clock gate (queue.out_gate), so
+# the gate's clock input is tapped again earlier, by the distance of their mean from the aim.
+# The gate's enable had 126 ps of slack on the first built tree.
+foreach {gate iterms} $spine_gates {
+  set iterms [lsort -unique $iterms]
+  set arrivals [lmap iterm $iterms {late_arrival [pin_of $iterm]}]
+  set gate_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set gate_input [$gate findITerm CLK]
+  set gate_arrival [late_arrival [pin_of $gate_input]]
+  lassign [$gate getLocation] gate_x gate_y
+  set mean $gate_mean
+  for {set pass 0} {$pass < 4 && abs($spine_aim - $mean) > 3} {incr pass} {
+    set arrival [late_arrival [pin_of $gate_input]]
+    lassign [tree_tap [expr {$arrival + $spine_aim - $mean}] $gate_x $gate_y 2.0] -> gate_tap_net gate_tap_arrival
+    $gate_input disconnect
+    $gate_input connect $gate_tap_net
+    estimate_parasitics -placement
+    set arrivals [lmap iterm $iterms {late_arrival [pin_of $iterm]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  puts [format "spine gate %s: %d spine registers, clock input from %.1f ps to %.1f ps; registers %.1f ps before, %.1f ps after" \
+    [$gate getName] [llength $iterms] $gate_arrival [late_arrival [pin_of $gate_input]] $gate_mean $mean]
+}
+lassign [spine_mean] spine_arrival spine_earliest spine_latest
+puts [format "spine branch: %d leaves, tapped at %s (%.1f ps at SS); first build %.1f ps, flops %.1f ps (%.1f to %.1f), lead over the registers %.1f ps" \
+  $index [$spine_tap_net getName] $spine_tap_arrival $spine_first_mean $spine_arrival $spine_earliest $spine_latest \
+  [expr {$register_mean - $spine_arrival}]]
 
 # Port budgets from the built tree
 set ::clock_tree_built 1

@@ -47,12 +47,21 @@ dict for {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 record_design
+
+# Slew on the extracted wires
+# The last slew repair is the global route's, on estimated wires. In make-signoff-6 the input
+# delay cells of acc_wdata[209] to [220] drove their registers 15 um away, past the spine band,
+# with up to 0.398 ns of slew at SS on the extracted route. Nets that the repair leaves alone keep
+# their extracted slews, so the margin covers only the new nets' estimate.
+report_check_types -max_slew -max_capacitance -violators > $out_dir/5_4_eco_electrical_before.txt
+with_scan_en_free { repair_design -slew_margin 5 -cap_margin 5 }
 repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
 with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 foreach timing_corner $corners {
   puts $report "repaired: [slack_line $timing_corner]"
 }
 flush $report
+report_check_types -max_slew -max_capacitance -violators > $out_dir/5_4_eco_electrical.txt
 legalize_changed
 
 # Changed nets routed again
