@@ -107,6 +107,9 @@ ci-dry-run-20       713586b   both      function    n/a      n/a       n/a      
 make-signoff-5      713586b   both      full run    -28.3    -461.3    -52.2     0         both        bank FAIL (spine outputs, scan_en); top func met, shift scan_en open
 bank-spine-trials-1 60e8baf   l2s_bank  global rte  -26.4    -521.7    -0.9      0         136.1x90.2  spine flops and buffers by the pins
 ci-dry-run-21       60e8baf   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (19 min 27 s)
+make-signoff-6      c42110a   both      top ECO     -12.2    -80.8     +7.9      313       both        bank OPEN (spine -12.2 ps, slew); top stopped in ECO
+bank-spine-trials-2 a0d6e3a*  l2s_bank  global rte  -23.3    -206.5    -2.5      0         136.1x90.2  early spine clocks: CTS met, GR not
+ci-dry-run-22       c42110a   both      CI flow     n/a      n/a       n/a       n/a       n/a         flow branch passed (7 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the

@@ -22,51 +22,59 @@ and south pins. The routed bank alone, from the same run, is in `runs/l2s_bank_r
 
 Neither level is signed off.
 
-The latest `make signoff` is make-signoff-5, in the project's checkout at
-713586b (runs/make-signoff-5). It is the first with the bank built and
-signed off against the port budgets of the Specification (765 ps outside and
-45 fF on the outputs that cross the spine, 400 ps outside on the inputs from
-it) and with `scan_en` timed in `shift` at both levels (e67920c). The bank
-gave SIGNOFF FAIL with 27 checks passed, and three items open:
+The latest `make signoff` is make-signoff-6, in the project's checkout. It
+started at d60e401, and the top's SDC was changed to that of c42110a before
+any stage of the top ran (runs/make-signoff-6). Its bank gave SIGNOFF OPEN
+with 27 checks passed and three items open:
 
-* setup at SS: -28.3 ps on 51 of the bank's outputs that cross the spine
-  (worst `wbq_data[43]`), against the 150 ps inside that the budget leaves;
-* hold in `shift`: -52.2 ps on 12 or 13 `scan_en` to SE endpoints;
-* `scan_en` has no port buffer (electrical), and the record rows are old.
+* setup at SS: -12.2 ps on 15 of the 595 outputs that cross the spine (worst
+  `epoch_idle[13]`, then `wbq_data[164]`, `ev_walk` and `ev_split`), against
+  the 150 ps inside that the Specification's budget leaves, and -0.05 ps on
+  `starve_limit[0]` into the walker's limit register;
+* slew at SS: up to 0.398 ns against 0.32 ns at the input delay cells of four
+  `acc_wdata` bits, whose registers now lie past the band of spine flops;
+* the record rows, which predate the new port budgets.
 
-The top, on these bank views, gave SIGNOFF FAIL with 24 checks passed. Its
-func setup and hold pass at every corner for the first time (+9.9 ps setup at
-SS, +0.1 ps hold at FF), and DRC, LVS, routing and IR drop (2.13%) pass. Open
-at the top:
+`scan_en` now has its port buffer and meets hold in `shift` at the bank
+(+21.8 ps at SS), and every other check passed (hold +7.9 ps at FF, IR drop
+0.445%, mutants 93.3%).
 
-* `scan_en` in `shift`: setup -6.49 ns on 8,964 endpoints, because its input
-  delay against `clk_fabric` also reaches `clk_core` registers under the
-  943.4 ps bound between the clocks (and the reverse), and hold -53.5 ps on
-  18 to 20 endpoints;
-* slew: 15 port output buffers, up to 0.345 ns against 0.32 ns, and no
-  buffer on the `scan_en` port;
-* levels (the bank fails), the record rows, a stale pending row (clocks
-  now pass), and a reset crossing that the configuration listed for func only
-  (now listed for both modes, and `--only crossings` passes on this build).
+The top was laid out again on these bank views to GDS. Its ECO's detailed
+route stopped twice on DRT-1231 and was routed again each time. The run was
+stopped four minutes into the top's sign-off run, so the top's sign-off, the
+scan shift, flat timing and `make targets` were not run on it (the reset
+simulation on the new netlists passed). The top's last sign-off figures are
+therefore still those of make-signoff-5 (713586b), and its fixes of this run
+have no sign-off figure yet. They are:
 
-Flat timing across both levels (`make flat-timing`) misses by -6.1 ps in func
-at SS (`wb_ready` into the writeback arbiter's `outstanding` count, which the
-top's own sign-off timing meets through the bank views), meets func hold at
-FF (+3.4 ps), and in shift shows the same `scan_en` misses as the top
-(-6.76 ns setup, -35.3 ps hold at SS). The scan shift, reset simulation and
-clock reports passed.
+* `scan_en` in `shift`: the paths from one clock's input delay to the other
+  clock's registers are bounded by one shift period (c42110a) in place of the
+  943.4 ps bound between the clocks. An early sign-off run passes the
+  constrained check with it, and on make-signoff-5's database the worst shift
+  setup goes from -5.44 ns to +453 ps (without parasitics).
+* the output port buffers are BUFx4f. Before the ECO the flow reported no
+  port buffer over the slew limit.
 
-Commit 60e8baf, after the run, lifts func's case analysis on `scan_en`
-around port buffering, electrical repair and every hold repair of both
-levels, and places the bank's spine flops and port buffers by their pins. On
-a trial of the bank through global route (runs/bank-spine-trials-1) `scan_en`
-has its buffer and meets hold in shift, and the spine outputs read -26.4 ps
-(TNS -521.7 ps) against -31.6 ps (TNS -957.5 ps) at the same stage of
-make-signoff-5. It has not been routed or signed off. The spine budget has
-so far had two attempts (pin copies with SDFHx4 flops in e67920c, and that
-placement), and the bank's figure stands in `signoff/pending`.
+The flow's final report reads -48.0 ps of setup at SS (TNS -181.2 ps), worst
+on `scan_out[14]` in func, the end of a chain through bank 3, and +5.0 ps of
+hold at FF. At global route the
+bank's `starve_limit` inputs also missed, because the new bank keeps less of
+the period for the top on them. Both are new against make-signoff-5 and open.
 
-The assertion on the unacknowledged-writeback count now allows the 256
+Two flow changes follow the run and have not been through `make signoff`:
+
+* The bank's spine flops are clocked early: the 25 on the ungated tree hang
+  on a branch of their own 30 ps ahead of the register mean, and the clock
+  gate of the writeback entry's 300 is tapped earlier (`flow/cts.tcl`). On a
+  trial through global route (runs/bank-spine-trials-2) the clock tree met
+  every spine output and the global route read -23.3 ps against -26.4 ps
+  without it. This is the third attempt at the spine budget, after the pin
+  copies with SDFHx4 flops (e67920c) and the placement by the pins (60e8baf).
+* The bank's ECO repairs slew on the extracted route before it repairs
+  timing (`flow/eco.tcl`). On make-signoff-6's routed bank it left no pin over
+  the limit, and the ECO's setup result moved from -27.5 to -28.7 ps.
+
+The assertion on the unacknowledged-writeback count allows the 256
 writebacks out plus the entries claimed and not yet sent (up to `DEPTH` in the
 bank and 4 in the writeback arbiter's output buffer). The `wblink` run of the
 slice testbench reaches both cases, and the bank testbench the first.
@@ -78,15 +86,15 @@ times for timing (25c476f, 8b2a0ab, 4485921), and the bank has pin copies of
 the SRAM paths rest on the macro's typical-only view, and at the top on the
 bank's views, so they are estimates. Earlier runs, and the causes found on
 them, are in `runs/runs.rst` and the records beside it. Rows of the table
-that make-signoff-5 has not measured again keep the figures of
-make-signoff-3.
+that make-signoff-6 has not measured again keep the figures of
+make-signoff-5 or make-signoff-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -28.3 ps on 51 outputs that cross the spine (TT +4.9 ps, FF +24.1 ps); every other path met | make-signoff-5, 713586b |
-| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, the rest 150 ps | **missed** on the spine outputs by up to 28.3 ps at SS; inputs and the other ports met | make-signoff-5, 713586b |
+| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -12.2 ps on 15 outputs that cross the spine (TT +26.3 ps, FF +46.2 ps), and -0.05 ps on `starve_limit[0]`; every other path met | make-signoff-6, c42110a |
+| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, the rest 150 ps | **missed** on the spine outputs by up to 12.2 ps at SS, and by 0.05 ps on the `starve_limit[0]` input; the other ports met. Three attempts so far (see Status) | make-signoff-6, c42110a |
 | Core clock at SS, top | 943.4 ps, no negative slack | func met: +9.9 ps at SS; **missed** in shift on `scan_en` (-6.49 ns, the cross-clock bound, see Status) | make-signoff-5, 713586b |
-| Hold, bank | no negative slack at SS, TT and FF | func met (+8.0 ps at FF); **missed** in shift: -52.2 ps at SS on 12 `scan_en` to SE endpoints | make-signoff-5, 713586b |
+| Hold, bank | no negative slack at SS, TT and FF | met in func (+7.9 ps at FF) and in shift (+21.8 ps at SS, +7.9 ps at FF) | make-signoff-6, c42110a |
 | Hold, top | no negative slack at SS, TT and FF | func met (+0.1 ps at FF); **missed** in shift: -53.5 ps at SS on 18 `scan_en` to SE endpoints | make-signoff-5, 713586b |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | make-signoff-3, 639a242 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | make-signoff-3 (`make targets`), 639a242 |
@@ -102,19 +110,19 @@ make-signoff-3.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | make-signoff-3 (`make targets`), 639a242 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 5,051 flops in all; top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | make-signoff-5, 713586b (`make scan-shift`) |
 | Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | make-signoff-5, 713586b (`make reset-sim`) |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.435%, top 2.13% | make-signoff-5, 713586b |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.75 mW on the sustained workload, 63.29 mW of it the macros; slice 588.8 mW | make-signoff-5, 713586b |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.445% (make-signoff-6, c42110a), top 2.13% (make-signoff-5, 713586b) | make-signoff-6, make-signoff-5 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.61 mW on the sustained workload (make-signoff-6, c42110a); slice 588.8 mW (make-signoff-5, 713586b) | make-signoff-6, make-signoff-5 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
 | Clock slew | 60 ps at TT | met at both levels: bank 44.1 ps, top 37.4 ps | make-signoff-5, 713586b |
-| Slew | 320 ps at SS | bank met; top **missed**: 15 port output buffers up to 0.345 ns | make-signoff-5, 713586b |
+| Slew | 320 ps at SS | bank **missed**: 10 pins up to 0.398 ns at the input delay cells of four `acc_wdata` bits (make-signoff-6, c42110a); top **missed**: 15 port output buffers up to 0.345 ns (make-signoff-5, 713586b; BUFx4f since c42110a, not yet signed off) | make-signoff-6, make-signoff-5 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-5, 713586b |
 | Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control; slice 100% and 95% of control; each survivor is explained in its record | make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF FAIL (27 passed; slack, electrical, record); top SIGNOFF FAIL (24 passed; crossings, clocks, levels; slack, electrical and record open) | make-signoff-5, 713586b |
+| Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF OPEN (27 passed; slack, electrical, record) in make-signoff-6 (c42110a); top SIGNOFF FAIL (24 passed) in make-signoff-5 (713586b), and stopped in make-signoff-6 | make-signoff-6, make-signoff-5 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -6.1 ps (`wb_ready` into `u_wb_arbiter.outstanding`); func FF hold +3.4 ps; shift setup -6.76 ns and hold -35.3 ps at SS on `scan_en` | make-signoff-5, 713586b (`make flat-timing`) |
-| `make signoff` time | within six hours from a clean checkout | 5 h 22 min in make-signoff-5 (bank stages 83 min in a make run before it, then 3 h 59 min of `make signoff`), not from a clean clone and without SIGNOFF PASS | make-signoff-5, 713586b |
+| `make signoff` time | within six hours from a clean checkout | **missed**: make-signoff-6 reached the top's sign-off run after 5 h 16 min (bank 96 min; the top's ECO routed three times after DRT-1231) and was stopped there; make-signoff-5 took 5 h 22 min without SIGNOFF PASS | make-signoff-6, c42110a; make-signoff-5, 713586b |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
