@@ -141,3 +141,8 @@ clean clone of c42110a on cores 12 to 14 in 7 min and passed: the bank's
 placement and floorplan checks, and the early runs of both levels. The
 function branches were not run again, since no RTL, testbench or
 sign-off configuration changed after ci-dry-run-21.
+
+The route pictures in ``runs/`` are drawn from this run's final GDS of both
+levels by ``scripts/layout_picture.py`` (the top with the banks merged in).
+The top's GDS is not signed off. The placement pictures are still those of
+make-signoff-3.

@@ -12,7 +12,7 @@ and OpenROAD Tcl, one script per stage, driven by make.
 ![Routed slice](runs/l2s_slice_route.png)
 
 The picture is the routed top level with the banks' GDS merged in (run
-make-signoff-5, commit 713586b, after its ECO), drawn from its GDS
+make-signoff-6, commit c42110a, after its ECO), drawn from its GDS
 by `scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs
 across the middle between the two rows of four banks, and the request,
 response and writeback buses cross the middle banks on M7 (teal) to the north
