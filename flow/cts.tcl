@@ -86,27 +86,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp $spine_output_pattern [$bterm getName]]} {
     continue
   }
-  set net [$bterm getNet]
-  set flop ""
-  for {set depth 0} {$depth < 4 && $flop eq ""} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[string match SDFH* $master_name]} {
-      set flop $driver
-    } elseif {[regexp {^(INV|BUF)} $master_name]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
+  set flop [spine_port_flop $bterm 4]
   if {$flop eq ""} {
     error "no flop found behind spine output [$bterm getName]"
   }
@@ -449,15 +429,15 @@ for {set first 0} {$first < [llength $spine_places]} {incr first $group_size} {
 }
 detailed_placement
 estimate_parasitics -placement
-proc spine_mean {} {
-  global spine_pins
-  set arrivals [lmap iterm $spine_pins {late_arrival [pin_of $iterm]}]
+# Mean, earliest and latest clock arrival of clock pins at SS
+proc arrival_spread {iterms} {
+  set arrivals [lmap iterm $iterms {late_arrival [pin_of $iterm]}]
   return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-set spine_first_mean [lindex [spine_mean] 0]
+set spine_first_mean [lindex [arrival_spread $spine_pins] 0]
 for {set pass 0} {$pass < 4} {incr pass} {
-  set spine_correction [expr {$spine_aim - [lindex [spine_mean] 0]}]
+  set spine_correction [expr {$spine_aim - [lindex [arrival_spread $spine_pins] 0]}]
   if {abs($spine_correction) <= 3} {
     break
   }
@@ -474,8 +454,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # The gate's enable had 126 ps of slack on the first built tree.
 foreach {gate iterms} $spine_gates {
   set iterms [lsort -unique $iterms]
-  set arrivals [lmap iterm $iterms {late_arrival [pin_of $iterm]}]
-  set gate_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set gate_mean [lindex [arrival_spread $iterms] 0]
   set gate_input [$gate findITerm CLK]
   set gate_arrival [late_arrival [pin_of $gate_input]]
   lassign [$gate getLocation] gate_x gate_y
@@ -486,13 +465,12 @@ foreach {gate iterms} $spine_gates {
     $gate_input disconnect
     $gate_input connect $gate_tap_net
     estimate_parasitics -placement
-    set arrivals [lmap iterm $iterms {late_arrival [pin_of $iterm]}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [lindex [arrival_spread $iterms] 0]
   }
   puts [format "spine gate %s: %d spine registers, clock input from %.1f ps to %.1f ps; registers %.1f ps before, %.1f ps after" \
     [$gate getName] [llength $iterms] $gate_arrival [late_arrival [pin_of $gate_input]] $gate_mean $mean]
 }
-lassign [spine_mean] spine_arrival spine_earliest spine_latest
+lassign [arrival_spread $spine_pins] spine_arrival spine_earliest spine_latest
 puts [format "spine branch: %d leaves, tapped at %s (%.1f ps at SS); first build %.1f ps, flops %.1f ps (%.1f to %.1f), lead over the registers %.1f ps" \
   $index [$spine_tap_net getName] $spine_tap_arrival $spine_first_mean $spine_arrival $spine_earliest $spine_latest \
   [expr {$register_mean - $spine_arrival}]]

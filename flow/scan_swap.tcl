@@ -40,27 +40,10 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp $spine_output_pattern [$bterm getName]]} {
     continue
   }
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master_name [[$driver getMaster] getName]
-    if {[regexp {^SDFHx\d+(_ASAP7_75t_\w+)$} $master_name -> flavour]} {
-      $driver swapMaster [$tech_db findMaster SDFHx4$flavour]
-      lappend spine_flops [list $driver $bterm]
-      break
-    }
-    if {![regexp {^(INV|BUF)} $master_name]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
+  set flop [spine_port_flop $bterm 2]
+  if {$flop ne "" && [regexp {^SDFHx\d+(_ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> flavour]} {
+    $flop swapMaster [$tech_db findMaster SDFHx4$flavour]
+    lappend spine_flops [list $flop $bterm]
   }
 }
 puts "scan swap: [llength $spine_flops] spine port flops made SDFHx4"

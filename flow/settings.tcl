@@ -260,3 +260,30 @@ proc with_scan_en_free {body} {
     set_case_analysis 0 $scan_enable
   }
 }
+
+# Spine port registers
+# The scan flop behind a spine output, found from the pin through at most depth cells, of which
+# all but the flop are inverters or buffers. Empty when there is none.
+proc spine_port_flop {bterm depth} {
+  set net [$bterm getNet]
+  for {set level 0} {$level < $depth && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} $master_name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
