@@ -110,6 +110,7 @@ ci-dry-run-21       60e8baf   both      CI          n/a      n/a       n/a      
 make-signoff-6      c42110a   both      top ECO     -12.2    -80.8     +7.9      313       both        bank OPEN (spine -12.2 ps, slew); top stopped in ECO
 bank-spine-trials-2 a0d6e3a*  l2s_bank  global rte  -23.3    -206.5    -2.5      0         136.1x90.2  early spine clocks: CTS met, GR not
 ci-dry-run-22       c42110a   both      CI flow     n/a      n/a       n/a       n/a       n/a         flow branch passed (7 min, 3 cores)
+ci-dry-run-23       67797e9   both      CI flow     n/a      n/a       n/a       n/a       n/a         flow branch passed (6 min, 11 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
