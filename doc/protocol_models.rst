@@ -230,12 +230,15 @@ Other results
 With the live check (``WALKER_READ`` 0) the walker claims within 3 cycles of
 ``hold`` rising when an entry is free, and a bound of 2 fails. The RTL's form
 (``WALKER_READ`` 2) passes with a bound of 4 in the model, which has no reads.
-At the bank's ports ``hold`` stays high for at most five cycles once an entry
-is free for the walker, and four unless the last access taken before it names
-the candidate sector. The bank testbench checks this in its starvation trials,
-where an entry is always free and the candidate is read in every cycle that
-carries no write elsewhere. It measures the first unbroken run of ``hold`` less
-the claim cycle, through which ``hold`` stays high, fails above 4, and saw 4,
+At the bank's ports ``hold`` stays high for at most eight cycles once an entry
+is free for the walker. Counted from the first edge h at which it is high, it
+stays four cycles, or five when the access taken at h names the candidate
+sector. An evict or split of the candidate taken at edge h - 3 to h makes it
+five to eight cycles (eight at h), because the walker then waits for its next
+candidate. The bank testbench checks a bound in its starvation trials, where
+an entry is always free and the candidate is read in every cycle that carries
+no write elsewhere. It measures the first unbroken run of ``hold`` less the
+claim cycle, through which ``hold`` stays high, fails above 4, and saw 4,
 4, 2, 4 and 3 cycles in the five trials that raise ``hold`` (seed 4). At a
 starvation limit of 1 the bank raises ``hold`` once more for one cycle after
 the claim, while its candidate is still stale, which costs an access slot but

@@ -169,10 +169,13 @@ the cycles in which it has a candidate and does not claim. The count restarts
 at a claim or when no candidate is left, not when the candidate changes.
 ``hold`` stops all new accesses, and the walker gets the slot once the
 accesses in flight have left the lookup stage. ``hold`` stays high for at
-most five cycles once an entry is free for the walker, and four unless the
-last access taken before it names the candidate sector. This bounds release completion
-under any traffic, including a steady stream of reads of the candidate
-sector (Design review, row b).
+most eight cycles once an entry is free for the walker. Counted from the
+first edge h at which it is high, it stays four cycles, or five when the
+access taken at h names the candidate sector. An evict or split of the
+candidate taken at edge h - 3 to h makes it five to eight cycles (eight at h),
+because the walker then waits for its next candidate. This bounds release
+completion under any traffic, including a steady stream of reads of the
+candidate sector (Design review, row b).
 
 Counters and idle report
 ~~~~~~~~~~~~~~~~~~~~~~~~
