@@ -50,12 +50,14 @@ set_load 45 $spine_outputs
 # register at the pin within 150 ps. The spine inputs come from a register at the spine centre
 # over the same wire and leave 400 ps outside. Hold counts from the edge itself, because the top
 # register may be clocked 30 ps before the bank's mean and that uses up its fastest
-# clock-to-output.
+# clock-to-output. The scan ports reach the slice's west pins with no register, after the
+# tester's fifth of the period and about 500 um of wire, and leave 665 ps outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set beside 150
 set spine_output_outside 765
 set spine_input_outside 400
+set scan_outside 665
 
 # Access
 set_input_delay {*}$outside -max $beside [get_ports acc_*]
@@ -78,8 +80,9 @@ set_input_delay {*}$outside -max $beside [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-# In func only scan_in and scan_out are timed, since scan_en is held low.
-set_input_delay {*}$outside -max $beside [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $beside [get_ports scan_out*]
+set_input_delay {*}$outside -max $beside [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_outside [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

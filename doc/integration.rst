@@ -223,8 +223,8 @@ of slice-route-2.
      - the slice's west pins with no register
      - (613 um, pin to pin)
      - both
-     - 150 ps
-     - 765 ps
+     - 665 ps
+     - 250 ps
    * - ``scan_en``
      - the slice's west pin with no register. Held low in ``func`` and timed
        in ``shift`` only, at 10 ns

@@ -216,6 +216,12 @@ the 45 fF of that wire (0.173 fF/um, the kit's mean signal wire). Those
 inputs arrive from a register in the spine, which takes about 400 ps with the
 wire, and the bank captures them within the rest.
 
+The scan ports meet no register in the top. In ``func`` the slice gives the
+tester a fifth of the period (188.7 ps) at its west pins, and a chain through
+bank 3 or 7 then crosses about 500 um of the slice (about 460 ps with
+repeaters). That leaves 665 ps outside the bank, so each chain starts and ends
+at a flop beside its pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 44 16 12 12
@@ -241,6 +247,10 @@ wire, and the bank captures them within the rest.
      - input delay
      - 400 ps
      - 515 ps
+   * - ``scan_in``, ``scan_out``
+     - input and output delay
+     - 665 ps
+     - 250 ps
 
 Inside means the period less the outside part and the 28 ps setup
 uncertainty. In ``shift`` mode all ports have the 10 ns period.

@@ -5,9 +5,7 @@ set dbu [$block getDefUnits]
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 set band_height [expr {int(2.7 * $dbu)}]
 
-# Strips
-# The flops are split into as many vertical strips as there are chains, west to east, and each
-# chain snakes north through bands of its strip from its scan_in pin on the south edge.
+# Scan flops
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -15,6 +13,37 @@ foreach inst [$block getInsts] {
     lappend flops [list $x $y $inst]
   }
 }
+
+# Chain ends
+# In func the top carries each chain from its west pins to the bank's pins and back within one
+# cycle, so a chain starts at the free flop nearest its scan_in pin and ends at the one nearest
+# its scan_out pin.
+set ends [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach side {in out} {
+    set box [[$block findBTerm "scan_${side}\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 0
+    set nearest_distance ""
+    set position 0
+    foreach flop $flops {
+      lassign $flop x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $position
+        set nearest_distance $distance
+      }
+      incr position
+    }
+    dict set ends $chain $side [lindex $flops $nearest 2]
+    set flops [lreplace $flops $nearest $nearest]
+  }
+}
+
+# Strips
+# The other flops are split into as many vertical strips as there are chains, west to east, and
+# each chain snakes north through bands of its strip between its two ends.
 set flops [lsort -integer -index 0 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
@@ -30,6 +59,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
   }
   set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set order [list [dict get $ends $chain in] {*}$order [dict get $ends $chain out]]
 
   # Links
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -81,6 +81,18 @@ modes = ["func", "shift"]
 output_ns = [0.0, 0.765]
 load_ff = 45
 
+# The scan ports cross the slice to its west pins after the tester's 188.7 ps, and leave 665 ps
+# outside.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.665]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.665]
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -92,6 +104,11 @@ load_ff = 4
 # Spine budgets planted back at 150 ps
 [[fault]]
 patch = "tests/cases/bank_spine_budgets.patch"
+fails = "sdc"
+
+# Scan budgets planted back at 150 ps
+[[fault]]
+patch = "tests/cases/bank_scan_budgets.patch"
 fails = "sdc"
 
 # The bank at its own ports, for what no slice port shows (response registers between responses)
