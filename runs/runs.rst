@@ -111,6 +111,9 @@ make-signoff-6      c42110a   both      top ECO     -12.2    -80.8     +7.9     
 bank-spine-trials-2 a0d6e3a*  l2s_bank  global rte  -23.3    -206.5    -2.5      0         136.1x90.2  early spine clocks: CTS met, GR not
 ci-dry-run-22       c42110a   both      CI flow     n/a      n/a       n/a       n/a       n/a         flow branch passed (7 min, 3 cores)
 ci-dry-run-23       67797e9   both      CI flow     n/a      n/a       n/a       n/a       n/a         flow branch passed (6 min, 11 cores)
+make-signoff-7      ff731e9   l2s_bank  global rte  -23.3    -206.5    -2.5      0         136.1x90.2  stopped in bank route for 3ce4ce1
+bank-scan-ends-1    3ce4ce1*  l2s_bank  global rte  -13.1    -106.7    0.0       0         136.1x90.2  scan chain ends at their pins
+ci-dry-run-24       3ce4ce1   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (16 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
