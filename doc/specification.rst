@@ -263,7 +263,9 @@ Ingress
 
 Each request port has a two-entry skid buffer, which lets ``req{p}_ready``
 be a register. The data bits of the buffer are placed in the spine under
-their north pins, and its control at the spine centre. An accepted write is
+their north pins, and its control at the spine centre. The read pointer is
+one-hot, and each group of 32 data bits with their four byte enables has its
+own copy of it, as do the other fields. An accepted write is
 stamped with the open epoch of its scope. Each entry counts the other port's
 entries that were taken before it, for the ordering rule below.
 

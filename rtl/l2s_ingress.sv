@@ -55,10 +55,11 @@ module l2s_ingress #(
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_FILL = 2'd2;
   localparam logic [1:0] OP_EVICT = 2'd3;
+  localparam int GROUPS = 9;
 
   logic             ready_q;
   logic             write_slot;
-  logic [1:0]       head_select;
+  logic [GROUPS-1:0][1:0] head_select;
   logic [1:0]       count_next;
   logic [2:0]       epoch;
   logic [1:0]       older_new;
@@ -90,15 +91,28 @@ module l2s_ingress #(
       count <= 2'd0;
       ready_q <= 1'b1;
       write_slot <= 1'b0;
-      head_select <= 2'b01;
     end else begin
       count <= count_next;
       ready_q <= count_next != 2'd2;
       if (accept) begin
         write_slot <= ~write_slot;
       end
-      if (pop) begin
-        head_select <= {head_select[0], head_select[1]};
+    end
+  end
+
+  // Read pointer
+  // The pointer is one-hot, so that the wide select maps to one AND-OR cell a
+  // bit. Each group of head bits has its own copy of it, because one register
+  // drove the select of over 300 bits through four levels of buffers
+  // (make-signoff-6). Group g serves head_wdata[32g +: 32] and head_be[4g +: 4],
+  // and the last group the other fields.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_head_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_select[group] <= 2'b01;
+      end else if (pop) begin
+        head_select[group] <= {head_select[group][0], head_select[group][1]};
       end
     end
   end
@@ -166,19 +180,22 @@ module l2s_ingress #(
   end
 
   // Head of the queue
-  // The read pointer is one-hot, so that the wide select maps to one AND-OR
-  // cell a bit.
   assign head_valid = count != 2'd0;
-  assign head_op = (entry_op[0] & {2{head_select[0]}}) | (entry_op[1] & {2{head_select[1]}});
-  assign head_bank = (entry_bank[0] & {3{head_select[0]}}) | (entry_bank[1] & {3{head_select[1]}});
-  assign head_sector = (entry_sector[0] & {8{head_select[0]}}) | (entry_sector[1] & {8{head_select[1]}});
-  assign head_scope = (entry_scope[0] & head_select[0]) | (entry_scope[1] & head_select[1]);
-  assign head_epoch = (entry_epoch[0] & {3{head_select[0]}}) | (entry_epoch[1] & {3{head_select[1]}});
-  assign head_id = (entry_id[0] & {8{head_select[0]}}) | (entry_id[1] & {8{head_select[1]}});
-  assign head_be = (entry_be[0] & {32{head_select[0]}}) | (entry_be[1] & {32{head_select[1]}});
-  assign head_wdata = (entry_wdata[0] & {256{head_select[0]}}) | (entry_wdata[1] & {256{head_select[1]}});
-  assign head_older = (entry_older[0] & {2{head_select[0]}}) | (entry_older[1] & {2{head_select[1]}});
-  assign next_bank = (entry_bank[0] & {3{head_select[1]}}) | (entry_bank[1] & {3{head_select[0]}});
+  assign head_op = (entry_op[0] & {2{head_select[GROUPS-1][0]}}) | (entry_op[1] & {2{head_select[GROUPS-1][1]}});
+  assign head_bank = (entry_bank[0] & {3{head_select[GROUPS-1][0]}}) | (entry_bank[1] & {3{head_select[GROUPS-1][1]}});
+  assign head_sector = (entry_sector[0] & {8{head_select[GROUPS-1][0]}}) | (entry_sector[1] & {8{head_select[GROUPS-1][1]}});
+  assign head_scope = (entry_scope[0] & head_select[GROUPS-1][0]) | (entry_scope[1] & head_select[GROUPS-1][1]);
+  assign head_epoch = (entry_epoch[0] & {3{head_select[GROUPS-1][0]}}) | (entry_epoch[1] & {3{head_select[GROUPS-1][1]}});
+  assign head_id = (entry_id[0] & {8{head_select[GROUPS-1][0]}}) | (entry_id[1] & {8{head_select[GROUPS-1][1]}});
+  assign head_older = (entry_older[0] & {2{head_select[GROUPS-1][0]}}) | (entry_older[1] & {2{head_select[GROUPS-1][1]}});
+  assign next_bank = (entry_bank[0] & {3{head_select[GROUPS-1][1]}}) | (entry_bank[1] & {3{head_select[GROUPS-1][0]}});
+
+  for (genvar group = 0; group < GROUPS - 1; group++) begin : g_head_data
+    assign head_be[4*group +: 4] = (entry_be[0][4*group +: 4] & {4{head_select[group][0]}})
+                                 | (entry_be[1][4*group +: 4] & {4{head_select[group][1]}});
+    assign head_wdata[32*group +: 32] = (entry_wdata[0][32*group +: 32] & {32{head_select[group][0]}})
+                                      | (entry_wdata[1][32*group +: 32] & {32{head_select[group][1]}});
+  end
 
   // Event pulses
   always_ff @(posedge clk) begin
@@ -194,5 +211,17 @@ module l2s_ingress #(
       count_evict <= accept && req_op == OP_EVICT;
     end
   end
+
+  // Checks
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  l2s_check_start #(.LOW_EDGES(4)) check_start (.clk(clk), .rst_n(rst_n), .armed(checks_armed));
+
+  for (genvar group = 1; group < GROUPS; group++) begin : g_pointer_check
+    a_pointer_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      head_select[group] == head_select[0]);
+  end
+`endif
 
 endmodule
