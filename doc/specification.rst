@@ -295,7 +295,10 @@ and the merged response is registered again in the egress register under the
 north pins. The chains need no arbitration because at most one bank returns
 a response to a port in any cycle. Each stage is a separate module
 (``l2s_spine_merge``, one AO21 gate a bit), which synthesis keeps apart until
-mapping so that it cannot be rebalanced into a tree at the centre.
+mapping so that it cannot be rebalanced into a tree at the centre. The
+merge register's clock enable and valid bit come from copies of the captured
+valid and port bits, so that they do not wait for the buffers of the 264-bit
+select beside each bank.
 
 Writeback link
 ~~~~~~~~~~~~~~

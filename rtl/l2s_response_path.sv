@@ -20,6 +20,8 @@ module l2s_response_path (
 
   logic [7:0]         capture_valid;
   logic [7:0]         capture_port;
+  logic [7:0]         valid_copy;
+  logic [7:0]         port_copy;
   logic [7:0][7:0]    capture_id;
   logic [7:0][255:0]  capture_data;
 
@@ -30,11 +32,18 @@ module l2s_response_path (
   logic [1:0]         egress_valid;
 
   // Capture beside each bank
+  // The merge registers' enables and valid bits come from copies of the valid and
+  // port bits, because the select of 264 bits beside each bank is a buffer tree, and
+  // the enable taken from its far end missed the clock gate's setup in
+  // make-signoff-6. Originals and copies are kept, since synthesis would merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= '0;
+      valid_copy <= '0;
     end else begin
       capture_valid <= rd_valid;
+      valid_copy <= rd_valid;
     end
   end
 
@@ -52,9 +61,14 @@ module l2s_response_path (
     );
 
     always_ff @(posedge gated_clk) begin
-      port_q <= rd_port[b];
       id_q <= rd_id[8*b +: 8];
       data_q <= rd_data[256*b +: 256];
+    end
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      port_q <= rd_port[b];
+      port_copy[b] <= rd_port[b];
     end
 
     assign capture_port[b] = port_q;
@@ -68,6 +82,7 @@ module l2s_response_path (
   // columns.
   for (genvar port = 0; port < 2; port++) begin : g_merge
     logic [7:0]   select;
+    logic [7:0]   due;
     logic [7:0]   id;
     logic [255:0] data;
     logic [1:0][263:0] side_merged;
@@ -76,6 +91,7 @@ module l2s_response_path (
     logic [255:0] data_q;
 
     assign select = capture_valid & (port == 1 ? capture_port : ~capture_port);
+    assign due = valid_copy & (port == 1 ? port_copy : ~port_copy);
 
     for (genvar side = 0; side < 2; side++) begin : g_side
       localparam int OUTER = side == 0 ? 0 : 3;
@@ -107,13 +123,13 @@ module l2s_response_path (
       if (!rst_n) begin
         merge_valid[port] <= 1'b0;
       end else begin
-        merge_valid[port] <= |select;
+        merge_valid[port] <= |due;
       end
     end
 
     l2s_clock_gate u_gate (
       .clk       (clk),
-      .enable    (|select),
+      .enable    (|due),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -170,6 +186,8 @@ module l2s_response_path (
   for (genvar port = 0; port < 2; port++) begin : g_check
     a_one_response: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (g_merge[port].select & (g_merge[port].select - 8'd1)) == 8'd0);
+    a_due_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      g_merge[port].due == g_merge[port].select);
   end
 `endif
 
