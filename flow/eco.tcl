@@ -55,7 +55,26 @@ record_design
 # their extracted slews, so the margin covers only the new nets' estimate.
 report_check_types -max_slew -max_capacitance -violators > $out_dir/5_4_eco_electrical_before.txt
 with_scan_en_free { repair_design -slew_margin 5 -cap_margin 5 }
+
+# Output port buffers
+# The port buffers sit packed in the pin band, so a larger one is legalized away from its pin. In
+# make-signoff-8 the setup repair sized 285 of them up, legalization moved 280 by up to 14 um, and
+# their nets, routed again, reached the pins with up to 372 ps of wire delay (-450.5 ps). The
+# setup repair leaves them as placed.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend port_buffers [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $port_buffers
 repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+unset_dont_touch $port_buffers
 with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 foreach timing_corner $corners {
   puts $report "repaired: [slack_line $timing_corner]"
