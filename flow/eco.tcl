@@ -56,25 +56,39 @@ record_design
 report_check_types -max_slew -max_capacitance -violators > $out_dir/5_4_eco_electrical_before.txt
 with_scan_en_free { repair_design -slew_margin 5 -cap_margin 5 }
 
-# Output port buffers
-# The port buffers sit packed in the pin band, so a larger one is legalized away from its pin. In
-# make-signoff-8 the setup repair sized 285 of them up, legalization moved 280 by up to 14 um, and
-# their nets, routed again, reached the pins with up to 372 ps of wire delay (-450.5 ps). The
-# setup repair leaves them as placed.
-set port_buffers {}
+# Output port paths
+# The spine flops and the buffers and inverters behind them sit packed in the pin band, so a
+# larger cell is legalized away from its place. In make-signoff-8 the setup repair sized 285 port
+# buffers up and legalization moved 280 of them by up to 14 um, and their nets, routed again,
+# reached the pins with up to 372 ps of wire delay (-450.5 ps). With the port buffers alone held,
+# the buffers before them moved in the same way (place1612 by 10.7 um, -147.1 ps). The setup repair
+# leaves each output's chain of buffers and inverters, and the cell that drives it, as placed.
+set port_cells {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend port_buffers [get_cells [[$iterm getInst] getName]]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend port_cells [get_cells [$driver getName]]
+    set net "NULL"
+    if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
     }
   }
 }
-set_dont_touch $port_buffers
+set_dont_touch $port_cells
 repair_timing -setup -setup_margin 15 -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-unset_dont_touch $port_buffers
+unset_dont_touch $port_cells
 with_scan_en_free { repair_timing -hold -hold_margin $hold_margin }
 foreach timing_corner $corners {
   puts $report "repaired: [slack_line $timing_corner]"
