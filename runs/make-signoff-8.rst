@@ -49,3 +49,24 @@ from the bank's ECO with the fix.
 
 Not run: the bank's final stage, views and sign-off, and every stage of the
 top.
+
+make-signoff-9
+--------------
+
+make-signoff-9 resumed at e973113 from the bank's ECO at 18:48 and was
+stopped in the bank's views 12 minutes later, after the same kind of
+failure:
+
+.. code-block:: text
+
+   repaired: SS: worst setup slack -7.8 ps, TNS -33.7 ps; worst hold slack 23.3 ps
+   cells new, resized or moved: 513; nets routed again: 855
+   routed again: SS: worst setup slack -147.1 ps, TNS -3055.8 ps; worst hold slack 22.3 ps
+
+On ``wbq_data[65]`` the port buffer stayed, but the buffer before it,
+``place1612``, had been sized from BUFx5 to BUFx6f and legalized from 94.3 to
+105.0 um (the pin at 89.3 um), and the inverter before that from INVx3 to
+INVx4. The held set now walks back from each output through every buffer,
+inverter and delay cell to the flop that drives the chain (2,086 cells,
+c812d72), and make-signoff-10 resumed from the bank's ECO
+with it.
