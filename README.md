@@ -91,10 +91,10 @@ make-signoff-5 or make-signoff-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -12.2 ps on 15 outputs that cross the spine (TT +26.3 ps, FF +46.2 ps), and -0.05 ps on `starve_limit[0]`; every other path met | make-signoff-6, c42110a |
-| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, the rest 150 ps | **missed** on the spine outputs by up to 12.2 ps at SS, and by 0.05 ps on the `starve_limit[0]` input; the other ports met. Three attempts so far (see Status) | make-signoff-6, c42110a |
+| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -37.8 ps on 11 endpoints, all from the input `acc_sector[5]` into the holds and the walker (TT +46.9 ps, FF +69.3 ps); every output that crosses the spine met (+6.0 ps) | make-signoff-10, c812d72 |
+| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, scan ports 665 ps, the rest 150 ps | spine outputs and inputs and scan ports met; **missed** on the `acc_sector[5]` input by 37.8 ps (157 ps of hold delay cells at the port) | make-signoff-10, c812d72 |
 | Core clock at SS, top | 943.4 ps, no negative slack | func met: +9.9 ps at SS; **missed** in shift on `scan_en` (-6.49 ns, the cross-clock bound, see Status) | make-signoff-5, 713586b |
-| Hold, bank | no negative slack at SS, TT and FF | met in func (+7.9 ps at FF) and in shift (+21.8 ps at SS, +7.9 ps at FF) | make-signoff-6, c42110a |
+| Hold, bank | no negative slack at SS, TT and FF | met in func and shift (+8.1 ps at FF, +25.3 ps at SS) | make-signoff-10, c812d72 |
 | Hold, top | no negative slack at SS, TT and FF | func met (+0.1 ps at FF); **missed** in shift: -53.5 ps at SS on 18 `scan_en` to SE endpoints | make-signoff-5, 713586b |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | make-signoff-3, 639a242 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | make-signoff-3 (`make targets`), 639a242 |
@@ -110,15 +110,15 @@ make-signoff-5 or make-signoff-3.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | make-signoff-3 (`make targets`), 639a242 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 5,051 flops in all; top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | make-signoff-5, 713586b (`make scan-shift`) |
 | Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | make-signoff-5, 713586b (`make reset-sim`) |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.445% (make-signoff-6, c42110a), top 2.13% (make-signoff-5, 713586b) | make-signoff-6, make-signoff-5 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.61 mW on the sustained workload (make-signoff-6, c42110a); slice 588.8 mW (make-signoff-5, 713586b) | make-signoff-6, make-signoff-5 |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.448% (make-signoff-10, c812d72), top 2.13% (make-signoff-5, 713586b) | make-signoff-10, make-signoff-5 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.62 mW on the sustained workload (make-signoff-10, c812d72); slice 588.8 mW (make-signoff-5, 713586b) | make-signoff-10, make-signoff-5 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
-| Clock slew | 60 ps at TT | met at both levels: bank 44.1 ps, top 37.4 ps | make-signoff-5, 713586b |
-| Slew | 320 ps at SS | bank **missed**: 10 pins up to 0.398 ns at the input delay cells of four `acc_wdata` bits (make-signoff-6, c42110a); top **missed**: 15 port output buffers up to 0.345 ns (make-signoff-5, 713586b; BUFx4f since c42110a, not yet signed off) | make-signoff-6, make-signoff-5 |
+| Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps (make-signoff-10, c812d72), top 37.4 ps (make-signoff-5, 713586b) | make-signoff-10, make-signoff-5 |
+| Slew | 320 ps at SS | bank met (make-signoff-10, c812d72); top **missed**: 15 port output buffers up to 0.345 ns (make-signoff-5, 713586b; BUFx4f since c42110a, not yet signed off) | make-signoff-10, make-signoff-5 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-5, 713586b |
-| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control; slice 100% and 95% of control; each survivor is explained in its record | make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
+| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control (make-signoff-10); slice 100% and 95% of control (make-signoff-5); each survivor is explained in its record | make-signoff-10, c812d72; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF OPEN (27 passed; slack, electrical, record) in make-signoff-6 (c42110a); top SIGNOFF FAIL (24 passed) in make-signoff-5 (713586b), and stopped in make-signoff-6 | make-signoff-6, make-signoff-5 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -6.1 ps (`wb_ready` into `u_wb_arbiter.outstanding`); func FF hold +3.4 ps; shift setup -6.76 ns and hold -35.3 ps at SS on `scan_en` | make-signoff-5, 713586b (`make flat-timing`) |
