@@ -116,7 +116,8 @@ bank-scan-ends-1    3ce4ce1*  l2s_bank  global rte  -13.1    -106.7    0.0      
 ci-dry-run-24       3ce4ce1   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (16 min, 3 cores)
 make-signoff-8      3ce4ce1   l2s_bank  ECO         -450.5   -7,783.1  +8.0      0         136.1x90.2  ECO moved 280 port buffers; stopped
 make-signoff-9      e973113   l2s_bank  ECO         -147.1   -3,055.8  +8.2      0         136.1x90.2  ECO moved buffers before the ports
-make-signoff-10     c812d72   both      top route   -37.8    -285.4    +8.1      0         both        bank FAIL (acc_sector -37.8 ps); spine met
+make-signoff-10     c812d72   both      sign-off    -37.8    -285.4    +4.3      0         both        bank FAIL (acc_sector); top -21.4 ps
+ci-dry-run-25       848d40d   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (16 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
