@@ -114,6 +114,7 @@ ci-dry-run-23       67797e9   both      CI flow     n/a      n/a       n/a      
 make-signoff-7      ff731e9   l2s_bank  global rte  -23.3    -206.5    -2.5      0         136.1x90.2  stopped in bank route for 3ce4ce1
 bank-scan-ends-1    3ce4ce1*  l2s_bank  global rte  -13.1    -106.7    0.0       0         136.1x90.2  scan chain ends at their pins
 ci-dry-run-24       3ce4ce1   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (16 min, 3 cores)
+slice-copies-1      cf21fb1*  l2s_slice function    n/a      n/a       n/a       n/a       n/a         bench, coverage, mutants pass; copies kept
 make-signoff-8      3ce4ce1   l2s_bank  ECO         -450.5   -7,783.1  +8.0      0         136.1x90.2  ECO moved 280 port buffers; stopped
 make-signoff-9      e973113   l2s_bank  ECO         -147.1   -3,055.8  +8.2      0         136.1x90.2  ECO moved buffers before the ports
 make-signoff-10     c812d72   both      sign-off    -37.8    -285.4    +4.3      0         both        bank FAIL (acc_sector); top -21.4 ps
