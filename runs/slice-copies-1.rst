@@ -1,10 +1,10 @@
 slice-copies-1: pointer and enable copies in the top, function checks
-====================================================================
+=====================================================================
 
 The two top RTL changes of f4c4123 (nine copies of each ingress's read
 pointer) and cf21fb1 (kept copies of the response capture's valid and port
 bits for the merge enables) were checked in a clone on cores 12 to 14
-before make-signoff-8's top synthesis read them.
+before the top's synthesis in make-signoff-10 read them.
 
 .. code-block:: text
 
