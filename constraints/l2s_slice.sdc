@@ -60,9 +60,16 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Port budgets count from the register nearest the mean clock arrival. Flat timing, which sees
+# the banks' registers as well, names its own choice among the top's in flat_port_reference.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fabric_outside [at_mean_arrival clk_fabric]
+if {[info exists ::flat_port_reference]} {
+    set core_outside [$::flat_port_reference clk_core]
+    set fabric_outside [$::flat_port_reference clk_fabric]
+} else {
+    set core_outside [at_mean_arrival clk_core]
+    set fabric_outside [at_mean_arrival clk_fabric]
+}
 
 # Request ports
 set request_inputs [get_ports {req0_* req1_*} -filter "direction == input"]

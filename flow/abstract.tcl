@@ -57,11 +57,12 @@ if {$view_stage eq "6_final"} {
   file delete $view_dir/${design}_$view_corner.spef
 }
 
-# Constraints without driving cells
+# Constraints without driving cells or port budgets
 # write_timing_model counts the clock port's driving cell into every arc, so the model is
-# written from a copy of the SDC without set_driving_cell.
+# written from a copy of the SDC without set_driving_cell. The model takes nothing from the port
+# budgets, and without them each input can be timed from the clock's edge below.
 set source [open $sdc_file]
-set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $source] ""]
+set constraints [regsub -all -line {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M.*$} [read $source] ""]
 close $source
 set view_sdc $view_dir/${design}_views.sdc
 set copy [open $view_sdc w]
@@ -101,6 +102,75 @@ proc read_text {path} {
   return $text
 }
 
+# On-chip variation
+# write_timing_model leaves the SDC's timing derates out, so its setup and hold constraints are
+# those without OCV. Flat timing of make-signoff-10 read the hold into bank 0's input_sector[5]
+# 14 ps worse than the top did through the bank's view. Each input is timed here from the edge
+# of the clocks that its checks name, with and without the derates, and each constraint moves
+# by what the derates take from that input's worst slack: setup at the model's input slew limit,
+# hold at an ideal slew, as in the model. Early views from placement have no clock tree, and
+# their one clock net would take most of the move, so they keep the constraints as written.
+set ocv_moves [dict create]
+set derates 0
+if {$view_stage eq "6_final"} {
+  set input_clocks [dict create]
+  set pin ""
+  foreach line [split [read_text $slew_model] \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {related_pin : "([^"]+)";} $line -> clock_pin] && [dict exists $data_inputs $pin]} {
+      dict set input_clocks $pin $clock_pin 1
+    }
+  }
+  dict for {pin clock_pins} $input_clocks {
+    foreach clock_pin [dict keys $clock_pins] {
+      set clock [get_clocks -quiet $clock_pin]
+      if {$clock eq ""} {
+        error "views: $pin has checks against $clock_pin, which is no clock"
+      }
+      set_input_delay 0 -clock $clock -add_delay [get_ports $pin]
+    }
+  }
+  proc input_slacks {side} {
+    global input_clocks
+    set slacks [dict create]
+    foreach pin [dict keys $input_clocks] {
+      set slack [get_property [get_ports $pin] slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        dict set slacks $pin $slack
+      }
+    }
+    return $slacks
+  }
+  set setup_derated [input_slacks max]
+  set_input_transition 0 [all_inputs -no_clocks]
+  set hold_derated [input_slacks min]
+  foreach line [split $constraints \n] {
+    if {[regexp {^\s*set_timing_derate\M} $line]} {
+      eval [regsub {\s[0-9]*\.[0-9]+(\s|$)} $line { 1.0\1}]
+      incr derates
+    }
+  }
+  if {$derates == 0} {
+    error "views: the SDC sets no timing derate, so the model's constraints would stay without OCV"
+  }
+  set hold_plain [input_slacks min]
+  set_input_transition $view_input_slew [all_inputs -no_clocks]
+  set setup_plain [input_slacks max]
+  foreach {kind derated plain} [list hold $hold_derated $hold_plain setup $setup_derated $setup_plain] {
+    dict for {pin slack} $plain {
+      if {![dict exists $derated $pin]} {
+        error "views: $pin has a $kind slack without derates and none with them"
+      }
+      dict set ocv_moves "$pin $kind" [expr {$slack - [dict get $derated $pin]}]
+    }
+  }
+  if {[dict size $ocv_moves] == 0} {
+    error "views: no input has a timed check"
+  }
+}
+
 # Hold and removal values of the ideal model, in file order for each pin and check
 set hold_values [dict create]
 set pin ""
@@ -121,6 +191,7 @@ set pin ""
 set check ""
 set used [dict create]
 set replaced 0
+set moved 0
 foreach line [split [read_text $slew_model] \n] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
@@ -130,8 +201,17 @@ foreach line [split [read_text $slew_model] \n] {
   } elseif {[regexp {^(\s*values\(")[^"]*("\).*)$} $line -> head tail] && [regexp {^(hold|removal)_} $check]} {
     set key "$pin $check"
     dict incr used $key
-    set line $head[lindex [dict get $hold_values $key] [dict get $used $key]-1]$tail
+    set value [lindex [dict get $hold_values $key] [dict get $used $key]-1]
+    if {[dict exists $ocv_moves "$pin hold"]} {
+      set value [join [lmap number [split $value ,] {format %.5f [expr {$number + [dict get $ocv_moves "$pin hold"]}]}] ,]
+      incr moved
+    }
+    set line $head$value$tail
     incr replaced
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head value tail] && [regexp {^(setup|recovery)_} $check]
+            && [dict exists $ocv_moves "$pin setup"]} {
+    set line $head[join [lmap number [split $value ,] {format %.5f [expr {$number + [dict get $ocv_moves "$pin setup"]}]}] ,]$tail
+    incr moved
   }
   lappend lines $line
   if {[dict exists $data_inputs $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
@@ -150,6 +230,10 @@ puts -nonewline $model [join $lines \n]
 close $model
 file delete $ideal_model $slew_model
 puts "views: $replaced hold and removal values from the ideal-slew model, input slew limit $view_input_slew ps"
+set hold_moves [lmap {key move} $ocv_moves {if {[lindex $key 1] eq "hold"} {set move} else continue}]
+set setup_moves [lmap {key move} $ocv_moves {if {[lindex $key 1] eq "setup"} {set move} else continue}]
+puts [format "views: %d constraints moved for the OCV of %d derates, hold by up to %.1f ps, setup by up to %.1f ps" $moved $derates \
+  [tcl::mathfunc::max 0 {*}$hold_moves] [tcl::mathfunc::max 0 {*}$setup_moves]]
 
 # Register insertion
 # The Liberty model gives only the earliest and latest register, and the top balances its own

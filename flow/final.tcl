@@ -32,9 +32,8 @@ write_def $out_dir/6_final.def
 write_verilog -remove_cells [concat $fillers $tap_cell] $out_dir/6_final.v
 
 # Extracted timing
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# The SDC comes after the parasitics, so that its port budgets count from the register that
+# sign-off takes as nearest the mean clock arrival.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 # The kit has one set of extraction rules, so every corner reads the same SPEF.
@@ -42,4 +41,7 @@ write_spef $out_dir/6_final.spef
 foreach view_corner $corners {
   read_spef -corner $view_corner $out_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 stage_report 6_final $corners $start_time

@@ -32,6 +32,33 @@ if {[llength $retry_pins]} {
   read_db $out_dir/$eco_in.odb
 }
 set block [ord::get_db_block]
+
+# Parasitics
+# Nets that the repair changes are estimated from placement, and every other net keeps the
+# values that flow/extract.tcl wrote in a session before this one, since extraction drops the
+# router's patches, so the placement estimate goes first and the SPEF overwrites it.
+#
+# The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
+# clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
+# slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
+# after its route than the estimate had given.
+#
+# Clock leaf drivers are sized in the clock stage and not here. slice-eco-3 made one larger and
+# routed its net again, and the global router keeps only clock nets that drive no register on the
+# clock layers, so the leaf went from M6 to 49.5 um of M2 and from 67.7 to 106.7 ps at TT.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layers {M2 M3}
+estimate_parasitics -placement
+if {![llength $retry_pins]} {
+  foreach timing_corner {SS FF} {
+    read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
+  }
+}
+
+# Constraints after the parasitics
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
+# read, so the parasitics come first, as in sign-off.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -62,26 +89,6 @@ if {[llength $retry_pins]} {
   global_route -end_incremental -allow_congestion
   global_connect
 } else {
-  # Parasitics
-  # Nets that the repair changes are estimated from placement, and every other net keeps the
-  # values that flow/extract.tcl wrote in a session before this one, since extraction drops the
-  # router's patches, so the placement estimate goes first and the SPEF overwrites it.
-  #
-  # The repair's new nets are estimated with the resistance and capacitance of M2 and M3, as in the
-  # clock stage, and not with the platform's average of all layers: in slice-route-7 the net of a
-  # slew buffer that the first round added ran 106 of its 159 um on M2 and M3 and read 73 ps more
-  # after its route than the estimate had given.
-  #
-  # Clock leaf drivers are sized in the clock stage and not here. slice-eco-3 made one larger and
-  # routed its net again, and the global router keeps only clock nets that drive no register on the
-  # clock layers, so the leaf went from M6 to 49.5 um of M2 and from 67.7 to 106.7 ps at TT.
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  set_wire_rc -signal -layers {M2 M3}
-  estimate_parasitics -placement
-  foreach timing_corner {SS FF} {
-    read_spef -corner $timing_corner $out_dir/${eco_name}_route.spef
-  }
   set report [open $out_dir/${eco_name}_report.txt w]
   foreach timing_corner {SS FF} {
     puts $report "routed: [slack_line $timing_corner]"

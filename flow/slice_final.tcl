@@ -26,15 +26,17 @@ write_def $out_dir/6_final.def
 write_verilog -remove_cells [concat $fillers $tap_cell] $out_dir/6_final.v
 
 # Timing on extracted parasitics
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# The SDC comes after the parasitics, so that its port budgets count from the register that
+# sign-off takes as nearest the mean clock arrival.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 foreach timing_corner {SS FF} {
   read_spef -corner $timing_corner $out_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 set report [open $out_dir/6_final_report.txt w]
 foreach timing_corner {SS FF} {

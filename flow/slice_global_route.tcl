@@ -8,12 +8,16 @@ set start_time [clock seconds]
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
 read_db $out_dir/5_cts.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 scale_layer_capacitance $slice_capacitance_factors
 set_dont_use $dont_use
+
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
+# read, so the parasitics come first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Layers
 # Signals may use M2 to M7, the specification's top layers, and only M7 crosses the banks.

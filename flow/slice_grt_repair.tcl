@@ -11,13 +11,16 @@ set output [dict get {setup 5_1_grt_setup hold 5_1_grt} $step]
 read_corners {SS FF} [string map {_SS.lib _{corner}.lib} $::env(BANK_LIB)]
 read_db $out_dir/$input.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 scale_layer_capacitance $slice_capacitance_factors
 set_dont_use $dont_use
+
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
+# read, so the parasitics come first.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report [open $out_dir/5_1_grt_report.txt [expr {$step eq "setup" ? "w" : "a"}]]
 foreach timing_corner {SS FF} {
   puts $report "before $step repair: [slack_line $timing_corner]"

@@ -126,6 +126,48 @@ if {$with_parasitics} {
   }
 }
 
+# Port reference registers
+# The top's SDC counts its port budgets from the register nearest the mean clock arrival. The
+# top's sign-off sees the banks as blocks, so that is the mean of the top's registers alone. Here
+# the banks' registers would count too: make-signoff-10's flat timing took u_bank2's
+# data.lookup_wdata[82]_reg, clocked 686.7 ps after the edge at SS, and read req1_valid 45.3 ps
+# short. The SDC therefore takes its reference from top_reference, which ranks the top's
+# registers as at_mean_arrival does.
+proc top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top_pins [dict filter $pins script {pin corners} {expr {![string match u_bank* [sta::get_full_name $pin]]}}]
+  if {![dict size $top_pins]} {
+    fail "top_reference: no register of the top has a propagated arrival of $clock"
+  }
+  set times {}
+  dict for {pin corners} $top_pins {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set top_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "top_reference: every register of the top takes $clock inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "port reference of %s: %s, %.1f ps from the mean of %d top registers" $name $label \
+    [expr {$off * 1e12}] [dict size $top_pins]]
+  return [list -clock $name -reference_pin $pin]
+}
+set ::flat_port_reference top_reference
+
 # Constraints of the top
 # The tree is built, so the SDC's port budgets count from the registers' mean arrival.
 set ::SIGNOFF_MODE $flat_mode
