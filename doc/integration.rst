@@ -46,16 +46,21 @@ level's ``views/`` folder.
      - the views target, one session a corner
      - timing models of the ports, written from a copy of the SDC without
        its ``set_driving_cell`` line, because the model would otherwise
-       count the driving cell of the clock port into each arc. Each arc
-       holds the late delay with the level's derates (0.95 early, 1.05
-       late) already in it. An early derate of 0.905 (0.95 / 1.05) gives
-       the early delay back, as the slice constraints do for the bank
-       models. A late derate applied again counts twice, which is
-       pessimistic only. Each data input has a ``max_transition`` of
-       150 ps. Its setup constraint is computed at that slew and its hold
-       constraint at an ideal slew, because the model holds one value per
-       check and a bank's constraints move by about a third of the input
-       slew. Both therefore hold for any slew up to the limit
+       count the driving cell of the clock port into each arc. Each
+       clock-to-output arc holds the late delay with the level's derates
+       (0.95 early, 1.05 late) already in it. An early derate of 0.905
+       (0.95 / 1.05) gives the early delay back, as the slice constraints
+       do for the bank models. A late derate applied again counts twice,
+       which is pessimistic only. The setup and hold constraints come out
+       of ``write_timing_model`` without the derates, so each input's
+       constraints are moved by what the derates take from its worst
+       slack, timed from the clock pin's edge (14 ps of hold on the bank's
+       ``acc_sector[5]`` at FF in views-ocv-1). Each data input has a
+       ``max_transition`` of 150 ps. Its setup constraint is computed at
+       that slew and its hold constraint at an ideal slew, because the
+       model holds one value per check and a bank's constraints move by
+       about a third of the input slew. Both therefore hold for any slew up
+       to the limit
    * - ``LEVEL.v``
      - the views target, SS session
      - netlist without fillers and taps (for the slice, with the banks as

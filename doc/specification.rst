@@ -671,6 +671,13 @@ input hold of the SRAM, which would otherwise take buffers on some 1,300 macro
 inputs, and the SRAM read data starts earlier into the critical path. Setup
 into the macros loses the 50 ps and has room for it.
 
+The ungated flops behind the spine outputs also get an early branch, about
+60 ps ahead of the mean, because those outputs have only 150 ps inside the
+bank. The flops of ``hold`` and ``wr_hold`` take their inputs through the tag
+select of ``acc_sector``, which needs the time more than their outputs do, so
+the bank's ECO gives each of them one or two buffers of its own on that branch
+(bank-eco-3).
+
 ``clk_fabric`` clocks only the AHB side at the west end and is asynchronous to
 ``clk_core``. Each crossing between the two is a synchronizer or a qualified
 crossing (see Registers and clock crossing). Clock gates use one ICG wrapper

@@ -119,6 +119,8 @@ make-signoff-8      3ce4ce1   l2s_bank  ECO         -450.5   -7,783.1  +8.0     
 make-signoff-9      e973113   l2s_bank  ECO         -147.1   -3,055.8  +8.2      0         136.1x90.2  ECO moved buffers before the ports
 make-signoff-10     c812d72   both      sign-off    -37.8    -285.4    +4.3      0         both        bank FAIL (acc_sector); top -21.4 ps
 ci-dry-run-25       848d40d   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (16 min, 3 cores)
+bank-eco-3          da395db*  l2s_bank  ECO         +2.2     0.0       +8.0      0         136.1x90.2  SDC after SPEF; own clock on hold flops
+views-ocv-1         da395db*  both      flat timing -21.4    -43.8     -5.0      n/a       both        views without OCV; flat reference fixed
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
