@@ -24,18 +24,18 @@ l2s_bank,bench_wb_burst_cycles_for_6,6
 l2s_bank,bench_wb_rate_eight_banks,0.91
 l2s_bank,bench_wb_rate_one_bank,0.47
 l2s_bank,bench_wb_unacked_peak,256
-l2s_bank,cell_area_um2,4682.09
+l2s_bank,cell_area_um2,4811.52
 l2s_bank,core_area_um2,11787.6
 l2s_bank,die_area_um2,12271.7
 l2s_bank,excepted_endpoints,0
 l2s_bank,exceptions,1
-l2s_bank,hold_slack_ns,0.007218
+l2s_bank,hold_slack_ns,0.007997
 l2s_bank,period_ns,0.9434
-l2s_bank,power_mw,70.4738
-l2s_bank,setup_slack_ns,0.013231
-l2s_bank,synth_cells,31158
-l2s_bank,timed_endpoints,29810
-l2s_bank,wire_length_um,275716
+l2s_bank,power_mw,70.6285
+l2s_bank,setup_slack_ns,0.002402
+l2s_bank,synth_cells,31273
+l2s_bank,timed_endpoints,29835
+l2s_bank,wire_length_um,287910
 l2s_slice,bench_cycles,2107
 l2s_slice,bench_holds,739
 l2s_slice,bench_latency_bank0,9
