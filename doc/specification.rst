@@ -320,7 +320,11 @@ beside the stage that is loaded from the grant. It is high in the cycle after
 the grant and in no other, exactly as the bank's ``wbq_valid``, and an
 assertion compares the two in every bench run. The bank's own ``wbq_valid``
 leaves the bank late in the cycle, and its buffer tree of 300 loads made the
-outer stages the slowest path into the buffer in make-signoff-3.
+outer stages the slowest path into the buffer in make-signoff-3. In the same
+way the grant logic reads a copy of the grant register kept beside it, and
+``wbq_grant`` itself drives only the banks and the stage copies, because the
+buffers of its long wire came before the grant logic in make-signoff-11. An
+assertion compares the copy with ``wbq_grant``.
 
 Two grants are thus in flight (the grant register and the bank's ``wbq_*``
 registers) and one entry sits at the port. The grant does not count a pop of

@@ -45,6 +45,7 @@ module l2s_wb_arbiter (
   localparam int GROUPS = 9;
 
   logic [23:0]      queue_count;
+  logic [7:0]       grant_local;
   logic [7:0]       sending;
   logic [7:0]       sending_copy;
   logic [2:0]       sending_bank;
@@ -99,10 +100,10 @@ module l2s_wb_arbiter (
 
   // Grant
   for (genvar b = 0; b < 8; b++) begin : g_available
-    assign available[b] = queue_count[3*b +: 3] > {2'b00, wbq_grant[b]} + {2'b00, sending[b]};
+    assign available[b] = queue_count[3*b +: 3] > {2'b00, grant_local[b]} + {2'b00, sending[b]};
   end
 
-  assign reserved = count + {2'b00, |wbq_grant} + {2'b00, |sending};
+  assign reserved = count + {2'b00, |grant_local} + {2'b00, |sending};
 
   // The banks after last_bank come first and then the rest from bank 0, so the
   // search is a mask and two priority encoders rather than eight steps in turn.
@@ -126,16 +127,37 @@ module l2s_wb_arbiter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wbq_grant <= '0;
       sending_bank <= 3'd0;
       last_bank <= 3'd7;
     end else begin
-      wbq_grant <= grant_next;
       // While wbq_grant is set, last_bank is the bank that it names.
       sending_bank <= last_bank;
       if (grant_next != 8'd0) begin
         last_bank <= grant_bank;
       end
+    end
+  end
+
+  // Grant registers
+  // The grant logic and sending read their own copy of the grant register, placed beside them.
+  // wbq_grant itself crosses the spine to the banks, and in make-signoff-10 and -11 its buffers
+  // for the long wire came before the grant logic (last_bank, -47.7 ps after the route). Both
+  // registers are kept, since synthesis would merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wbq_grant <= '0;
+    end else begin
+      wbq_grant <= grant_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_local <= '0;
+    end else begin
+      grant_local <= grant_next;
     end
   end
 
@@ -149,7 +171,7 @@ module l2s_wb_arbiter (
     if (!rst_n) begin
       sending <= '0;
     end else begin
-      sending <= wbq_grant;
+      sending <= grant_local;
     end
   end
 
@@ -328,6 +350,9 @@ module l2s_wb_arbiter (
 
   a_sending_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     sending_copy == sending);
+
+  a_grant_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    grant_local == wbq_grant);
 
   for (genvar group = 1; group < GROUPS; group++) begin : g_pointer_check
     a_pointer_copy: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
