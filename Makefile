@@ -86,6 +86,8 @@ ci-flow:
 # target fails at the end if any step failed. Only SIGNOFF PASS counts as a pass of a level.
 # When the top's flow fails, only the bank's views are handed off, because the hand-off target would
 # otherwise start the failed stage again, at the default thread count and over the failed log.
+# When either level's flow fails, the steps that read both levels' final results stop the target
+# instead of running on an earlier run's files (make-signoff-11 ran them on make-signoff-10's top).
 # Independent steps run side by side: the bench from the start, since it reads only the RTL;
 # the bank's sign-off beside the top's flow, which needs only the bank's views; the hand-off
 # views, the scan shift and reset simulations and the clock reports beside the top's sign-off;
@@ -121,6 +123,11 @@ signoff:
 	tail -1 $(SIGNOFF_OUT)/l2s_bank.log; tail -1 $(SIGNOFF_OUT)/l2s_bank.log | grep -q '^SIGNOFF PASS' || failed="$$failed bank-signoff"; \
 	handoff_target=handoff; case "$$failed" in *slice-flow*) handoff_target=bank-handoff; failed="$$failed slice-handoff";; esac; \
 	$(MAKE) $$handoff_target > $(SIGNOFF_OUT)/handoff.log 2>&1 & handoff_run=$$!; \
+	case "$$failed" in *-flow*) \
+	  echo "make signoff: a flow failed, so the steps that read both levels' final results do not run on old ones"; \
+	  wait $$handoff_run || failed="$$failed handoff"; wait $$bench_run || failed="$$failed bench"; \
+	  echo "make signoff: failed:$$failed; not run: scan-shift reset-sim clock-reports slice-signoff flat-timing targets"; exit 1;; \
+	esac; \
 	mkdir -p $(SIGNOFF_NETLISTS); for level in l2s_bank l2s_slice; do \
 	  cp build/$$level/6_final.v $(SIGNOFF_NETLISTS)/$$level.v; cp build/$$level/scan_chains.txt $(SIGNOFF_NETLISTS)/$${level}_chains.txt; \
 	done; \
