@@ -16,71 +16,60 @@ make-signoff-10, commit c812d72, after its ECO), drawn from its GDS
 by `scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs
 across the middle between the two rows of four banks, and the request,
 response and writeback buses cross the middle banks on M7 (teal) to the north
-and south pins. The routed bank alone, from the same run, is in `runs/l2s_bank_route.png`.
+and south pins. The routed bank alone, from make-signoff-11 (da395db), is in
+`runs/l2s_bank_route.png`, and the placements of make-signoff-11's top and of
+the bank (placed in make-signoff-8, 3ce4ce1, on the same inputs) are in
+`runs/l2s_slice_place.png` and `runs/l2s_bank_place.png`.
 
 ## Status
 
-Neither level is signed off.
+The bank is signed off. The top is not.
 
-The latest `make signoff` is make-signoff-10, in the project's checkout at
-c812d72 (runs/make-signoff-10). It reused the bank's stages through the
-detailed route from make-signoff-8 (3ce4ce1), whose inputs to them are the
-same, and ran everything from the bank's ECO on. Two runs before it were
-stopped when the bank's ECO sized and moved the buffers that drive the
-spine outputs out of the packed pin band (-450.5 ps, then -147.1 ps;
-runs/make-signoff-8). The ECO now leaves each output's chain of buffers as
-placed (e973113, c812d72).
+The latest `make signoff` is make-signoff-11, in the project's checkout at
+da395db (runs/make-signoff-11). It started at the bank's ECO and ran the top
+from synthesis. Four causes found on make-signoff-10's results were mended
+before it (runs/bank-eco-3, runs/views-ocv-1):
 
-The bank gave SIGNOFF FAIL with 27 checks passed:
+* Every stage after the clock tree read its SDC before any parasitics, so the
+  port budgets counted from a register chosen by latencies without wire, 27 ps
+  before the mean in the bank's ECO. Those stages now read parasitics first.
+* The bank's views left the derates out of their setup and hold constraints.
+  The views target now adds what the derates take from each input's slack, so
+  the top's hold repair sees the 14 ps that flat timing had found into bank 0.
+* The bank's ECO takes hold delay cells off an input port net that misses
+  setup, so that hold repair puts delay only on the branch that needs it, and
+  gives the flops of `hold` and `wr_hold` one or two clock buffers of their own
+  on the early spine branch.
+* Flat timing chooses the top's port reference among the top's own registers,
+  as the top's sign-off does. With the banks' registers counted it had read
+  -45.3 ps on `req1_valid`.
 
-* setup at SS: -37.8 ps on 11 endpoints (TNS -285.4 ps), all from the input
-  `acc_sector[5]` into `hold_reg`, `wr_hold_reg`, `claim_reg` and the
-  walker's wait count. The input first passes 157 ps of hold delay cells
-  that the hold repair put at the port, ahead of every load. TT +46.9 ps,
-  FF +69.3 ps.
-* the record rows, which predate the new netlist;
-* electrical failed only because its pending row had nothing left under it
-  (the slew repair on the extracted route cleared every pin), and the row is
-  now removed.
+The bank's sign-off in make-signoff-11 failed only on its stale pending row and
+its record rows. With those removed, `signoff run signoff/l2s_bank.toml
+--record` on the same build gave **SIGNOFF PASS** with 29 checks passed
+(00d8d17): setup +2.4 ps at SS (TT +47.1 ps, FF +69.2 ps), hold +8.0 ps at FF,
+every output that crosses the spine within the Specification's 765 ps with
+45 fF (+5.6 ps), port skew 37.8 ps, IR drop 0.448%. A later full run on the
+same build compared the new records and passed with 30 checks.
 
-Every output that crosses the spine now meets the Specification's 765 ps
-outside with 45 fF (worst `wbq_data[100]` +6.0 ps at SS), with the early
-clock branch of the spine flops (a0d6e3a), the third attempt at that budget.
-The scan ports have their own budget (665 ps outside), because they cross
-the slice to its west pins with no register, and each bank chain now starts
-and ends beside its pins (3ce4ce1). Hold +8.1 ps at FF, IR drop 0.448%.
+The top was laid out again from synthesis on those views, which now give the
+banks' inputs their OCV. Its worst paths after the route were -47.7 ps at SS
+(TNS -238.0 ps): the writeback arbiter's grant register of bank 3 into
+`last_bank`, whose buffers for the long wire to the bank come before the grant
+logic, and the wires across the spine to banks 3 and 7 (`wbq_grant`,
+`scan_in`, `starve_limit`, -23 to -28 ps). The ECO's detailed route then
+stopped on DRT-1231 three times, and make allows two retries, so the top's
+flow failed and the top has no new sign-off. The recipe went on to check
+make-signoff-10's top files, which dfe55f2 now prevents.
 
-The top was laid out on this bank from synthesis, with copies of the
-ingress's read pointer (f4c4123) and of the response path's valid and port
-bits (cf21fb1), which took the head select and the merge enables out of the
-worst paths of make-signoff-6. Its route was clean, and its ECO was routed
-once more after DRT-1231. The flow's final report reads -21.4 ps at SS (TNS
--28.0 ps) and +7.9 ps of hold at FF, against -48.0 ps (TNS -181.2 ps) in
-make-signoff-6. The top's sign-off found:
+9451363 gives the grant logic a kept copy of the grant register beside it, so
+that `wbq_grant` drives only the banks. The slice bench, coverage and mutants
+pass on it, and its assertion fires on a held copy, but it is not laid out.
 
-* setup at SS in func: -21.4 ps on 3 endpoints, all from the writeback
-  arbiter's grant register of bank 3 (`last_bank[0]`, `last_bank[1]` and
-  bank 3's `wbq_grant` pin). TT and FF met, and hold met at every corner.
-* slew of 0.335 and 0.324 ns against 0.32 ns at the input buffers of two
-  `req0_wdata` bits, placed in the spine 96 um below their pins.
-* port skew of 52.1 ps against 47.17 ps on two release port registers.
-
-The `scan_en` paths in `shift` now meet setup and hold (bounded by one shift
-period, c42110a), the output port buffers (BUFx4f) meet the slew limit, and
-the scan ports meet their func budget (worst `scan_out[9]` +25.8 ps, where
-`scan_out[14]` missed by 48.0 ps in make-signoff-6).
-
-The top's verdict was SIGNOFF FAIL with 25 checks passed: failed clocks (the
-port skew above) and levels (the bank fails), open slack, electrical and the
-record rows. IR drop 2.18%, and DRC, LVS, routing, crossings and mutants
-pass. The scan shift and the four-state reset simulation passed on the new
-netlists.
-
-Flat timing across both levels (`make flat-timing`) fails: func setup -45.3
-ps at SS (TNS -485.2 ps), worst `req1_valid` into an ingress slot's clock
-gate, and hold -5.0 ps at FF from the issue register `acc_sector[5]_reg`
-into bank 0's `input_sector[5]_reg`. Shift setup now passes. `make targets`
-passed 14 of 14.
+Flat timing was not run on make-signoff-11, because the top has no final
+layout. On make-signoff-10's sign-off results with the new port reference it
+reads -21.4 ps of setup at SS (the top's own miss) and -5.0 ps of hold at FF
+into bank 0, the miss that the OCV views now pass to the top's hold repair.
 
 Open items stand in `signoff/pending` with their figures. The assertion on
 the unacknowledged-writeback count allows the 256 writebacks out plus the
@@ -88,23 +77,23 @@ entries claimed and not yet sent (up to `DEPTH` in the bank and 4 in the
 writeback arbiter's output buffer); the `wblink` run of the slice testbench
 reaches both cases, and the bank testbench the first.
 
-Since the RTL freeze at 7d82ab7 the top's writeback arbiter has changed three
-times for timing (25c476f, 8b2a0ab, 4485921), the ingress and the response
-path once each (f4c4123, cf21fb1), and the bank has pin copies of `hold`,
-`wr_hold` and `wbq_count` (e67920c). `v1.0` is not tagged. Figures on the
-SRAM paths rest on the macro's typical-only view, and at the top on the
+Since the RTL freeze at 7d82ab7 the top's writeback arbiter has changed four
+times for timing (25c476f, 8b2a0ab, 4485921, 9451363), the ingress and the
+response path once each (f4c4123, cf21fb1), and the bank has pin copies of
+`hold`, `wr_hold` and `wbq_count` (e67920c). `v1.0` is not tagged. Figures on
+the SRAM paths rest on the macro's typical-only view, and at the top on the
 bank's views, so they are estimates. Earlier runs, and the causes found on
 them, are in `runs/runs.rst` and the records beside it. Rows of the table
-that make-signoff-10 has not measured keep the figures of an earlier run,
+that make-signoff-11 has not measured keep the figures of an earlier run,
 which each row names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | **missed**: -37.8 ps on 11 endpoints, all from the input `acc_sector[5]` into the holds and the walker (TT +46.9 ps, FF +69.3 ps); every output that crosses the spine met (+6.0 ps) | make-signoff-10, c812d72 |
-| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, scan ports 665 ps, the rest 150 ps | spine outputs and inputs and scan ports met; **missed** on the `acc_sector[5]` input by 37.8 ps (157 ps of hold delay cells at the port) | make-signoff-10, c812d72 |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in func: -21.4 ps on 3 endpoints from the arbiter's grant register of bank 3 (TT and FF met); shift met | make-signoff-10, c812d72 |
-| Hold, bank | no negative slack at SS, TT and FF | met in func and shift (+8.1 ps at FF, +25.3 ps at SS) | make-signoff-10, c812d72 |
-| Hold, top | no negative slack at SS, TT and FF | met in func and shift (+4.3 ps at SS, +7.9 ps at FF) | make-signoff-10, c812d72 |
+| Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | met: +2.4 ps at SS (`acc_sector[1]` into the walker's wait count), TT +47.1 ps, FF +69.2 ps; every output that crosses the spine met (+5.6 ps) | make-signoff-11, da395db; `--record` run, 00d8d17 |
+| Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, scan ports 665 ps, the rest 150 ps | met on every port, at every corner | make-signoff-11, da395db |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in func: -47.7 ps after make-signoff-11's route (the flow's figure, its ECO did not finish), worst `last_bank[1]` from the grant register of bank 3; make-signoff-10's sign-off read -21.4 ps (TT and FF met, shift met) | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Hold, bank | no negative slack at SS, TT and FF | met in func and shift (+8.0 ps at FF, +14.3 ps at TT, +25.5 ps at SS) | make-signoff-11, da395db |
+| Hold, top | no negative slack at SS, TT and FF | met in func and shift in make-signoff-10 (+4.3 ps at SS, +7.9 ps at FF), on views without the banks' OCV, which flat timing missed by 5.0 ps at FF | make-signoff-10, c812d72 |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | make-signoff-3, 639a242 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | make-signoff-3 (`make targets`), 639a242 |
 | Sustained throughput | 68 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | make-signoff-3, 639a242 |
@@ -119,19 +108,19 @@ which each row names.
 | Routing layers | bank M1 to M6, top M1 to M7, M8 and M9 power | both routes within them | make-signoff-3 (`make targets`), 639a242 |
 | Scan chains | about 1,500 flops at most, one clock domain each, flushed in `shift` | bank 4 chains of 5,051 flops in all; top 40 chains (32 through the banks); every chain shifts at its length and polarity on the final netlists | make-signoff-10, c812d72 (`make scan-shift`) |
 | Reset, four-state | no control output unknown after reset | all control outputs known, handshakes low through reset, on the final netlists (Icarus) | make-signoff-10, c812d72 (`make reset-sim`) |
-| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.448%, top 2.18% | make-signoff-10, c812d72 |
-| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.62 mW on the sustained workload; slice 589.4 mW | make-signoff-10, c812d72 |
+| Static IR drop | 0.5% bank, 2.5% top | met: bank 0.448% (make-signoff-11), top 2.18% (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.63 mW on the sustained workload (make-signoff-11); slice 589.4 mW (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
-| Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps, top 39.8 ps | make-signoff-10, c812d72 |
-| Slew | 320 ps at SS | bank met; top **missed** on 2 pins, 0.335 and 0.324 ns at the input buffers of `req0_wdata[205]` and `[207]` | make-signoff-10, c812d72 |
+| Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps (make-signoff-11), top 39.8 ps (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Slew | 320 ps at SS | bank met (worst 0.295 ns, make-signoff-11); top **missed** on 2 pins in make-signoff-10, 0.335 and 0.324 ns at the input buffers of `req0_wdata[205]` and `[207]` | make-signoff-11, da395db; make-signoff-10, c812d72 |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-5, 713586b |
-| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control (make-signoff-10); slice 100% and 95% of control (make-signoff-5); each survivor is explained in its record | make-signoff-10, c812d72; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
+| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control (make-signoff-11); slice 100% and 95% of control (make-signoff-5), and 2 of 2 items on 9451363; each survivor is explained in its record | make-signoff-11, da395db; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | **missed**: bank SIGNOFF FAIL (27 passed; electrical on a stale pending row, now removed; slack and record open); top SIGNOFF FAIL (25 passed; clocks and levels failed; slack, electrical and record open) | make-signoff-10, c812d72 |
-| Flat timing | no negative slack across both levels | **missed**: func SS setup -45.3 ps (`req1_valid` into `u_ingress1.g_slot[0].u_gate`), func and shift FF hold -5.0 ps (`acc_sector[5]_reg` into bank 0); shift setup met | make-signoff-10, c812d72 (`make flat-timing`) |
-| `make signoff` time | within six hours from a clean checkout | **missed**: no single run from a clean checkout has passed; make-signoff-10 took 181 min from the bank's ECO to the top's verdict (top flow 129 min, top sign-off 42 min), on bank stages of make-signoff-8 | make-signoff-10, c812d72 |
+| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS** (29 passed with `--record`, then 30 passed with the records compared); top **missed**: no sign-off of make-signoff-11, whose top flow stopped in its ECO; make-signoff-10's top gave SIGNOFF FAIL (25 passed) | make-signoff-11, da395db, 00d8d17; make-signoff-10, c812d72 |
+| Flat timing | no negative slack across both levels | **missed**: on make-signoff-10's results with the top's own port reference, func SS setup -21.4 ps (`last_bank[0]`) and func FF hold -5.0 ps (`acc_sector[5]_reg` into bank 0); not run on make-signoff-11, which has no top layout | views-ocv-1, da395db* |
+| `make signoff` time | within six hours from a clean checkout | **missed**: no single run from a clean checkout has passed; make-signoff-11 took 191 min from the bank's ECO to the failure of the top's flow (three DRT-1231 stops in its ECO, about 25 minutes each) | make-signoff-11, da395db |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
 typical-only view, and at the top on the bank's views, so they are estimates.
