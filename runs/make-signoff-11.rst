@@ -112,3 +112,60 @@ The recipe then went on with make-signoff-10's top files: it copied the old
 netlist, ran the reset simulation (which passed on it) and the scan shift
 (which failed on the new bank's chains), and started the top's sign-off. That
 run was stopped. dfe55f2 makes the target stop when a flow fails.
+
+Top, finished by hand
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO was started a third time by hand, in the same command as make's with
+``ECO_RETRY_PINS`` naming all three pins, and its route ended with no marker
+after 2,279 s. The final stage and the GDS stream ran as make runs them, in a
+second checkout at dd17411, whose flow and constraints are da395db's:
+
+.. code-block:: text
+
+   routed again: SS: worst setup slack -44.8 ps, TNS -200.6 ps; worst hold slack 15.0 ps
+   routed again: FF: worst setup slack 120.3 ps, TNS 0.0 ps; worst hold slack -0.3 ps
+
+   u_wb_arbiter.last_bank[1]_reg/D   -44.78
+   u_wb_arbiter.last_bank[2]_reg/D   -34.17
+   u_bank3/wbq_grant                 -28.82
+   u_bank3/starve_limit[4]           -25.74
+   u_bank3/starve_limit[3]           -19.50
+   u_bank7/starve_limit[4]           -18.61
+
+These are the flow's figures. None of this is a ``make signoff`` result.
+
+Sign-off of the timing items only (``signoff run signoff/l2s_slice.toml -j 12
+--only slack,electrical,clocks``, into its own folder):
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.04478 ns, u_wb_arbiter.wbq_grant[3]_reg/QN to u_wb_arbiter.last_bank[1]_reg/D; 11 of 20747 endpoints miss, by 0.2006 ns in all
+           fail hold/func/FF: -0.000312 ns, u_bank3/rd_data[90] to u_response.capture_data[858]_reg/D
+           fail hold/shift/FF: -0.001812 ns, scan_en to acc_op[1]_reg/SE; 2 of 29756 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst input30405/A 0.3676 ns (at most 0.32), input30402/A 0.3496 ns
+           fail slew/func/TT: 1 pins over; worst clkbuf_0_clk_core/A 0.3356 ns (at most 0.32)
+
+Flat timing of the same top with the signed-off bank, func mode only, now
+agrees with the top's own reading (two sessions of ``scripts/flat_timing.tcl``
+run by hand):
+
+.. code-block:: text
+
+   func SS: setup -44.8 ps (TNS -79.0 ps), u_wb_arbiter.wbq_grant[3]_reg/QN -> last_bank[1]_reg/D
+   func FF: hold -1.3 ps, u_bank3/rd_data[90]_reg/QN -> u_response.capture_data[858]_reg/D
+
+The hold into bank 0's ``input_sector[5]_reg`` (-5.0 ps in make-signoff-10)
+is gone, since the top now repairs hold against views with the banks' OCV.
+The shift sessions, the rest of the top's sign-off, the scan shift, the reset
+simulation and the targets were not run on this layout.
+
+Next
+----
+
+The grant copy of 9451363 takes the grant logic off the long wire. The spine
+wires to banks 3 and 7 (``wbq_grant``, ``starve_limit``, and ``scan_in`` after
+the route) need either a register nearer the far banks or a shorter path, and
+the ECO's repeated DRT-1231 stops cost about 75 minutes of this run.

@@ -122,7 +122,7 @@ ci-dry-run-25       848d40d   both      CI          n/a      n/a       n/a      
 bank-eco-3          da395db*  l2s_bank  ECO         +2.2     0.0       +8.0      0         136.1x90.2  SDC after SPEF; own clock on hold flops
 views-ocv-1         da395db*  both      flat timing -21.4    -43.8     -5.0      n/a       both        views without OCV; flat reference fixed
 ci-dry-run-26       00d8d17   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
-make-signoff-11     da395db   both      top ECO     -47.7    -238.0    -18.4     0         both        bank PASS; top ECO stopped on DRT-1231
+make-signoff-11     da395db   both      sign-off    -44.8    -200.6    -1.8      0         both        bank PASS; top ECO finished by hand
 ci-dry-run-27       9451363   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (23 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 

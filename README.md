@@ -12,7 +12,8 @@ and OpenROAD Tcl, one script per stage, driven by make.
 ![Routed slice](runs/l2s_slice_route.png)
 
 The picture is the routed top level with the banks' GDS merged in (run
-make-signoff-10, commit c812d72, after its ECO), drawn from its GDS
+make-signoff-11, commit da395db, after its ECO, which was finished by hand),
+drawn from its GDS
 by `scripts/layout_picture.py` with M2 to M5 and M7 shown. The spine runs
 across the middle between the two rows of four banks, and the request,
 response and writeback buses cross the middle banks on M7 (teal) to the north
@@ -60,16 +61,24 @@ logic, and the wires across the spine to banks 3 and 7 (`wbq_grant`,
 `scan_in`, `starve_limit`, -23 to -28 ps). The ECO's detailed route then
 stopped on DRT-1231 three times, and make allows two retries, so the top's
 flow failed and the top has no new sign-off. The recipe went on to check
-make-signoff-10's top files, which dfe55f2 now prevents.
+make-signoff-10's top files, which dfe55f2 now prevents. Started once more by
+hand with all three pins, the ECO routed clean. Sign-off of its timing items
+alone (`signoff run --only slack,electrical,clocks`, outside make) reads
+-44.8 ps at SS on 11 endpoints (TNS -200.6 ps) with the same worst paths,
+hold -0.3 ps at FF in func and -1.8 ps in shift, and slew up to 0.368 ns at
+three `req0_wdata` input buffers, which sit 96 um below their pins
+(runs/make-signoff-11).
 
 9451363 gives the grant logic a kept copy of the grant register beside it, so
 that `wbq_grant` drives only the banks. The slice bench, coverage and mutants
 pass on it, and its assertion fires on a held copy, but it is not laid out.
 
-Flat timing was not run on make-signoff-11, because the top has no final
-layout. On make-signoff-10's sign-off results with the new port reference it
-reads -21.4 ps of setup at SS (the top's own miss) and -5.0 ps of hold at FF
-into bank 0, the miss that the OCV views now pass to the top's hold repair.
+Flat timing in func of that top with the signed-off bank now agrees with the
+top's own reading: -44.8 ps of setup at SS and -1.3 ps of hold at FF (the
+top's views read -0.3 ps). The -5.0 ps of hold into bank 0 that
+make-signoff-10's views had hidden is gone. The shift sessions, the rest of
+the top's sign-off, the scan shift and the reset simulation were not run on
+it.
 
 Open items stand in `signoff/pending` with their figures. The assertion on
 the unacknowledged-writeback count allows the 256 writebacks out plus the
@@ -91,9 +100,9 @@ which each row names.
 |---|---|---|---|
 | Core clock at SS, bank | 943.4 ps, no negative slack, within the Specification's port budgets | met: +2.4 ps at SS (`acc_sector[1]` into the walker's wait count), TT +47.1 ps, FF +69.2 ps; every output that crosses the spine met (+5.6 ps) | make-signoff-11, da395db; `--record` run, 00d8d17 |
 | Bank port budgets | Specification, Bank ports and budgets: spine outputs 765 ps outside with 45 fF, spine inputs 400 ps, scan ports 665 ps, the rest 150 ps | met on every port, at every corner | make-signoff-11, da395db |
-| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in func: -47.7 ps after make-signoff-11's route (the flow's figure, its ECO did not finish), worst `last_bank[1]` from the grant register of bank 3; make-signoff-10's sign-off read -21.4 ps (TT and FF met, shift met) | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Core clock at SS, top | 943.4 ps, no negative slack | **missed** in func: -44.8 ps on 11 endpoints (TNS -200.6 ps), worst `last_bank[1]` from the grant register of bank 3, then the spine wires to banks 3 and 7; on make-signoff-11's top finished by hand, `--only` sign-off | make-signoff-11, da395db |
 | Hold, bank | no negative slack at SS, TT and FF | met in func and shift (+8.0 ps at FF, +14.3 ps at TT, +25.5 ps at SS) | make-signoff-11, da395db |
-| Hold, top | no negative slack at SS, TT and FF | met in func and shift in make-signoff-10 (+4.3 ps at SS, +7.9 ps at FF), on views without the banks' OCV, which flat timing missed by 5.0 ps at FF | make-signoff-10, c812d72 |
+| Hold, top | no negative slack at SS, TT and FF | **missed** at FF by 0.3 ps in func and 1.8 ps in shift, on views that now carry the banks' OCV | make-signoff-11, da395db (`--only` sign-off) |
 | SRAM input hold | 50 ps at every corner | met: sign-off's hold check, which includes the macro inputs, passes at SS, TT and FF | make-signoff-3, 639a242 |
 | Read latency | at most 9 cycles, equal on all banks | 9 on every bank from both ports (10 when port 1 meets port 0 at one bank) | make-signoff-3 (`make targets`), 639a242 |
 | Sustained throughput | 68 GB/s (goal `bench_sustained_gbps`) | 67.84 GB/s | make-signoff-3, 639a242 |
@@ -112,14 +121,14 @@ which each row names.
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.63 mW on the sustained workload (make-signoff-11); slice 589.4 mW (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
 | Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps (make-signoff-11), top 39.8 ps (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
-| Slew | 320 ps at SS | bank met (worst 0.295 ns, make-signoff-11); top **missed** on 2 pins in make-signoff-10, 0.335 and 0.324 ns at the input buffers of `req0_wdata[205]` and `[207]` | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Slew | 320 ps at SS | bank met (worst 0.295 ns); top **missed** on 3 pins at SS, up to 0.368 ns at `req0_wdata` input buffers 96 um below their pins, and 0.336 ns at TT at `clkbuf_0_clk_core` | make-signoff-11, da395db |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-5, 713586b |
 | Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control (make-signoff-11); slice 100% and 95% of control (make-signoff-5), and 2 of 2 items on 9451363; each survivor is explained in its record | make-signoff-11, da395db; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
-| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS** (29 passed with `--record`, then 30 passed with the records compared); top **missed**: no sign-off of make-signoff-11, whose top flow stopped in its ECO; make-signoff-10's top gave SIGNOFF FAIL (25 passed) | make-signoff-11, da395db, 00d8d17; make-signoff-10, c812d72 |
-| Flat timing | no negative slack across both levels | **missed**: on make-signoff-10's results with the top's own port reference, func SS setup -21.4 ps (`last_bank[0]`) and func FF hold -5.0 ps (`acc_sector[5]_reg` into bank 0); not run on make-signoff-11, which has no top layout | views-ocv-1, da395db* |
+| Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS** (29 passed with `--record`, then 30 passed with the records compared); top **missed**: no full sign-off of make-signoff-11, whose top flow stopped in its ECO; on its layout finished by hand, slack and electrical are open; make-signoff-10's top gave SIGNOFF FAIL (25 passed) | make-signoff-11, da395db, 00d8d17; make-signoff-10, c812d72 |
+| Flat timing | no negative slack across both levels | **missed**: func SS setup -44.8 ps (`last_bank[1]`), func FF hold -1.3 ps (`u_bank3/rd_data[90]_reg` into the response capture); shift not run | make-signoff-11, da395db (top finished by hand) |
 | `make signoff` time | within six hours from a clean checkout | **missed**: no single run from a clean checkout has passed; make-signoff-11 took 191 min from the bank's ECO to the failure of the top's flow (three DRT-1231 stops in its ECO, about 25 minutes each) | make-signoff-11, da395db |
 
 Open items stand in `signoff/pending`. The timing figures rest on the SRAM's
