@@ -243,8 +243,8 @@ drives each output that crosses the spine from a register at the pin (an
 ``SDFHx4``). The holds and the queue count have copies of their own for the
 pins, because the originals also feed logic in the bank. The top times these
 paths with the bank views, and flat timing with the bank netlist. In
-make-signoff-5 the bank missed the output budget by up to 28.3 ps at SS, on 51
-of the outputs that cross the spine, and met every other budget.
+make-signoff-11 the bank met every budget at every corner, with +5.6 ps on the
+worst output that crosses the spine (``wbq_data[100]`` at SS).
 
 Clocks
 ------
