@@ -148,6 +148,10 @@ Sign-off of the timing items only (``signoff run signoff/l2s_slice.toml -j 12
            fail slew/func/SS: 3 pins over; worst input30405/A 0.3676 ns (at most 0.32), input30402/A 0.3496 ns
            fail slew/func/TT: 1 pins over; worst clkbuf_0_clk_core/A 0.3356 ns (at most 0.32)
 
+The clocks item passed every check (port skew 37.7 ps at SS against 47.17 ps,
+clock slew 39.7 ps at TT) and failed only on its pending row, which is now
+removed.
+
 Flat timing of the same top with the signed-off bank, func mode only, now
 agrees with the top's own reading (two sessions of ``scripts/flat_timing.tcl``
 run by hand):

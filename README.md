@@ -66,8 +66,9 @@ hand with all three pins, the ECO routed clean. Sign-off of its timing items
 alone (`signoff run --only slack,electrical,clocks`, outside make) reads
 -44.8 ps at SS on 11 endpoints (TNS -200.6 ps) with the same worst paths,
 hold -0.3 ps at FF in func and -1.8 ps in shift, and slew up to 0.368 ns at
-three `req0_wdata` input buffers, which sit 96 um below their pins
-(runs/make-signoff-11).
+three `req0_wdata` input buffers, which sit 96 um below their pins. Every
+clock item passed (port skew 37.7 ps, clock slew 39.7 ps), and its pending row
+is removed (runs/make-signoff-11).
 
 9451363 gives the grant logic a kept copy of the grant register beside it, so
 that `wbq_grant` drives only the banks. The slice bench, coverage and mutants
@@ -120,7 +121,7 @@ which each row names.
 | Static IR drop | 0.5% bank, 2.5% top | met: bank 0.448% (make-signoff-11), top 2.18% (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
 | Power (typical-only SRAM view, estimate) | 1.2 mW a macro | bank 70.63 mW on the sustained workload (make-signoff-11); slice 589.4 mW (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
 | DRC and LVS | no class of error beyond a stock block's | met at both levels: lvs and routing pass, no judged DRC marker | make-signoff-3, 639a242 |
-| Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps (make-signoff-11), top 39.8 ps (make-signoff-10) | make-signoff-11, da395db; make-signoff-10, c812d72 |
+| Clock slew | 60 ps at TT | met at both levels: bank 47.8 ps, top 39.7 ps; top port skew 37.7 ps against 47.17 ps | make-signoff-11, da395db (top: `--only` sign-off) |
 | Slew | 320 ps at SS | bank met (worst 0.295 ns); top **missed** on 3 pins at SS, up to 0.368 ns at `req0_wdata` input buffers 96 um below their pins, and 0.336 ns at TT at `clkbuf_0_clk_core` | make-signoff-11, da395db |
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 35,175 placed; top 34,662 after synthesis and 49,079 placed | make-signoff-5, 713586b |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-5, 713586b |
