@@ -110,14 +110,15 @@ failed at 191 minutes.
 
 The recipe then went on with make-signoff-10's top files: it copied the old
 netlist, ran the reset simulation (which passed on it) and the scan shift
-(which failed on the new bank's chains), and started the top's sign-off. That
+(which failed its slice trace, ``SCAN SHIFT FAIL: slice-trace``, on the old
+top with the new bank), and started the top's sign-off. That
 run was stopped. dfe55f2 makes the target stop when a flow fails.
 
 Top, finished by hand
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ECO was started a third time by hand, in the same command as make's with
-``ECO_RETRY_PINS`` naming all three pins, and its route ended with no marker
+The ECO was run a fourth time (a third retry) by hand, in the same command as
+make's with ``ECO_RETRY_PINS`` naming all three pins, and its route ended with no marker
 after 2,279 s. The final stage and the GDS stream ran as make runs them, in a
 second checkout at dd17411, whose flow and constraints are da395db's:
 
