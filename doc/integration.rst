@@ -212,15 +212,25 @@ of slice-route-2.
      - 765 ps
      - 150 ps
    * - ``wbq_grant``, ``ack_*``
-     - the arbiter's grant and acknowledge registers at the spine centre
+     - the arbiter's grant and acknowledge registers. The acknowledge
+       registers and the grant logic stay at the spine centre; the grant
+       register itself drives only the bank and its stage copy, and the
+       placer may move it towards the bank
      - up to 260 um (374 um)
      - input delay
      - 400 ps
      - 515 ps
-   * - ``closed``, ``starve_limit``
-     - the release sequencer's closed register and ``CONTROL``, in the
-       spine west of the centre
+   * - ``closed``
+     - the release sequencer's closed register, in the spine west of the
+       centre
      - up to 260 um (476 um)
+     - input delay
+     - 400 ps
+     - 515 ps
+   * - ``starve_limit``
+     - a copy of ``CONTROL``'s field registered beside the bank (``CONTROL``
+       itself is at the west end)
+     - about 20 um (476 um to ``CONTROL``)
      - input delay
      - 400 ps
      - 515 ps

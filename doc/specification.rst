@@ -401,6 +401,12 @@ After a fabric reset the first core-register access waits, with
 ``ahb_hreadyout`` low, until the synchronized acknowledge has been low long
 enough to cover the longest access of the core side and both synchronizers.
 
+``CONTROL`` sits at the west end, and each bank reads the starvation limit
+from a copy registered beside it, since the far banks' ``starve_limit`` pins
+allow 400 ps from a register. A write therefore reaches the walkers one edge
+after ``CONTROL`` takes it, and in a core reset the copies take the reset value
+one edge after ``CONTROL``, as the banks' resets do.
+
 Resets
 ~~~~~~
 

@@ -151,6 +151,7 @@ module l2s_slice (
   logic [7:0]    ev_walk;
   logic [7:0]    err_ack;
   logic [7:0]    starve_limit;
+  logic [63:0]   bank_starve_limit;
 
   // Core reset
   l2s_reset_sync u_core_reset (
@@ -166,6 +167,18 @@ module l2s_slice (
     (* keep *)
     always_ff @(posedge clk_core) begin
       bank_rst_n[b] <= core_rst_n;
+    end
+  end
+
+  // Bank starvation limits
+  // CONTROL sits at the west end and missed the far banks' 400 ps input budget (-25.7 ps in
+  // make-signoff-11), so every bank reads a copy registered beside it. A write reaches the
+  // walkers one edge after CONTROL, and in a core reset the copies follow a cycle behind, as
+  // the banks' resets do.
+  for (genvar b = 0; b < 8; b++) begin : g_bank_starve
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      bank_starve_limit[8*b +: 8] <= starve_limit;
     end
   end
 
@@ -326,7 +339,7 @@ module l2s_slice (
     .ev_split     (ev_split[0]),
     .ev_walk      (ev_walk[0]),
     .err_ack      (err_ack[0]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*0 +: 8])
   );
 
   l2s_bank u_bank1 (
@@ -366,7 +379,7 @@ module l2s_slice (
     .ev_split     (ev_split[1]),
     .ev_walk      (ev_walk[1]),
     .err_ack      (err_ack[1]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*1 +: 8])
   );
 
   l2s_bank u_bank2 (
@@ -406,7 +419,7 @@ module l2s_slice (
     .ev_split     (ev_split[2]),
     .ev_walk      (ev_walk[2]),
     .err_ack      (err_ack[2]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*2 +: 8])
   );
 
   l2s_bank u_bank3 (
@@ -446,7 +459,7 @@ module l2s_slice (
     .ev_split     (ev_split[3]),
     .ev_walk      (ev_walk[3]),
     .err_ack      (err_ack[3]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*3 +: 8])
   );
 
   l2s_bank u_bank4 (
@@ -486,7 +499,7 @@ module l2s_slice (
     .ev_split     (ev_split[4]),
     .ev_walk      (ev_walk[4]),
     .err_ack      (err_ack[4]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*4 +: 8])
   );
 
   l2s_bank u_bank5 (
@@ -526,7 +539,7 @@ module l2s_slice (
     .ev_split     (ev_split[5]),
     .ev_walk      (ev_walk[5]),
     .err_ack      (err_ack[5]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*5 +: 8])
   );
 
   l2s_bank u_bank6 (
@@ -566,7 +579,7 @@ module l2s_slice (
     .ev_split     (ev_split[6]),
     .ev_walk      (ev_walk[6]),
     .err_ack      (err_ack[6]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*6 +: 8])
   );
 
   l2s_bank u_bank7 (
@@ -606,7 +619,7 @@ module l2s_slice (
     .ev_split     (ev_split[7]),
     .ev_walk      (ev_walk[7]),
     .err_ack      (err_ack[7]),
-    .starve_limit (starve_limit)
+    .starve_limit (bank_starve_limit[8*7 +: 8])
   );
 
   // Response crossbar
@@ -718,5 +731,22 @@ module l2s_slice (
 
   // Scan is stitched after synthesis, so the top chains are open here.
   assign scan_out[39:32] = '0;
+
+  // Checks
+`ifndef SYNTHESIS
+  logic checks_armed;
+  logic [7:0] starve_limit_q;
+
+  l2s_check_start #(.LOW_EDGES(4)) check_start (.clk(clk_core), .rst_n(core_rst_n), .armed(checks_armed));
+
+  always_ff @(posedge clk_core) begin
+    starve_limit_q <= starve_limit;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_starve_check
+    a_starve_copy: assert property (@(posedge clk_core) disable iff (!core_rst_n || !checks_armed)
+      bank_starve_limit[8*b +: 8] == starve_limit_q);
+  end
+`endif
 
 endmodule
