@@ -119,8 +119,9 @@ $(SLICE_DIR)/5_3_eco.stamp $(SLICE_DIR)/5_4_eco.stamp:
 	  $(SLICE_BANK_LIB) $(SLICE_BANK_LIB_FF) $(SLICE_COMMON) $<
 
 # A session that stops on DRT-1231 is started again on its repaired database, with the named pins'
-# nets routed from scratch (ECO_RETRY_PINS, flow/slice_eco.tcl), at most twice. The log of each
-# stopped session is kept as NAME_stopped_N.log.
+# nets routed from scratch (ECO_RETRY_PINS, flow/slice_eco.tcl), at most four times, since
+# make-signoff-11's ECO stopped three times on three pins. The log of each stopped session is kept
+# as NAME_stopped_N.log.
 slice_eco_in = $(if $(filter 5_3_eco,$(1)),5_2_route,5_3_eco)
 $(SLICE_DIR)/5_3_eco.odb $(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/%.odb: $(SLICE_DIR)/%.stamp
 	EXTRACT_DB=$(SLICE_DIR)/$(call slice_eco_in,$*).odb EXTRACT_SPEF=$(SLICE_DIR)/$*_route.spef \
@@ -134,7 +135,7 @@ $(SLICE_DIR)/5_3_eco.odb $(SLICE_DIR)/5_4_eco.odb: $(SLICE_DIR)/%.odb: $(SLICE_D
 	  cp $(SLICE_DIR)/$*.log $(SLICE_DIR)/$*_stopped_$$attempt.log; \
 	  new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SLICE_DIR)/$*.log); \
 	  attempt=$$((attempt + 1)); \
-	  if [ -z "$$new" ] || [ $$attempt -gt 2 ] || [ ! -f $(SLICE_DIR)/$*_placed.odb ]; then break; fi; \
+	  if [ -z "$$new" ] || [ $$attempt -gt 4 ] || [ ! -f $(SLICE_DIR)/$*_placed.odb ]; then break; fi; \
 	  pins="$$pins $$new"; \
 	done; \
 	if [ $$status -ne 0 ]; then test ! -f $@ || mv -f $@ $(SLICE_DIR)/$*_failed.odb; exit 1; fi

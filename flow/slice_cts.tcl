@@ -85,6 +85,35 @@ foreach root $tree_roots {
 }
 set tree_roots [list [clock_buffer $trunk_master clk_core_top [expr {$port_x + 3.0 * $dbu}] $port_y $source_net $top_net]]
 
+# Repeaters to far roots
+# The tree builder puts a root at the centre of its sinks. In make-signoff-11 clkbuf_0_clk_core
+# sat 237 um east of the top buffer, and its input slew was 0.344 ns at SS against 0.32. A root
+# further than 100 um gets repeaters evenly along the way, at most 100 um apart.
+set top_x [expr {$port_x + 3.0 * $dbu}]
+set repeater_count 0
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {abs($x - $top_x) + abs($y - $port_y)}]
+  set count [expr {int($distance / (100.0 * $dbu))}]
+  set previous $top_net
+  for {set step 1} {$step <= $count} {incr step} {
+    incr repeater_count
+    set output [clock_net clk_core_root_$repeater_count]
+    clock_buffer $trunk_master clk_core_root_$repeater_count \
+      [expr {$top_x + ($x - $top_x) * $step / ($count + 1)}] [expr {$port_y + ($y - $port_y) * $step / ($count + 1)}] \
+      $previous $output
+    set previous $output
+  }
+  if {$count > 0} {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+puts "root repeaters: $repeater_count"
+
 # Banks' branch
 # A trunk to the spine centre, one buffer for each half of the spine midway between its banks'
 # clock pins, and a leaf buffer beside each pin, so every bank sees the same path. The tree

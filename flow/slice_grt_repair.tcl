@@ -63,8 +63,12 @@ if {$step eq "setup"} {
   # ingress slot clock gates, whose clock arrives 195 ps before the register mean. They cost that
   # enable path 104 ps, and it read -48.8 ps after the route. Held port nets send the buffers to
   # the branches that miss hold.
+  #
+  # The detailed route took up to 18.4 ps of hold from 1,059 endpoints at FF in make-signoff-11,
+  # and the ECO's repair then stopped 2.5 ps short of its margin (RSZ-0064), so hold is repaired
+  # here to 5 ps.
   set port_nets [hold_port_nets 0]
-  with_scan_en_free { repair_timing -hold -hold_margin 0 -max_buffer_percent 10 }
+  with_scan_en_free { repair_timing -hold -hold_margin 5 -max_buffer_percent 10 }
   foreach net $port_nets {
     $net setDoNotTouch 0
   }

@@ -66,8 +66,10 @@ global_placement -timing_driven -routability_driven -density $spine_density -pad
 # the grant path (-41 ps at placement, slice-route-7). The arbiter's control registers are moved
 # to the spine centre after global placement, and the legalizer and the repair below take them
 # from there. A placement region for them made the placer diverge (GPL-0304), and so did placing
-# their fan-in cones again in incremental mode (GPL-0305).
-set names {queue_count wbq_grant sending sending_bank last_bank count write_slot valid_q outstanding}
+# their fan-in cones again in incremental mode (GPL-0305). The grant logic reads grant_local;
+# wbq_grant drives only the banks and the stage copies, so the placer keeps it free to move
+# towards its bank (pinned here, it read -28.8 ps into bank 3 in make-signoff-11).
+set names {queue_count grant_local sending sending_bank last_bank count write_slot valid_q outstanding}
 set arbiter {}
 set found {}
 foreach inst [$block getInsts] {
