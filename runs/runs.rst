@@ -124,6 +124,8 @@ views-ocv-1         da395db*  both      flat timing -21.4    -43.8     -5.0     
 ci-dry-run-26       00d8d17   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
 make-signoff-11     da395db   both      sign-off    -44.8    -200.6    -1.8      0         both        bank PASS; top ECO finished by hand
 ci-dry-run-27       9451363   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (23 min, 3 cores)
+slice-copies-2      552aba7   l2s_slice function    n/a      n/a       n/a       n/a       n/a         bench, coverage, mutants pass; 64 copies kept
+ci-dry-run-28       2a5df45   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
