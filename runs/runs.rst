@@ -126,6 +126,7 @@ make-signoff-11     da395db   both      sign-off    -44.8    -200.6    -1.8     
 ci-dry-run-27       9451363   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (23 min, 3 cores)
 slice-copies-2      552aba7   l2s_slice function    n/a      n/a       n/a       n/a       n/a         bench, coverage, mutants pass; 64 copies kept
 ci-dry-run-28       2a5df45   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
+make-signoff-12     2a5df45   both      sign-off    -24.7    -104.0    +0.7      313       both        bank PASS; top FAIL, 26 passed
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
