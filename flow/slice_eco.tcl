@@ -159,6 +159,102 @@ if {[llength $retry_pins]} {
   foreach timing_corner {SS FF} {
     puts $report "after repair_design: [slack_line $timing_corner]"
   }
+  # Earlier clocks for late issue groups
+  # The clock stage balances on placement estimates, and in make-signoff-12 the routed top's
+  # registers came 59.5 ps after the banks' at SS. Bank 6's issue registers, behind a clock gate
+  # with three balance buffers ahead of it, missed its acc_sector pins by 24.7 ps with 164 ps to
+  # spare at their own inputs. Where a bank input misses setup from a register behind a clock
+  # gate whose clock pin is fed by a balance buffer, that buffer goes, if the gate's enable and
+  # every register behind the gate keep 40 ps of setup slack (a balance buffer is about 27 ps at
+  # SS).
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  set advanced {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == l2s_bank" *] -filter "direction == input"] {
+    if {[get_property $pin slack_max] >= 0} {
+      continue
+    }
+    set path [find_timing_paths -to $pin -path_delay max]
+    set start_name [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    set start_inst [$block findInst $start_name]
+    if {$start_inst eq "NULL"} {
+      set start_inst [$block findInst [string map {[ \\[ ] \\]} $start_name]]
+    }
+    if {$start_inst eq "NULL" || [$start_inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set net [[$start_inst findITerm CLK] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $driver
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$gate eq "" || [lsearch -exact $advanced [$gate getName]] >= 0} {
+      continue
+    }
+    set balance [net_driver [[$gate findITerm CLK] getNet]]
+    if {$balance eq "" || ![string match clk_core_balance_*_buffer [$balance getName]]} {
+      continue
+    }
+    set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    set worst_data 1e9
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    set count 0
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[$inst findITerm D] ne "NULL"} {
+          incr count
+          set worst_data [expr {min($worst_data, [get_property [get_pins [$inst getName]/D] slack_max])}]
+        }
+      }
+    }
+    puts $report [format "issue gate %s: %d registers, D slack %.1f ps, enable slack %.1f ps, from %s at %.1f ps" \
+      [$gate getName] $count $worst_data $enable_slack [get_full_name $pin] [get_property $pin slack_max]]
+    if {$worst_data < 40 || $enable_slack < 40} {
+      continue
+    }
+    lappend advanced [$gate getName]
+    set balance_name [$balance getName]
+    set upper [[$balance findITerm A] getNet]
+    set clock_pin [$gate findITerm CLK]
+    set lower [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    odb::dbInst_destroy $balance
+    odb::dbNet_destroy $lower
+    puts $report "  balance buffer $balance_name taken off"
+  }
+  flush $report
+  foreach timing_corner {SS FF} {
+    puts $report "after earlier gate clocks: [slack_line $timing_corner]"
+  }
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
   # Hold buffers stay off the port nets. Those run straight over the banks on M7, and in
   # slice-route-7 the first round's hold buffers on request inputs, placed beside the ingress

@@ -161,6 +161,33 @@ buffer while the gate's enable and every register behind the gate keep
    after repair_timing: SS: worst setup slack -11.9 ps, TNS -28.9 ps; worst hold slack 11.5 ps
    after repair_timing: FF: worst hold slack 0.7 ps
 
+Its detailed route stopped on DRT-1231 on the same pin as make's ECO
+(``u_ingress1.entry_wdata[168]_reg/SE``), and the retry, at twelve threads,
+routed clean after 1,899 s. The final stage, run as make runs it, read:
+
+.. code-block:: text
+
+   SS: worst setup slack -11.8 ps, TNS -28.5 ps; worst hold slack 11.6 ps, TNS 0.0 ps
+   FF: worst setup slack 144.9 ps, TNS 0.0 ps; worst hold slack 0.7 ps, TNS 0.0 ps
+
+against -24.7 ps (TNS -89.2 ps) and +0.7 ps for make's ECO. As in make's ECO,
+the ECO's own reading after its route (-24.0 ps) was worse than the final
+stage's.
+
+``signoff run signoff/l2s_slice.toml -j 8 --only slack,clocks`` on that
+layout, in the second checkout and into its own folder:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 420 s
+           fail setup/func/SS: -0.011953 ns (at least 0), wb_ready to u_wb_arbiter.outstanding[8]_reg/D; 4 of 20891 endpoints miss, by 0.02892 ns in all
+
+The four misses are all ``wb_ready`` into the arbiter (``outstanding[8]``,
+``valid_q``, ``outstanding[7]``, ``count[0]``). Bank 6's ``acc_sector[1]`` has
++1.0 ps, and hold +0.7 ps at FF. The step is committed in flow/slice_eco.tcl
+(the code that ran, with its comment reworded); no ``make signoff`` has run
+it.
+
 A first attempt ran the ECO script as a second round on make's ECO output
 (``SLICE_ECO_ROUNDS=2``), with the step unable to find any register (its
 instance lookup did not escape the brackets, mended before the run above). That

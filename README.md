@@ -66,9 +66,10 @@ every path from a top register into a bank, as on bank 6's issue registers.
 Scan shift and the reset simulation pass.
 
 An ECO step that takes the balance buffer off the clock gate of a late issue
-group was tried outside make on this run's route (runs/make-signoff-12):
-before its route it moved the worst top path from -24.4 to -11.9 ps. It is
-not in the committed flow.
+group was run outside make on this run's route (runs/slice-eco-4). Signed off
+for slack alone, that layout misses by -12.0 ps on 4 endpoints, all `wb_ready`
+into the arbiter, with hold met; bank 6's paths pass. The step is now in
+`flow/slice_eco.tcl`, and no `make signoff` has run it.
 
 Open items stand in `signoff/pending` with their figures. The assertion on
 the unacknowledged-writeback count allows the 256 writebacks out plus the
@@ -116,7 +117,7 @@ which each row names.
 | Cells (estimates) | bank about 22,000, top about 18,000 | bank 31,273 after synthesis and 34,857 routed; top 34,935 after synthesis and 49,717 routed (the Vt counts of the targets) | make-signoff-12, 2a5df45 |
 | Testbench | `BENCH PASS` on every run | bench 15 of 15 items at the bank's sign-off and 16 of 16 at the top's (the slice testbench's 12 runs on RTL), gatesim 24 of 24 on each level's netlist | make-signoff-12, 2a5df45 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | make-signoff-12, 2a5df45 (bank); make-signoff-5, 713586b (slice percentages) |
-| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30) and 100% of control (make-signoff-11); slice 100% and 95% of control (make-signoff-5), and 2 of 2 items on 9451363; each survivor is explained in its record | make-signoff-11, da395db; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
+| Mutants | 85% of 30, 70% of 20 control | bank 93.3% (28 of 30; 86.7% by the bank's own bench alone, the figure that the tool says binds at a release) and 100% of control; slice 100% and 95% of control (make-signoff-5), and 2 of 2 items in make-signoff-12; each survivor is explained in its record | make-signoff-12, 2a5df45; make-signoff-5, 713586b; bank-mutants-5, ae0efe9 |
 | Protocol models | no error, no deadlock | both pass (2.8 and 8.1 million states) | protocol-models-1, 51d4f03 |
 | Sign-off | SIGNOFF PASS at both levels | bank **SIGNOFF PASS** (30 passed, records compared); top **missed**: SIGNOFF FAIL, 26 passed, failed clocks (one clock pin's slew) and electrical (its stale pending row only), open slack and record | make-signoff-12, 2a5df45 |
 | Flat timing | no negative slack across both levels | **missed**: func SS setup -17.2 ps (TNS -58.4 ps, `wb_ready` into `u_wb_arbiter.outstanding[8]_reg`); func FF, shift SS and shift FF met; hold met in every session (+0.2 ps at FF) | make-signoff-12, 2a5df45 |
