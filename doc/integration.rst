@@ -230,7 +230,8 @@ of slice-route-2.
    * - ``starve_limit``
      - a copy of ``CONTROL``'s field registered beside the bank (``CONTROL``
        itself is at the west end)
-     - about 20 um (476 um to ``CONTROL``)
+     - 4 to 48 um from the bank's outline in make-signoff-12 (476 um to
+       ``CONTROL`` in slice-route-2)
      - input delay
      - 400 ps
      - 515 ps
