@@ -182,7 +182,8 @@ layout, in the second checkout and into its own folder:
    OPEN  slack        35 of 36 items passed, 420 s
            fail setup/func/SS: -0.011953 ns (at least 0), wb_ready to u_wb_arbiter.outstanding[8]_reg/D; 4 of 20891 endpoints miss, by 0.02892 ns in all
 
-The four misses are all ``wb_ready`` into the arbiter (``outstanding[8]``,
+Its clocks item failed only on the clock slew of ``bank_rst_n[1]_reg/CLK``,
+as above (port skew 35.6 ps). The four misses are all ``wb_ready`` into the arbiter (``outstanding[8]``,
 ``valid_q``, ``outstanding[7]``, ``count[0]``). Bank 6's ``acc_sector[1]`` has
 +1.0 ps, and hold +0.7 ps at FF. The step is committed in flow/slice_eco.tcl
 (the code that ran, with its comment reworded); no ``make signoff`` has run

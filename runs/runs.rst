@@ -128,6 +128,7 @@ slice-copies-2      552aba7   l2s_slice function    n/a      n/a       n/a      
 ci-dry-run-28       2a5df45   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
 make-signoff-12     2a5df45   both      sign-off    -24.7    -104.0    +0.7      313       both        bank PASS; top FAIL, 26 passed
 slice-eco-4         aade5e9*  l2s_slice ECO         -12.0    -28.9     +0.7      0         575.4x256.5 gate balance buffers off; wb_ready left
+ci-dry-run-29       25a2285   both      CI          n/a      n/a       n/a       n/a       n/a         3 of 3 branches passed (18 min, 3 cores)
 =================== ========= ========= =========== ======== ========= ========= ========= =========== ================================
 
 A star marks a run made on the working tree just before that commit, with the
